@@ -27,10 +27,10 @@ SYNTH_INPUTS    = $(BLOCK_SETTINGS) flow/$(BLOCK)/synth.mk $(RTL_FILES) $(SDC_FI
   $(if $(filter txbf_top,$(BLOCK)),$(wildcard $(PARTITION_VIEWS)/*.lef $(PARTITION_VIEWS)/*.lib))
 FLOORPLAN_INPUTS = $(STAMPS)/synth.stamp flow/$(BLOCK)/floorplan.mk \
   $(wildcard $(addprefix flow/$(BLOCK)/,floorplan.tcl die.tcl pins.tcl notch.tcl macros.tcl \
-  regions.tcl rows.tcl pdn.tcl straps.tcl taps.tcl joins.tcl scan_replace.tcl layers.tcl)) \
+  regions.tcl rows.tcl pdn.tcl straps.tcl taps.tcl joins.tcl links.tcl scan_replace.tcl layers.tcl)) \
   flow/common/tracks.tcl flow/common/layers.tcl flow/common/scan.tcl
 PLACE_INPUTS    = $(STAMPS)/floorplan.stamp flow/$(BLOCK)/place.mk \
-  $(wildcard $(addprefix flow/$(BLOCK)/,bank_registers.tcl scan_stitch.tcl fanout.tcl clamps.tcl wires.tcl repair.tcl)) flow/common/scan.tcl
+  $(wildcard $(addprefix flow/$(BLOCK)/,bank_registers.tcl sram_registers.tcl scan_stitch.tcl fanout.tcl clamps.tcl wires.tcl repair.tcl)) flow/common/scan.tcl
 CTS_INPUTS      = $(STAMPS)/place.stamp flow/$(BLOCK)/cts.mk \
   $(wildcard flow/$(BLOCK)/cts_setup.tcl flow/$(BLOCK)/cts.tcl flow/$(BLOCK)/report.tcl)
 GRT_INPUTS      = $(STAMPS)/cts.stamp flow/$(BLOCK)/route.mk $(wildcard flow/$(BLOCK)/route.tcl flow/$(BLOCK)/grt.tcl)

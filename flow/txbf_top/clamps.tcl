@@ -191,5 +191,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 979 "moved $rescued cells out of the notch"
 
+# Move the profile SRAMs' interface registers beside their pins
+source $::env(BLOCK_FLOW)/sram_registers.tcl
+
 # Stitch the top's scan chains by the placement just made
 source $::env(BLOCK_FLOW)/scan_stitch.tcl

@@ -4,7 +4,7 @@ export PLATFORM        = ihp-sg13g2
 export DESIGN_NAME     = txbf_top
 export DESIGN_NICKNAME = txbf_top
 export BLOCK_FLOW      = flow/txbf_top
-export NUM_CORES       = 4
+export NUM_CORES       = 8
 export SKIP_REPORT_METRICS = 1
 
 # Libraries and corners

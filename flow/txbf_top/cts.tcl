@@ -4,38 +4,80 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Hang each SRAM on the register tree
-# Start at the leaf net that clocks most of the SRAM's read registers, and
-# step up the tree to the first net with room for both clock pins under the
-# fanout limit of 8.
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed from
+# the net two levels above the leaves that clock most of its read registers.
+# The SRAM's clock then arrives a little ahead of its read registers', whose
+# clock-to-output takes 5.2 to 5.4 ns of the 7.14-ns cycle at the slow
+# corner, and well after its falling-edge input registers launch. In T10 it
+# hung below the leaf that held most read registers (2 of 64), 0.9 ns after
+# the register of its worst read path. Hung on the deepest net common to all
+# read registers' leaves instead, one SRAM landed on the tree's root net,
+# 1.5 ns early and at 0.6 ns of slew over the wire.
+proc clock_driver_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "NULL" }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL"} { return "NULL" }
+  return [$input getNet]
+}
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { incr loads }
+  }
+  return $loads
+}
+set clock_master [[ord::get_db] findMaster sg13g2_buf_16]
 foreach inst [$block getInsts] {
   if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} continue
-  set leaves {}
+  set feeds {}
   foreach iterm [$inst getITerms] {
     if {![string match "A_DOUT*" [[$iterm getMTerm] getName]]} continue
     if {[$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
       set clock [[$load getInst] findITerm CLK]
-      if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-        dict incr leaves [[$clock getNet] getName]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+      set net [$clock getNet]
+      foreach level {1 2} {
+        set up [clock_driver_input $net]
+        if {$up eq "NULL"} break
+        set net $up
       }
+      dict incr feeds [$net getName]
     }
   }
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  set net [$block findNet $leaf]
-  set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-  while {1} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} { incr loads }
+  if {[dict size $feeds] == 0} { utl::error FLW 981 "[$inst getName] has no read registers on the tree" }
+  set feed ""
+  foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $feeds] {
+    if {[input_loads [$block findNet $name]] < 8} {
+      set feed $name
+      break
     }
-    set driver [$net getFirstOutput]
-    if {$loads <= 6 || $driver eq "NULL"} break
-    set net [[[$driver getInst] findITerm A] getNet]
   }
+  if {$feed eq ""} { utl::error FLW 981 "[$inst getName]: no feed net with room" }
+
+  # The SRAM's own buffer, at the middle of its clock pins
+  set name [$inst getName]
+  regsub -all {[^A-Za-z0-9_]} $name _ base
+  set buffer [odb::dbInst_create $block $clock_master clkbuf_sram_$base]
+  set net [odb::dbNet_create $block clknet_sram_$base]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $feed]
+  [$buffer findITerm X] connect $net
+  set sum_x 0
+  set sum_y 0
   foreach pin {A_CLK A_BIST_CLK} {
-    [$inst findITerm $pin] connect $net
+    set iterm [$inst findITerm $pin]
+    $iterm connect $net
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  utl::info FLW 982 "[$inst getName] clocked from [$net getName], [dict get $leaves $leaf] read registers on $leaf"
+  set box [$inst getBBox]
+  set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - 3 * round(3.78 * $dbu) : [$box yMax] + 2 * round(3.78 * $dbu)}]
+  $buffer setLocation [expr {$sum_x / 2}] $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 982 "$name clocked by [$buffer getName] from $feed, which feeds [dict get $feeds $feed] of its [tcl::mathop::+ {*}[dict values $feeds]] read registers"
 }
 
 # Pull leaf buffers back to their registers

@@ -57,8 +57,30 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 10.0 -pitch 117.5 -spacing 48.7
 add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -pitch 117.5 -spacing 48.75 -offset 100.0 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -offset [expr {$inner_low + 6.0}] -number_of_straps 1 -pitch $::side -nets VDD
 add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -offset [expr {$inner_low + 17.0}] -number_of_straps 1 -pitch $::side -nets VSS
+# Each such line moves off the tap's centre, by less than the tap's 40 um,
+# until it clears the regular lines by 6 um: at the middle of the edge it
+# came 4.36 um from a regular line over 2,057 um, under TopMetal2's 5 um for
+# wide lines side by side (TM2.bR).
+proc clear_of_regular_lines {centre} {
+  foreach step {0 0.5 -0.5 1 -1 1.5 -1.5 2 -2 2.5 -2.5 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12} {
+    set low [expr {$centre + $step - 5.0}]
+    set high [expr {$centre + $step + 5.0}]
+    set clear 1
+    foreach first {100.0 158.75} {
+      set k [expr {floor(($low - $first) / 117.5)}]
+      foreach j {-1 0 1 2} {
+        set line_low [expr {$first + ($k + $j) * 117.5}]
+        set line_high [expr {$line_low + 10.0}]
+        if {$line_low < $high + 6.0 && $line_high > $low - 6.0} { set clear 0 }
+      }
+    }
+    if {$clear} { return [expr {$centre + $step}] }
+  }
+  utl::error FLW 986 "no clear place for a corner line near $centre um"
+}
 foreach fraction {0.25 0.5 0.75} net {VDD VSS VDD} {
-  set centre [expr {$fraction * $::half}]
+  set centre [clear_of_regular_lines [expr {$fraction * $::half}]]
+  utl::info FLW 987 [format "corner %s line at %.2f um (tap centre %.2f um)" $net $centre [expr {$fraction * $::half}]]
   add_pdn_stripe -grid top -layer TopMetal1 -width 10.0 -offset [expr {$centre - 5.0}] -number_of_straps 1 -pitch $::side -nets $net
   add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -offset [expr {$centre - 5.0}] -number_of_straps 1 -pitch $::side -nets $net
 }
