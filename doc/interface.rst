@@ -136,6 +136,8 @@ strobe while arming                         refused, ``STROBE_ERR``
 strobe during power-down                    refused from the cycle after ``tx_ready`` clears, ``STROBE_ERR``
 strobe while a replay is still running      refused, because ``ready`` is low
 BIST start while an event is armed          refused, ``BIST_ERR``
+BIST start while a replay is still running  refused, ``BIST_ERR``, until the cycle after every
+                                            partition's ``busy`` is seen low
 host arm while BIST runs                    refused, ``ARM_ERR``
 memory access while BIST runs               ERROR response
 profile access while an arm reads profiles  the access waits until the arm has ended

@@ -1,5 +1,9 @@
 # Top placement
-export PLACE_DENSITY          = 0.50
+# Keep the corner's logic together. At 0.50 one run spread it over the
+# whole corner in the placer's last iterations (legalised wirelength 5.97 m
+# against 3.37 m in the run before, -1.9 ns after the tree against -0.45);
+# the corner has room to spare and its routing never overflowed.
+export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 # Undo the placer's own buffering after each timing-driven step, so that the
 # clamps and stage registers still drive their partition pins directly when

@@ -106,8 +106,12 @@ module txbf_access_controller (
           end
         end
         WAIT_MEMORY: begin
+          // Load the read data in every cycle of the wait, so that the
+          // acknowledge, which crosses up to 3 mm of the arms, steers only
+          // the state and not the 32 data registers' enables. The last load
+          // is the one at the acknowledge.
+          command_rdata <= mem_rdata[32 * partition +: 32];
           if (mem_ack[partition]) begin
-            command_rdata <= mem_rdata[32 * partition +: 32];
             command_done  <= 1'b1;
             mem_req       <= 4'h0;
             state         <= IDLE;

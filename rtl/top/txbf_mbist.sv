@@ -41,7 +41,20 @@ module txbf_mbist (
   logic [3:0] done_q;
   logic [15:0] fail_q;
 
-  assign event_refused = start_request & (armed | arming | (|partition_busy) | bist_busy | ~tx_ready);
+  // Refuse a start while any partition is busy, by the busy flags registered
+  // where they arrive (one cycle late). Every replay begins with a strobe,
+  // which starts the next arm at once, so arming covers the cycles before a
+  // partition's busy flag is seen.
+  logic busy_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= |partition_busy;
+    end
+  end
+
+  assign event_refused = start_request & (armed | arming | busy_q | bist_busy | ~tx_ready);
   assign accept        = start_request & ~event_refused;
   assign bist_busy     = state != IDLE;
 
