@@ -37,7 +37,8 @@ GRT_INPUTS      = $(STAMPS)/cts.stamp flow/$(BLOCK)/route.mk $(wildcard flow/$(B
 ROUTE_INPUTS    = $(STAMPS)/grt.stamp flow/$(BLOCK)/route.mk
 FINAL_INPUTS    = $(STAMPS)/route.stamp flow/$(BLOCK)/route.mk \
   $(if $(filter txbf_top,$(BLOCK)),$(PARTITION_GDS))
-ECO_INPUTS      = $(STAMPS)/final.stamp flow/common/eco.tcl \
+ECO_SCRIPT     ?= flow/common/eco.tcl
+ECO_INPUTS      = $(STAMPS)/final.stamp $(ECO_SCRIPT) \
   $(wildcard flow/$(BLOCK)/eco.mk flow/$(BLOCK)/eco_constraints.tcl)
 VIEWS_INPUTS    = $(STAMPS)/eco.stamp flow/$(BLOCK)/views.tcl $(SDC_FILES)
 
@@ -102,7 +103,7 @@ eco: final
 	  env ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_CONSTRAINTS=$(ECO_CONSTRAINTS) \
-	  $(ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_eco \
 	  do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Views for the top, one corner a session

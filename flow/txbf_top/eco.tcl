@@ -1,0 +1,258 @@
+# Top: timing and electrical ECO on the routed database
+
+# The partition's ECO (flow/common/eco.tcl) routes the whole block again.
+# At the top that detailed route stalled on three markers in its stubborn
+# tiles iterations (T13, over 90 minutes), where the first route had
+# cleared every marker in three iterations. This one keeps every wire whose
+# net kept its pins, drops the wires of nets that repair changed or moved,
+# and of nets on ports and macro pins, and routes those from their guides.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+# Read the block's constraints with the tree built
+set ::clock_tree_built 1
+source $::env(ECO_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+
+# Take the fill out, so that new and resized cells find room
+remove_fillers
+
+# Time the routed wires as the final report extracts them
+proc extract_wires {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+# Time the routed wires by the final stage's extraction of them. Extracting
+# here would drop the router's patches from the wires that this ECO keeps:
+# T13's first try then began its detailed route with 429,000 markers.
+read_spef $::env(RESULTS_DIR)/6_final.spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Record each net's pins and their places, to find the nets that a later
+# legalisation changes
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set members {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend members "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y,[[$iterm getInst] getMaster]"
+    }
+    dict set pins [$net getName] [lsort $members]
+  }
+  return $pins
+}
+
+set before_repair [net_pins]
+
+# Keep every unchanged cell where it is
+set unchanged {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+
+# Repair slew, capacitance, setup and hold. The margins cover the 12% more
+# wire capacitance that sign-off reads at the slow corner.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Size up each buffer that still drives more than 85% of its limit. Repair
+# left a sg13g2_buf_1 on 300 fF of detour round the banks, 335 fF at
+# sign-off's slow corner.
+set_max_capacitance 0.255 [current_design]
+set report $::env(RESULTS_DIR)/7_eco_capacitance.rpt
+sta::redirect_file_begin $report
+report_check_types -max_capacitance -violators
+sta::redirect_file_end
+set sized 0
+foreach line [split [read [open $report]] "\n"] {
+  if {![regexp {^(\S+)/X\s} $line -> name]} continue
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![string match "sg13g2_buf_1" [[$inst getMaster] getName]]} continue
+  replace_cell $name sg13g2_buf_4
+  incr sized
+}
+utl::info FLW 993 "sized up $sized buffers near their capacitance limit"
+
+# Legalise the new and resized cells, then free the rest again
+detailed_placement
+foreach inst $unchanged {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Drop the wires of the nets whose pins changed or moved, and of every net
+# on a port or a macro pin, and route them. The router reads back its own
+# off-grid access to port and macro pins on the routed block as
+# non-orthogonal wires and stops (DRT-1010, on tx_sym ports and SRAM inputs
+# in T13).
+proc on_port_or_macro {net} {
+  if {[llength [$net getBTerms]] > 0} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+set dropped 0
+dict for {name members} [net_pins] {
+  set net [[ord::get_db_block] findNet $name]
+  if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq $members \
+      && ![on_port_or_macro $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+utl::info FLW 991 "$dropped nets to route again"
+global_route -end_incremental
+global_connect
+# Stop the router after 12 iterations, report the markers left every four,
+# and route the nets in any marker left again from their guides, for up to
+# two more rounds. In T13 two markers outlived 40 iterations, the later ones
+# taking over 15 minutes each.
+set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 \
+  -droute_end_iter 12 -drc_report_iter_step 4]
+proc marker_nets {report} {
+  set names {}
+  if {![file exists $report]} { return $names }
+  foreach line [split [read [open $report]] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} { lappend names [string map {\\ {}} $name] }
+    }
+  }
+  return [lsort -unique $names]
+}
+# Move the cells under each marker apart. In T13 a short between two nets'
+# pin access on Metal2 and Via1 outlived three routes of its nets: the
+# conflict lay in where two cells stood, not in the wires.
+proc marker_boxes {report} {
+  set boxes {}
+  if {![file exists $report]} { return $boxes }
+  foreach line [split [read [open $report]] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  return [lsort -unique $boxes]
+}
+proc move_marker_cells {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names [marker_nets $report]
+  set cells {}
+  foreach box [marker_boxes $report] {
+    lassign $box x1 y1 x2 y2
+    set lx [expr {round(($x1 - 2.0) * $dbu)}]
+    set ly [expr {round(($y1 - 2.0) * $dbu)}]
+    set ux [expr {round(($x2 + 2.0) * $dbu)}]
+    set uy [expr {round(($y2 + 2.0) * $dbu)}]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set b [$inst getBBox]
+        if {[$b xMax] < $lx || [$b xMin] > $ux || [$b yMax] < $ly || [$b yMin] > $uy} continue
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  if {[dict size $cells] == 0} { return {} }
+
+  # Move the buffers among them, or else all of them, two rows up, and let
+  # legalisation find them a place there. Padding alone left the cells where
+  # they stood in T13.
+  set buffers [dict filter $cells script {name inst} {string match "sg13g2_buf_*" [[$inst getMaster] getName]}]
+  if {[dict size $buffers] > 0} { set cells $buffers }
+  set row [expr {round(3.78 * $dbu)}]
+  dict for {name inst} $cells {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + 2 * $row}]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -instances [dict keys $cells] -left 3 -right 3
+  detailed_placement
+  set_placement_padding -instances [dict keys $cells] -left 0 -right 0
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set nets {}
+  dict for {name inst} $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+  }
+  utl::info FLW 996 "moved [dict size $cells] cells under markers: [join [dict keys $cells] { }]"
+  return $nets
+}
+proc route_until_clean {route_args} {
+  detailed_route {*}$route_args
+  for {set round 1} {$round <= 2} {incr round} {
+    set report $::env(REPORTS_DIR)/7_eco_drc.rpt
+    set names [marker_nets $report]
+    if {$names eq {}} return
+    utl::info FLW 995 "round $round: routing again [llength $names] nets in markers: [join [lrange $names 0 9] { }]"
+    global_route -start_incremental
+    set nets [move_marker_cells $report]
+    foreach name $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL"} { lappend nets $net }
+    }
+    foreach net [lsort -unique $nets] {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    global_connect
+    detailed_route {*}$route_args
+  }
+}
+route_until_clean $route_args
+
+# Repair antennas, legalise the diodes, and route what they moved, for up to
+# three rounds
+for {set round 1} {$round <= 3} {incr round} {
+  set before [net_pins]
+  if {![repair_antennas]} break
+  detailed_placement
+  set moved 0
+  dict for {name members} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr moved
+  }
+  utl::info FLW 992 "antenna round $round: $moved nets changed"
+  route_until_clean $route_args
+}
+
+# Fill again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the database before extraction, which drops the router's patches
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Report the result on freshly extracted wires
+extract_wires 7_eco_after
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
