@@ -24,6 +24,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every top flop for its scan twin before the power grid and stitches chains 16 to 19 after the first global placement"
 
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes a transfer on htrans[1] alone, as the interface description says: NONSEQ and SEQ are both transfers, and IDLE and BUSY both get the zero-wait OKAY response"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -41,8 +47,8 @@ reason = "the power manager's request has no clock and is synchronized on tx_clk
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.xfer_request", "u_bridge.ack", "u_bridge.event_request", "u_bridge.event_ack", "u_bridge.alive", "u_bridge.bist_busy_q", "u_power.tx_ready", "u_sequencer.armed", "u_sequencer.armed_index", "u_sequencer.arming", "u_sequencer.replaying"]
-reason = "each is a register in its own domain and passes a two-stage synchronizer; the armed index changes only at the start of an arm, long before armed rises"
+from = ["u_bridge.xfer_request", "u_bridge.ack", "u_bridge.event_request", "u_bridge.event_ack", "u_bridge.alive", "u_bridge.bist_busy_q", "u_power.tx_ready", "u_sequencer.armed", "u_sequencer.armed_index", "u_sequencer.arming", "u_mbist.busy_q"]
+reason = "each is a register in its own domain and passes a two-stage synchronizer; the armed index changes only at the start of an arm, long before armed rises. The replay flag u_sequencer.replaying and the BIST controller's busy_q both register the partitions' busy flags, and synthesis keeps one register of the two, named u_mbist.busy_q"
 
 # Data held across a synchronized handshake
 [[crossing]]
