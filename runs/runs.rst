@@ -28,12 +28,26 @@ R10     partition      ECO          +0.165    0          +0.080    0          9,
 R11     partition      ECO          -0.209    -1.134     +0.071    0          not run   discarded (10)
 R12     partition      ECO          +0.167    0          +0.081    0          not run   48.4%
 R13     partition      ECO          +0.081    0          +0.077    0          see (11)  48.4%
+R14     partition      ECO          +0.11     not read   -0.11     0          not run   discarded (20)
+R15     partition      ECO          -0.068 s  -0.126 s   -0.0001 s 0          not run   discarded (20)
+R16     partition      ECO          -0.030 s  -0.030 s   -0.011 s  0          not run   discarded (20)
 T1      top            placement    -3.460    -1,452.94  -0.004    not run    not run   194,680 um2, 49.4%
 T6      top            placement    -0.637    -3.73      +0.020    not run    not run   234,589 um2, 49.7%
 T6c     top            placement    0.000     0          +0.020    not run    not run   234,589 um2, 49.7%
 T8      top            global route not read  not read   not read  31,387     not run   50-um strips (12)
 T10     top            clock tree   -2.517    -1,290.23  +0.051    290 (13)   not run   80-um strips
 T10     top            final, GDS   -2.064    -544.89    -0.257    290 (13)   0 (14)    21,045 cells
+T10r    top            final        -1.531    -54.53     -0.269    290        0         timed again (15)
+T11     top            placement    -0.12     not read   +0.02     not run    not run   3.37 m wire (16)
+T11     top            clock tree   -0.454    -11.71     +0.050    not run    not run
+T11     top            global route -2.953    -72.58     -1.031    271        not run   (17)
+T12     top            placement    -1.73     not read   +0.02     not run    not run   5.97 m wire (18)
+T12     top            clock tree   -1.918    -146.09    +0.050    not run    not run   stopped
+T13     top            placement    -0.03     not read   +0.02     not run    not run   3.30 m wire (19)
+T13     top            clock tree   -0.013    -0.02      +0.049    not run    not run
+T13     top            global route -0.916    -61.19     -0.561    299        not run   (17)
+T13     top            final, GDS   -0.314    -2.95      -0.048    299        0         sign-off run (21)
+T13b    top            ECO          -0.846    -31.49     +0.042    299        1 marker  not used (22)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -93,3 +107,48 @@ buffers of the ECO; the abstract is the same file.
 links of flow/txbf_top/links.tcl were added to the routed database by
 flow/txbf_top/supply_eco.tcl before the GDS was written; sign-off was not
 run on it.
+
+(15) T10's routed database timed again in a fresh session on the flow's
+extraction, with the constraints of commit ``a6192c0`` (``scan_en`` and the
+scan data pins out of setup repair) and the port budgets at the registers'
+mean clock arrival. The worst paths: the profile SRAMs' read paths (-1.53
+ns, read registers up to 900 um from the SRAM and the SRAM clocked 0.9 ns
+after them), the AHB-Lite read data from the access controller (-0.89 ns
+under the 7-ns crossing bound), and the partitions' outputs into the top's
+logic.
+
+(16) Commit ``2fbea71``: the profile SRAMs' interface registers beside their
+pins, one clock buffer for each SRAM. Placement and tree figures are the
+flow's own on placement parasitics; the T11 column for the tree is after its
+repair.
+
+(17) The flow's report on global-route parasitics, which read the clock
+nets about 0.7 ns slower than the tree step and gave hold misses at the slow
+corner too. T10 read -3.98 ns there and -2.06 ns once routed and
+extracted.
+
+(18) The RTL of commit ``1e0069c`` at a placement density of 0.50: the
+placer's last iterations spread the corner's logic over the whole corner
+(legalised wirelength 5.97 m). The run was stopped after the tree.
+
+(19) Commit ``1e0069c``: that RTL at a placement density of 0.60.
+
+(20) Trials to mend R13's two shift-mode hold misses in the ECO, each run
+from R13's routed database and timed by sign-off's slack check alone
+(figures marked s): R14 timed the control inputs' hold from 0.1 ns before
+the registers' mean clock arrival, and repair then inserted nothing
+(RSZ-0064); R15 added a delay cell ahead of each register pin left under
+the hold margin, and the hold buffers of R14's wider margin broke setup
+on ``mem_wdata[3]`` (-0.068 ns); R16, with R13's margin and the delay cells
+for paths under 0.15 ns, still missed both (-0.030 ns setup on
+``mem_wdata[3]``, -0.011 ns hold on ``mem_wdata[24]``). The ECO was put
+back as in R13 and run again.
+
+(21) T13 as routed, with fill and GDS, before the ECO; the figures are the
+flow's final report on its own extraction. The top's sign-off run is on
+this database.
+
+(22) The top's ECO script on T13 (record *Top level through clock tree and
+routing*): one marker, a short of three shapes, was left, and the nets
+that repair created were timed without wire load.
+

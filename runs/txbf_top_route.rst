@@ -102,3 +102,158 @@ TopMetal2 check on that GDS finds one TM2.bR miss: the corner's VSS line at
 half of n runs 4.36 um from a regular strap over 2,057 um. The top's own
 sign-off was not run on this GDS, nor its ECO, flat timing or clock tree
 report.
+
+T10 timed again, and its causes
+-------------------------------
+
+T10's routed database was timed again in a fresh session with the
+constraints of commit ``a6192c0`` and the port budgets at the registers'
+mean clock arrival (run T10r). The flow's own final report had read -2.06
+ns; the session read -1.53 ns, TNS -54.5 ns, and -0.27 ns of hold at the
+fast corner. By endpoint:
+
+- The profile SRAMs' read paths (-1.53 ns). The placer had spread each
+  SRAM's 64 read registers over up to 900 um, so ``A_DOUT`` drove up to
+  0.33 pF through four buffers (its limit is 64 fF), and the tree builder
+  put them on as many leaves as there were registers; the SRAM hung below
+  the leaf that held two of them and was clocked 0.9 ns after the register
+  of its worst path::
+
+      4.934 ^ u_lane0.u_sram.u_macro/A_CLK
+      6.022  10.956 ^ u_lane0.u_sram.u_macro/A_DOUT[16]
+      ...    12.350 ^ u_lane0.u_sram.rdata[16]$_DFF_P_/D
+             -1.531   slack (VIOLATED)
+
+- The AHB-Lite read data from the access controller (-0.89 ns against the
+  7-ns crossing bound), through x1 cells at 0.5 to 1.0 ns of slew that no
+  repair had seen after routing.
+- The partitions' outputs (``busy``, ``mem_ack``) into the top's logic, up
+  to 1.5 mm across the arm.
+
+A trial of the ECO stage on T10 (repair on the extracted wires) took setup
+from -1.53 to -1.23 ns, all on the SRAM read paths, with 153 hold buffers;
+the rebuffering moves found no place for their buffers (RSZ-0075). The
+trial was stopped in its detailed route.
+
+T11 to T13
+----------
+
+T11 (commit ``2fbea71``) moves every register on a profile SRAM pin beside
+that pin after global placement, as the partition does, and gives each
+SRAM a clock buffer of its own beside its clock pins, fed two levels above
+the leaves that clock most of its read registers::
+
+    [INFO FLW-0956] moved 428 profile SRAM interface registers beside their pins
+    [INFO FLW-0982] u_lane0.u_sram.u_macro clocked by clkbuf_sram_u_lane0_u_sram_u_macro from clknet_6_22_0_tx_clk_regs, which feeds 13 of its 64 read registers
+
+A first form hung each SRAM on the deepest clock net above all its read
+registers' leaves; one SRAM then landed on the tree's root net, 1.5 ns
+early and at 0.6 ns of slew, so it was replaced before routing. After the
+tree the read paths had +1.25 and +0.85 ns, and the worst paths were the
+partitions' ``busy`` and ``mem_ack`` into the BIST start decision and the
+access controller's read-data enables (-0.45 ns). The RTL of commit
+``1e0069c`` registers the busy flags before the BIST controller's decision
+and loads the read data in every cycle of the wait, so that the
+acknowledge steers only the state.
+
+T12 built that RTL with the same flow. Its placer spread the corner's logic
+over the whole corner in its last iterations (the wirelength went from 3.18
+to 5.95 m in nine iterations; 3.37 m in T11), and the tree ended at -1.92
+ns, so it was stopped. At a placement density of 0.60 (T13) the logic stays
+together (3.30 m) and the tree ended at -0.013 ns, TNS -0.02 ns.
+
+T11 was also taken through detailed routing and fill, for an early trial of
+the layout checks. Its routed timing on the flow's extraction was -2.70 ns,
+on two SRAM BIST inputs: ``bist_write_q`` sat beside its SRAM pin, but the
+inverter it drives towards ``A_BIST_REN`` stayed where global placement had
+put it, so an x1 register drove 0.27 pF and the inverter 0.21 pF, at 1.7 ns
+of slew. The other paths were within -0.38 ns.
+
+T13 through routing, and its ECO
+--------------------------------
+
+T13's global route left 299 overflows at the bottom arm's symbol pins, as
+before, and the detailed router cleared every marker in three iterations,
+with no antenna violation left. The final report on the flow's extraction::
+
+    [INFO FLW-0989] slow corner, setup: worst slack -0.314 ns, total -2.952 ns
+    [INFO FLW-0989] fast corner, hold: worst slack -0.048 ns, total -0.413 ns
+
+The setup misses are in the event table's term logic and a lane's delay
+sums, fed from the bridge's write data (-0.31 to -0.14 ns, 9 endpoints);
+the hold misses are scan data pins (-0.05 ns).
+
+The partition's ECO stage routes the whole block again. At the top that
+detailed route stalled on two or three markers, the later iterations
+taking over 15 minutes each, so it was stopped after 90 minutes. The top's
+own ECO script (flow/txbf_top/eco.tcl) keeps the wires of nets whose pins
+did not change. A first try stopped at once: the router reads back its own
+off-grid access to port and macro pins as non-orthogonal wires (DRT-1010,
+on ``tx_sym`` ports and SRAM inputs), so it now also routes every net on a
+port or macro pin again (2,666 nets). A second try began with 429,000
+markers, because the extraction at the start of the script dropped the
+router's patches from every kept wire; it now reads the final stage's SPEF
+instead. The third (T13b) left one marker of three shapes, a short between
+``_06687_`` and ``net6301`` at (988.22, 375.86) on Metal2 and Via1, at the
+B1 pin of ``_13442_``; it outlived two further routes of the nets, with the
+buffer on ``net6301`` moved two rows up, in each of three antenna rounds.
+Its timing was worse than before the ECO::
+
+    [INFO FLW-0989] slow corner, setup: worst slack -0.846 ns, total -31.494 ns
+    [INFO FLW-0989] fast corner, hold: worst slack 0.042 ns, total 0.000 ns
+
+The worst path runs through ``fanout12064``, an x1 buffer that the ECO's
+fanout repair put on 0.16 pF (0.87 ns): the ECO times the nets it creates
+without wire load, since only the final stage's SPEF is read, so repair
+saw +0.2 ns where the routed result is -0.85 ns. T13b was not taken further,
+and the top's sign-off runs on T13 as routed, before the ECO.
+
+T11's layout trial
+------------------
+
+The layout checks of sign-off ran on T11's routed GDS (before T13 existed):
+placement, grid, routing and macros passed; antenna failed on two nets
+(ratios 356 and 314 against 200; T11 had no antenna repair after its last
+route); LVS ended in an error, since the partition's own sign-off run is not
+a pass (``inside/txbf_partition: nothing shows that this macro is clean``).
+Its DRC had not finished after 2 h 45 min on four cores and was stopped.
+
+T13's sign-off
+--------------
+
+``signoff run`` on T13 as routed, every check but DRC (``--only``, so the
+verdict is PARTIAL at best). After the first run, three items of the
+configuration were corrected (``htrans[0]`` listed as unread, the merged
+replay register named in the synchronizer entry, ``hresetn`` declared an
+asynchronous reset) and the top's GDS was merged again with the rebuilt
+R13 partition GDS, which the partition's own run had judged. The second
+run (``--record``) ended ``SIGNOFF FAIL txbf_top (not signed off): 23
+passed; failed: ir; open: mutants, slack, clocks, electrical, levels; not
+run: drc``, the open items being those of signoff/pending::
+
+    OPEN  slack        setup/func/slow_1p08V_125C: -0.77421 ns, u_mbist.state[0]$_DFFE_PN0P_/Q to u_lane0.d_sum[12]$_DFFE_PN0P_/D; 168 of 4917 endpoints miss
+                       hold/func/fast_1p32V_m40C: -0.039069 ns, u_lane0.arm_delay[1]$_DFF_PN0_/Q to u_lane0.arm_delay[3]$_DFF_PN0_/SCD; 17 of 4923 endpoints miss
+    OPEN  electrical   slew/func/slow_1p08V_125C: 66 pins over; worst _09112_/B 5.246 ns (at most 2.507)
+    OPEN  clocks       slew/func/typ_1p20V_25C: 380.44 ps (at most 150), g_stage[3].u_stage.control_q$_DFF_PN1_/CLK; 9 of 2071 pins over
+    FAIL  ir           drop/VSS: 3.9964 % (at most 1.2), 48 mV at diode_g_clamp__3___u_clamps_u_control_g_bit__38___g_low_u_gate_A (4011.6, 49.14)
+                       drop/VDD_TX: 5.8371 % (at most 1.2), 70 mV at u_part1 (1044.21, 2660.91)
+                       drop/VDD: 4.2079 % (at most 1.2), 50.5 mV at clkload13 (746.86, 2138.98)
+    OPEN  mutants      25 of 30 caught
+
+LVS passed, with the partition and the SRAMs as black boxes (the partition
+by its own run's LVS). VDD_TX passed in the first run and fails in this
+one, whose partition GDS the partition's own run had judged, likely because
+only now the partitions' own current is counted; it has a pending row
+since; levels is open because the partition's run is. Routing and antenna passed, as did bench, coverage,
+equivalence, gate-level simulation, crossings, structure, placement, grid,
+power, macros and the constraint checks.
+
+The project's own scripts on T13: all 20 scan chains shift; TopMetal2
+spacing passes at both levels; the top's channels pass (19,059 cells);
+flat timing fails (setup -0.937 ns, hold -0.074 ns; the partitions' outputs
+read up to 0.52 ns worse flat than by their views); the isolation run
+fails on ``scan_out[17]``, the end of top chain 17 (``u_lane1.arm_delay[13]``, whose data likely comes from the profile SRAM that the run leaves unwritten; not confirmed), unknown from the 12th clock edge on, while every
+``tx_sym`` bit holds idle throughout. Clock trees at the slow corner:
+``tx_clk`` registers 3.74 to 5.08 ns (mean 4.31 ns), partition clock pins
+2.24 to 2.60 ns with 1.82 ns more inside, ``hclk`` registers 0.65 to 0.89
+ns.
