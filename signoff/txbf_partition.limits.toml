@@ -51,3 +51,10 @@ min = 4.0
 [[goal]]
 figure = "bench_max_gap_cycles"
 max = 0
+
+# outline at RTL freeze: 48% utilization of the partition's cells and its
+# four banks gives a 1,988 x 1,035 um die (2.057 mm2); about 1% is left for
+# closure, and no more, so the utilization target is held
+[[goal]]
+figure = "die_area_um2"
+max = 2.08e6

@@ -107,3 +107,10 @@ min = 4.0
 [[goal]]
 figure = "bench_max_gap_cycles"
 max = 0
+
+# outline at RTL freeze: the L's bounding box, set by the two arms of
+# partitions at 48% utilization and their strips (4.24 x 4.24 mm,
+# 17.96 mm2); about 2% is left, what a 1% longer partition would add
+[[goal]]
+figure = "die_area_um2"
+max = 1.83e7
