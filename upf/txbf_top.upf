@@ -39,23 +39,24 @@ foreach part {0 1 2 3} {
     -elements [list u_part$part/sym] \
     -clamp_value 0 \
     -isolation_power_net VDD -isolation_ground_net VSS \
-    -isolation_signal isolate_symbol[$part] -isolation_sense high \
+    -isolation_signal isolate_symbol\[$part\] -isolation_sense high \
     -location parent
   set_isolation iso_control_$part -domain PD_TX \
     -elements [lrange $outputs 1 end] \
     -clamp_value 0 \
     -isolation_power_net VDD -isolation_ground_net VSS \
-    -isolation_signal isolate_control[$part] -isolation_sense high \
+    -isolation_signal isolate_control\[$part\] -isolation_sense high \
     -location parent
   set_isolation iso_fail_$part -domain PD_TX \
     -elements [list u_part$part/bist_fail] \
     -clamp_value 1 \
     -isolation_power_net VDD -isolation_ground_net VSS \
-    -isolation_signal isolate_control[$part] -isolation_sense high \
+    -isolation_signal isolate_control\[$part\] -isolation_sense high \
     -location parent
-  use_interface_cell iso_symbol_cells_$part -strategy iso_symbols_$part -domain PD_TX -lib_cells {sg13g2_and2_1}
-  use_interface_cell iso_control_cells_$part -strategy iso_control_$part -domain PD_TX -lib_cells {sg13g2_and2_1}
-  use_interface_cell iso_fail_cells_$part -strategy iso_fail_$part -domain PD_TX -lib_cells {sg13g2_or2_1}
+  # Timing repair sizes clamps up, so both drive strengths of each gate are listed
+  use_interface_cell iso_symbol_cells_$part -strategy iso_symbols_$part -domain PD_TX -lib_cells {sg13g2_and2_1 sg13g2_and2_2}
+  use_interface_cell iso_control_cells_$part -strategy iso_control_$part -domain PD_TX -lib_cells {sg13g2_and2_1 sg13g2_and2_2}
+  use_interface_cell iso_fail_cells_$part -strategy iso_fail_$part -domain PD_TX -lib_cells {sg13g2_or2_1 sg13g2_or2_2}
 }
 
 # No level shifters: both rails are 1.2 V

@@ -5,7 +5,8 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here="$root/tests/isolation"
 build=${ISOLATION_BUILD:-$root/build/isolation}
-netlist=${ISOLATION_NETLIST:-$build/txbf_top_place.v}
+database=$root/build/txbf_top/results/6_final.odb
+netlist=${ISOLATION_NETLIST:-$root/build/txbf_top/results/6_final.v}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 start=$SECONDS
 
@@ -15,9 +16,10 @@ for tool in iverilog vvp python3; do
 done
 mkdir -p "$build"
 if [[ ! -f $netlist && -z ${ISOLATION_NETLIST:-} ]]; then
-  echo "isolation: writing the placed top netlist from build/txbf_top/results/3_place.odb"
+  netlist=$build/txbf_top_final.v
+  echo "isolation: writing the final top netlist from $database"
   command -v openroad >/dev/null || { echo "isolation: openroad not found" >&2; exit 1; }
-  echo "read_db $root/build/txbf_top/results/3_place.odb
+  echo "read_db $database
 write_verilog $netlist" > "$build/write_netlist.tcl"
   openroad -no_init -threads 4 -exit "$build/write_netlist.tcl" > "$build/write_netlist.log" 2>&1 \
     || { tail -20 "$build/write_netlist.log"; echo "isolation: netlist export failed" >&2; exit 1; }

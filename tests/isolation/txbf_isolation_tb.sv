@@ -9,6 +9,8 @@ module txbf_isolation_tb;
   localparam int AHB_WAIT_LIMIT = 2000;
   localparam int POWER_LIMIT = 400;
   localparam int OFF_CYCLES = 50;
+  localparam int POWER_CYCLES = 5;
+  localparam real TX_RESET_LENGTH = 40.0;
 
   localparam logic [15:0] ADDR_ID          = 16'h0000;
   localparam logic [15:0] ADDR_STATUS      = 16'h0004;
@@ -121,6 +123,8 @@ module txbf_isolation_tb;
   int good_edge = -1;
   int reset_assert_edge = -1;
   int reset_release_edge = -1;
+  int tx_reset_edge = -1;
+  int tx_release_edge = -1;
 
   always @(posedge tx_clk) tx_edge++;
 
@@ -157,6 +161,8 @@ module txbf_isolation_tb;
   always @(posedge pm_tx_req) if (checking) good_edge = tx_edge;
   always @(negedge dut.u_part0.rst_n) if (checking) reset_assert_edge = tx_edge;
   always @(posedge dut.u_part0.rst_n) if (checking) reset_release_edge = tx_edge;
+  always @(negedge tx_rst_n) if (checking) tx_reset_edge = tx_edge;
+  always @(posedge tx_rst_n) if (checking) tx_release_edge = tx_edge;
 
   always @(posedge pm_tx_ack) begin
     if (checking) begin
@@ -179,6 +185,8 @@ module txbf_isolation_tb;
     reset_assert_edge = -1;
     reset_release_edge = -1;
     release_edge = -1;
+    tx_reset_edge = -1;
+    tx_release_edge = -1;
   endfunction
 
   // Check the order of one interval against the power sequence
@@ -191,6 +199,8 @@ module txbf_isolation_tb;
     if (window_index == 0) return;
     $display("isolation:   request E%0d, ack low E%0d, reset E%0d, power-good E%0d, reset release E%0d, request clear E%0d, ack high E%0d",
              request_edge, ack_fall_edge, reset_assert_edge, good_edge, reset_release_edge, release_edge, ack_rise_edge);
+    if (tx_reset_edge >= 0)
+      $display("isolation:   tx_rst_n low E%0d, high E%0d, inside the interval", tx_reset_edge, tx_release_edge);
     $display("isolation:   %0d symbols were not idle in the cycle before the interval", active_before);
     if (ack_fall_edge - request_edge != 4)
       fail($sformatf("pm_tx_ack fell %0d edges after the isolation request, the power sequence gives 4",
@@ -387,9 +397,13 @@ module txbf_isolation_tb;
 
   // Power manager
   task automatic power_up();
-    int count;
     $display("isolation: pm_tx_req high at edge %0d", tx_edge);
     pm_tx_req = 1'b1;
+    wait_ack_high();
+  endtask
+
+  task automatic wait_ack_high();
+    int count;
     count = 0;
     while (pm_tx_ack !== 1'b1 && count < POWER_LIMIT) begin
       @(negedge tx_clk);
@@ -411,6 +425,32 @@ module txbf_isolation_tb;
     if (pm_tx_ack !== 1'b0) fail("pm_tx_ack never fell");
     else $display("isolation: pm_tx_ack low at edge %0d, VDD_TX off", tx_edge);
     repeat (OFF_CYCLES) @(negedge tx_clk);
+  endtask
+
+  // Pulse tx_rst_n for its minimum length with VDD_TX off. With
+  // power_good_in_reset, pm_tx_req rises while the reset is still low.
+  task automatic reset_while_off(input bit power_good_in_reset);
+    power_down();
+    #0.37;
+    $display("isolation: tx_rst_n low at edge %0d, VDD_TX off", tx_edge);
+    tx_rst_n = 1'b0;
+    if (power_good_in_reset) begin
+      #(TX_RESET_LENGTH / 2);
+      $display("isolation: pm_tx_req high at edge %0d, tx_rst_n still low", tx_edge);
+      pm_tx_req = 1'b1;
+      #(TX_RESET_LENGTH / 2);
+    end else begin
+      #(TX_RESET_LENGTH);
+    end
+    tx_rst_n = 1'b1;
+    $display("isolation: tx_rst_n high at edge %0d", tx_edge);
+    if (power_good_in_reset) begin
+      wait_ack_high();
+    end else begin
+      repeat (OFF_CYCLES) @(negedge tx_clk);
+      if (pm_tx_ack !== 1'b0) fail("pm_tx_ack rose after tx_rst_n with pm_tx_req low");
+      power_up();
+    end
   endtask
 
   // Power down in mid-replay, the given number of cycles after the strobe
@@ -478,10 +518,18 @@ module txbf_isolation_tb;
     if (pm_tx_ack !== 1'b0) fail("pm_tx_ack rose for a withdrawn request");
     power_up();
     repeat (20) @(negedge tx_clk);
+
+    // tx_rst_n while VDD_TX is off, released before and after power-good
+    $display("isolation: power cycle 4, tx_rst_n pulsed with VDD_TX off");
+    reset_while_off(1'b0);
+    repeat (20) @(negedge tx_clk);
+    $display("isolation: power cycle 5, power-good while tx_rst_n is low");
+    reset_while_off(1'b1);
+    repeat (20) @(negedge tx_clk);
     checking = 1'b0;
 
     // Summary
-    if (window_index < 3) fail($sformatf("only %0d power cycles were checked", window_index));
+    if (window_index < POWER_CYCLES) fail($sformatf("only %0d power cycles were checked", window_index));
     $display("isolation: %0d intervals, %0d cycles, %0d symbol bits and %0d clamp outputs checked",
              window_index + 1, total_cycles, symbol_bits, clamp_bits);
     $display("isolation: %0d cycles with symbols not idle, %0d with a clamp off its value, %0d with a partition scan output not 0, %0d symbol changes inside an interval, %0d samples with an unknown output",
