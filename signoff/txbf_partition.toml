@@ -1,13 +1,19 @@
 include = "signoff/txbf_partition.limits.toml"
 design = "designs/txbf_partition.json"
 
+# The partition's build folder; a trial run is judged with -D build=FOLDER
+[vars]
+build = "build/txbf_partition"
+
 [files]
-synth = "build/txbf_partition/results/1_2_yosys.v"
-odb = "build/txbf_partition/results/6_final.odb"
-gds = "build/txbf_partition/results/6_final.gds"
+synth = "$build/results/1_2_yosys.v"
+odb = "$build/results/6_final.odb"
+gds = "$build/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# Bench model: the kit's core, with the datasheet's port rules and a fault hook
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/txbf_sram_model.sv"]
 
 # Scan chains, stitched after placement
 [[inserted]]
@@ -57,3 +63,11 @@ input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Power at the peak workload: every channel replays full sequences back to
+# back while the next event is armed, from the workload run's first strobe to
+# the end of its last replay. The whole run is mostly power-up and sequence
+# loading, and its average read 23% below this window (T15m).
+[power]
+from_ns = "replay_start_ns"
+to_ns = "replay_end_ns"

@@ -19,6 +19,8 @@ gds = "$build/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# Bench model: the kit's core, with the datasheet's port rules and a fault hook
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/txbf_sram_model.sv"]
 
 [[macro]]
 name = "txbf_partition"
@@ -94,3 +96,11 @@ sdc = ["flow/txbf_top/shift.sdc"]
 [[mode]]
 name = "txoff"
 sdc = ["flow/txbf_top/txoff.sdc"]
+
+# Power at the peak workload: every channel replays full sequences back to
+# back while the next event is armed, from the workload run's first strobe to
+# the end of its last replay. The whole run is mostly power-up and sequence
+# loading, and its average read 23% below this window (T15m).
+[power]
+from_ns = "replay_start_ns"
+to_ns = "replay_end_ns"

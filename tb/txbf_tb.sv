@@ -171,6 +171,7 @@ module txbf_tb;
   bit latency_pending [CHANNELS];
 
   int last_waits = 0;
+  int off_cycles = 0;
 
   // Steering and stream arithmetic
   function automatic int steer_delay(int reference, int a, int b, int channel);
@@ -232,6 +233,29 @@ module txbf_tb;
   always @(posedge tx_clk) begin
     tx_edge = tx_edge + 1;
     last_edge_time = $realtime;
+  end
+
+  // Rule windows of the SRAM models. The partition memories are held to the
+  // port rules only while VDD_TX is up, because a power-down or tx_rst_n
+  // resets their wrappers in the middle of a BIST run.
+  always @(tx_rst_n or pm_tx_req or pm_tx_ack) begin
+    txbf_tb_state::profile_rules = tx_rst_n === 1'b1;
+    txbf_tb_state::partition_rules = tx_rst_n === 1'b1 && pm_tx_req === 1'b1 && pm_tx_ack === 1'b1;
+  end
+
+  // VDD_TX may be off from the fall of pm_tx_ack to the next request. The
+  // partition clocks stop before the acknowledge falls, unless test_mode
+  // holds them on.
+  always @(negedge pm_tx_ack) begin
+    if (pm_tx_req === 1'b0 && test_mode === 1'b0) txbf_tb_state::vdd_tx_off = 1'b1;
+  end
+
+  always @(posedge pm_tx_req or posedge test_mode) begin
+    txbf_tb_state::vdd_tx_off = 1'b0;
+  end
+
+  always @(posedge tx_clk) begin
+    if (txbf_tb_state::vdd_tx_off) off_cycles++;
   end
 
   function automatic realtime edge_time(int edge_number);
@@ -1023,12 +1047,16 @@ module txbf_tb;
 
     host_arm(0, 1'b1);
     wait_strobe_ready();
+
+    // The replay window is sign-off's power window
+    $display("FIGURE replay_start_ns %0d", $time);
     fire_expect(2'd1, 1'b1);
     for (int i = 0; i < 4; i++) begin
       fire_back_to_back(2'((i + 2) % 4));
       $display("%s: event %0d of 5 fired at E0=%0d", test_name, i + 2, burst_e0);
     end
     wait_replays_done();
+    $display("FIGURE replay_end_ns %0d", $time);
     events_read(events);
     if (events[EV_UNDERRUN]) fail("UNDERRUN set during the workload");
     if (!events[EV_FIRED]) fail("FIRED not set during the workload");
@@ -1411,6 +1439,26 @@ module txbf_tb;
     if (!events[EV_BIST_DONE]) fail($sformatf("%s: BIST_DONE never set", what));
   endtask
 
+  // One BIST run with a stuck read data bit in every third memory, counted
+  // like BIST_RESULT. The start moves by a cycle from run to run, so that
+  // the engines begin at either parity of the clock.
+  task automatic bist_with_faults(input int group);
+    logic [31:0] expected;
+    expected = '0;
+    for (int m = 0; m < txbf_tb_state::MEMORIES; m++) begin
+      txbf_tb_state::fault_value[m] = (m % 3 == group) ? m % 2 : -1;
+      if (m % 3 == group) expected[m] = 1'b1;
+    end
+    $display("%s: BIST with faulty memories, BIST_RESULT %05h expected", test_name, expected);
+    repeat (group) @(negedge tx_clk);
+    write32(ADDR_BIST_CTRL, 32'd1);
+    wait_bist_done("BIST with faulty memories");
+    read_check(ADDR_BIST_RESULT, expected, 32'h3_ffff, "BIST result with faulty memories");
+    events_expect(EV_BIST_ERR, 1'b0, "BIST with faulty memories");
+    events_clear();
+    for (int m = 0; m < txbf_tb_state::MEMORIES; m++) txbf_tb_state::fault_value[m] = -1;
+  endtask
+
   task automatic test_bist();
     logic [31:0] data;
     bring_up(1'b1);
@@ -1449,6 +1497,9 @@ module txbf_tb;
     read_check(ADDR_BIST_RESULT, 32'h0, 32'h3_ffff, "BIST result");
     events_expect(EV_FIRED, 1'b0, "strobe during BIST");
     events_clear();
+
+    // Faulty memories, a third of them in each run
+    for (int group = 0; group < 3; group++) bist_with_faults(group);
 
     // Power-down aborts BIST, which runs again after power-up
     $display("%s: power-down during BIST", test_name);
@@ -2138,6 +2189,21 @@ module txbf_tb;
   // End of a run
   task automatic finish_run();
     repeat (4) @(negedge tx_clk);
+
+    // Fold in the SRAM models' checks
+    for (int m = 0; m < txbf_tb_state::MEMORIES; m++)
+      if (txbf_tb_state::models[m] != 1)
+        fail($sformatf("bench: %0d SRAM models for BIST_RESULT bit %0d", txbf_tb_state::models[m], m));
+    if (txbf_tb_state::unplaced_models != 0)
+      fail($sformatf("bench: %0d SRAM models outside the profile lanes and banks", txbf_tb_state::unplaced_models));
+    if (test_name == "bist" && txbf_tb_state::mode_changes == 0)
+      fail("bench: no change of A_BIST_EN was checked");
+    if ((test_name == "power" || test_name == "bist") && off_cycles == 0)
+      fail("bench: VDD_TX was never off");
+    if (txbf_tb_state::violations > 0)
+      fail($sformatf("%0d SRAM port or clock violations", txbf_tb_state::violations));
+    $display("%s: SRAM rules checked at %0d changes of A_BIST_EN, VDD_TX off for %0d cycles",
+             test_name, txbf_tb_state::mode_changes, off_cycles);
     $display("%s: %0d failures, %0d symbol mismatches, ended at %0t", test_name, errors, mismatches, $time);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -12,7 +12,7 @@ for tool in verilator make; do
   command -v "$tool" >/dev/null || { echo "run_bench: $tool not found" >&2; exit 1; }
 done
 for file in "$rtl_dir/top/txbf_top.sv" "$rtl_dir/partition/txbf_partition.sv" "${BENCH_TB:-$root/tb/txbf_tb.sv}" \
-            "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+            "${BENCH_MODEL:-$root/tb/txbf_sram_model.sv}" \
             "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
             "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"; do
   [ -f "$file" ] || { echo "run_bench: missing $file" >&2; exit 1; }
@@ -27,7 +27,7 @@ verilator --binary --timing -j 4 --top-module txbf_tb -Wno-fatal -Wno-lint -Wno-
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "${BENCH_MODEL:-$root/tb/txbf_sram_model.sv}" \
   "$rtl_dir"/common/*.sv "$rtl_dir"/partition/*.sv "$rtl_dir"/top/*.sv \
   "${BENCH_TB:-$root/tb/txbf_tb.sv}" > "$build/compile.log" 2>&1 \
   || { tail -30 "$build/compile.log"; echo "run_bench: compile failed" >&2; exit 1; }
