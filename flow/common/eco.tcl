@@ -1,12 +1,14 @@
 # Timing and electrical ECO on the routed database
 
+# Load the routed block without constraints. The port budgets count from the
+# register nearest the mean clock arrival, and that register must be chosen
+# on the extracted wires, as sign-off chooses it: chosen on placement
+# estimates, R13's reference clocked 55 ps after sign-off's at the fast
+# corner, and two shift-mode holds that the ECO saw met missed by 7.8 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-
-# Read the block's constraints with the tree built
-set ::clock_tree_built 1
-source $::env(ECO_CONSTRAINTS)
-set_propagated_clock [all_clocks]
+set no_constraints $::env(RESULTS_DIR)/7_eco_unconstrained.sdc
+close [open $no_constraints w]
+load_design 5_route.odb [file tail $no_constraints]
 
 # Take the fill out, so that new and resized cells find room
 remove_fillers
@@ -18,6 +20,14 @@ proc extract_wires {name} {
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
 extract_wires 7_eco_before
+
+# Read the block's constraints with the tree built
+set ::clock_tree_built 1
+source $::env(ECO_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+foreach name [array names ::clock_arrival::chosen] {
+  utl::info FLW 994 "port budgets count from [lindex [split $name ,] 1]"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -54,6 +64,39 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Delay each endpoint that stays within ECO_HOLD_MEND of a hold miss, where
+# setup has room for the delay cell. The whole block is routed again below,
+# which moved the clock leaves' wires: R17's repair left mem_wdata[24] into
+# bank 2's host port register above the 0.08-ns margin here, and it missed
+# by 1.6 ps at sign-off. A cell at the register pin changes only that path.
+# The endpoints are collected before any slack is read, since reading one
+# stales the found paths (a crash, R18), and the cell is joined through odb.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set found {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 \
+                    -slack_max $::env(ECO_HOLD_MEND)] {
+  lappend found [$path_end pin]
+}
+set endpoints {}
+foreach pin $found {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [get_property $pin slack_max] >= 1.0} { lappend endpoints $iterm }
+}
+set mended 0
+foreach iterm [lsort -unique $endpoints] {
+  set net [$iterm getNet]
+  set cell [odb::dbInst_create [ord::get_db_block] $delay_master hold_mend_$mended]
+  set output [odb::dbNet_create [ord::get_db_block] hold_mend_net_$mended]
+  $iterm disconnect
+  $iterm connect $output
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $output
+  $cell setLocation {*}[[$iterm getInst] getLocation]
+  $cell setPlacementStatus PLACED
+  incr mended
+}
+utl::info FLW 995 "put a delay cell ahead of $mended endpoints under the hold margin"
 
 # Size up each buffer that still drives more than 85% of its limit. Repair
 # left a sg13g2_buf_1 on 300 fF of detour round the banks, 335 fF at

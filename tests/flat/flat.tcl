@@ -22,8 +22,10 @@ proc corner_file {path} {
 
 # Load one corner
 # Every session holds one corner alone. With two loaded, the latency of a
-# clock behind a gate mixes slow and fast.
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+# clock behind a gate mixes slow and fast. The cells come from the flow's
+# platform, as in sign-off and in the partition's view, because the kit's
+# own copy is a later revision whose delays differ by 1 to 2%.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner($corner).lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_corner($corner).lib
 if {$view eq "flat"} {
   read_verilog $::env(FLAT_PARTITION_NETLIST)
@@ -190,6 +192,78 @@ foreach partition $partitions {
   foreach check {setup hold} {
     boundary $partition in $check $inputs
     boundary $partition out $check $outputs
+  }
+}
+
+# Worst of two slacks, where none is no path
+proc worse {a b} {
+  if {$a eq "none"} { return $b }
+  if {$b eq "none"} { return $a }
+  return [expr {min($a, $b)}]
+}
+
+# Find the register that the port budgets count from
+# The constraints take it nearest the mean register latency. Flat, the
+# partitions' registers count in that mean, and by the view they do not, so
+# the two sessions count the budgets of the top's ports from different
+# registers.
+# An estimate keeps the clocks ideal, and the budgets count from the edge.
+set reference none
+foreach {key pin} [array get ::clock_arrival::chosen tx_clk,*] {
+  set reference $pin
+}
+if {$estimate} {
+  set reference_early 0.0
+  set reference_late 0.0
+  puts $results "reference ideal 0.000 0.000"
+} elseif {$reference eq "none"} {
+  error "flat: no budget reference register for tx_clk"
+} else {
+  set reference_early [get_property $reference arrival_min_rise]
+  set reference_late [get_property $reference arrival_max_rise]
+  puts $results [format "reference %s %.3f %.3f" [get_full_name $reference] $reference_early $reference_late]
+}
+
+# Worst slack of the paths across a set of partition pins
+# The timer's slack at a pin can be higher than that of the worst path
+# through it, so the slack is read from the paths. A path that starts or
+# ends at a port of the top with a port budget is counted from the budget
+# reference, whose latency is taken out so that both sessions compare.
+proc port_slack {direction check pins} {
+  set side [expr {$check eq "setup" ? "max" : "min"}]
+  set select [expr {$direction eq "in" && $::view ne "flat" ? "-to" : "-through"}]
+  set slack none
+  foreach end [find_timing_paths $select $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set value [get_property $end slack]
+    set start [get_property $end startpoint]
+    set finish [get_property $end endpoint]
+    if {[$end is_path_delay]} {
+    } elseif {[$start is_top_level_port]} {
+      set value [expr {$check eq "setup" ? $value + $::reference_late : $value - $::reference_early}]
+    } elseif {[$finish is_top_level_port]} {
+      set value [expr {$check eq "setup" ? $value - $::reference_early : $value + $::reference_late}]
+    }
+    set slack [worse $slack $value]
+  }
+  return $slack
+}
+
+# Record the slack at every partition port
+puts "flat: recording the slack at the partition ports"
+foreach partition $partitions {
+  set name [get_full_name $partition]
+  set ports {}
+  foreach pin [get_pins $name/*] {
+    set port [string range [get_full_name $pin] [string length $name/] end]
+    set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+    if {$port eq "tx_clk"} continue
+    regsub {\[[0-9]+\]$} $port "" base
+    dict lappend ports "$base $direction" $pin
+  }
+  dict for {key pins} $ports {
+    lassign $key base direction
+    puts $results "port $name $base $direction [port_slack $direction setup $pins]\
+      [port_slack $direction hold $pins] [llength $pins]"
   }
 }
 

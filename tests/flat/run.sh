@@ -16,6 +16,8 @@ corners=${FLAT_CORNERS:-slow fast}
 parallel=${FLAT_JOBS:-4}
 estimate=${FLAT_TOP_ESTIMATE:-0}
 max_unannotated=${FLAT_MAX_UNANNOTATED:-10}
+view_tolerance=${FLAT_VIEW_TOLERANCE:-0.005}
+view_modes=${FLAT_VIEW_MODES:-func}
 
 # Keep to four sessions, one thread each
 if (( parallel > 4 )); then
@@ -82,10 +84,19 @@ for mode in $modes; do
     done
   done
 done
-echo "flat: ${#sessions[@]} sessions, $parallel at a time, into $out"
+# Judge the sessions of an earlier run again when asked, without rerunning
+# them (FLAT_REUSE=1), or rerunning only those on the views (FLAT_REUSE=views)
+reuse=${FLAT_REUSE:-0}
+if [[ $reuse == 1 ]]; then
+  echo "flat: judging the ${#sessions[@]} sessions already in $out"
+elif [[ $reuse == views ]]; then
+  echo "flat: rerunning the sessions on the views in $out"
+else
+  echo "flat: ${#sessions[@]} sessions, $parallel at a time, into $out"
+  rm -rf "$out"
+  mkdir -p "$out"
+fi
 echo "flat: $basis"
-rm -rf "$out"
-mkdir -p "$out"
 
 # Run one session
 run_session() {
@@ -104,7 +115,13 @@ run_session() {
 
 # Run the sessions, four at most at once
 started=0
+sessions_to_run=()
 for session in "${sessions[@]}"; do
+  if [[ $reuse == 0 || ( $reuse == views && $session == *views ) ]]; then
+    sessions_to_run+=("$session")
+  fi
+done
+for session in "${sessions_to_run[@]}"; do
   while (( $(jobs -rp | wc -l) >= parallel )); do
     wait -n
   done
@@ -202,6 +219,77 @@ for mode in $modes; do
         "$slack" "$(field "$view_results" "boundary $instance $direction $check" 5)" \
         "${start:+$start -> $end}"
     done < <(grep "^boundary" "$flat_results")
+  done
+done
+
+# Compare the view with flat timing at the partition ports
+# A view whose slack is higher than flat timing's at a port, or that has no
+# check where flat timing has a path, is optimistic and fails the run.
+echo
+echo "Worst slack over each partition port's pins (ns), and the view's excess over flat timing."
+echo "A path that starts or ends at a port of the top counts here from the clock arrival at its"
+echo "budget register, which the two sessions choose apart:"
+for mode in $modes; do
+  for corner in $corners; do
+    for view in $views; do
+      awk -v session="$mode $corner $view" '$1 == "reference" {
+        printf "  %-18s %s, early %s ns, late %s ns\n", session, $2, $3, $4 }' \
+        "$out/$mode/$corner/$view/results.txt" 2>/dev/null
+    done
+  done
+done
+printf "%-6s %-5s %-8s %-12s %-4s %8s %8s %8s %8s %8s %8s\n" mode corner instance port dir \
+  "setup" "view" "excess" "hold" "view" "excess"
+for mode in $modes; do
+  for corner in $corners; do
+    flat_results=$out/$mode/$corner/flat/results.txt
+    view_results=$out/$mode/$corner/views/results.txt
+    [[ -f $flat_results && -f $view_results ]] || continue
+    awk -v mode="$mode" -v corner="$corner" -v tolerance="$view_tolerance" '
+      function fixed(a) { return a == "none" ? a : sprintf("%.3f", a) }
+      function excess(flat, view) {
+        if (flat == "none") return "none"
+        if (view == "none") return "missing"
+        return sprintf("%.3f", view - flat)
+      }
+      function judge(what, amount) {
+        if (amount == "none") return
+        if (amount == "missing" || amount + 0 > tolerance) {
+          bad++
+          if (amount == "missing" || worst == "" || amount + 0 > worst + 0) { worst = amount; where = what }
+        }
+      }
+      FNR == 1 { file++ }
+      $1 == "port" {
+        key = $2 " " $3 " " $4
+        if (file == 1) { flat_setup[key] = $5; flat_hold[key] = $6; order[++count] = key }
+        else { view_setup[key] = $5; view_hold[key] = $6 }
+      }
+      END {
+        for (i = 1; i <= count; i++) {
+          key = order[i]
+          setup_view = (key in view_setup) ? view_setup[key] : "none"
+          hold_view = (key in view_hold) ? view_hold[key] : "none"
+          setup_excess = excess(flat_setup[key], setup_view)
+          hold_excess = excess(flat_hold[key], hold_view)
+          judge(key " setup", setup_excess)
+          judge(key " hold", hold_excess)
+          split(key, part, " ")
+          printf "%-6s %-5s %-8s %-12s %-4s %8s %8s %8s %8s %8s %8s\n", mode, corner, part[1], part[2], part[3],
+            fixed(flat_setup[key]), fixed(setup_view), setup_excess,
+            fixed(flat_hold[key]), fixed(hold_view), hold_excess
+        }
+        if (!count) print "no port slacks recorded" > "/dev/stderr"
+        if (bad) printf "optimistic at %d checks by over %s ns, worst %s by %s\n", bad, tolerance, where, worst > "/dev/stderr"
+      }' "$flat_results" "$view_results" 2> "$out/$mode/$corner/optimistic.txt"
+    # Judge only the modes that the partition's views are written in
+    if [[ -s $out/$mode/$corner/optimistic.txt ]]; then
+      if [[ " $view_modes " == *" $mode "* ]]; then
+        failures+=("$mode $corner views: $(cat "$out/$mode/$corner/optimistic.txt")")
+      else
+        echo "flat: $mode $corner views, not judged (views written in $view_modes): $(cat "$out/$mode/$corner/optimistic.txt")"
+      fi
+    fi
   done
 done
 
