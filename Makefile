@@ -30,9 +30,10 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.stamp flow/$(BLOCK)/floorplan.mk \
   regions.tcl rows.tcl pdn.tcl straps.tcl strip_feeds.tcl taps.tcl joins.tcl links.tcl scan_replace.tcl layers.tcl)) \
   flow/common/tracks.tcl flow/common/layers.tcl flow/common/scan.tcl
 PLACE_INPUTS    = $(STAMPS)/floorplan.stamp flow/$(BLOCK)/place.mk \
-  $(wildcard $(addprefix flow/$(BLOCK)/,bank_registers.tcl sram_registers.tcl scan_stitch.tcl fanout.tcl clamps.tcl wires.tcl repair.tcl)) flow/common/scan.tcl
+  $(wildcard $(addprefix flow/$(BLOCK)/,bank_registers.tcl sram_registers.tcl scan_stitch.tcl fanout.tcl clamps.tcl clamp_nets.tcl wires.tcl repair.tcl)) flow/common/scan.tcl
 CTS_INPUTS      = $(STAMPS)/place.stamp flow/$(BLOCK)/cts.mk \
-  $(wildcard flow/$(BLOCK)/cts_setup.tcl flow/$(BLOCK)/cts.tcl flow/$(BLOCK)/report.tcl)
+  $(wildcard flow/$(BLOCK)/cts_setup.tcl flow/$(BLOCK)/cts.tcl flow/$(BLOCK)/report.tcl) \
+  $(if $(filter txbf_top,$(BLOCK)),flow/txbf_top/clamp_nets.tcl flow/txbf_top/repair.tcl)
 GRT_INPUTS      = $(STAMPS)/cts.stamp flow/$(BLOCK)/route.mk $(wildcard flow/$(BLOCK)/route.tcl flow/$(BLOCK)/grt.tcl)
 ROUTE_INPUTS    = $(STAMPS)/grt.stamp flow/$(BLOCK)/route.mk $(wildcard flow/$(BLOCK)/antennas.tcl)
 FINAL_INPUTS    = $(STAMPS)/route.stamp flow/$(BLOCK)/route.mk \
@@ -40,7 +41,7 @@ FINAL_INPUTS    = $(STAMPS)/route.stamp flow/$(BLOCK)/route.mk \
 ECO_SCRIPT     ?= flow/common/eco.tcl
 ECO_INPUTS      = $(STAMPS)/final.stamp $(ECO_SCRIPT) \
   $(wildcard flow/$(BLOCK)/eco.mk flow/$(BLOCK)/eco_constraints.tcl)
-VIEWS_INPUTS    = $(STAMPS)/eco.stamp flow/$(BLOCK)/views.tcl $(SDC_FILES)
+VIEWS_INPUTS    = $(STAMPS)/eco.stamp $(STAMPS)/view_parasitics.stamp flow/$(BLOCK)/views.tcl $(SDC_FILES)
 
 -include flow/$(BLOCK)/eco.mk
 
@@ -51,7 +52,8 @@ help:
 	@echo "make grt | route | final             global route, detailed route, fill and GDS"
 	@echo "make eco                         repair on the routed wires, reroute, final report and GDS"
 	@echo "make views                       abstract and Liberty for the top, from the final database"
-	@echo "make handoff                     GDS, LEF, Liberty, netlist, SPEF and SDC of BLOCK in build/handoff"
+	@echo "make handoff                     GDS, LEF, Liberty, netlists, SPEF, SDC and UPF of BLOCK in BUILD/handoff"
+	@echo "make handoff-all                 the hand-off views of both levels"
 	@echo "make ci-flow                     partition through global placement, with its checks"
 	@echo "make check-floorplan             hold the placed partition to the floorplan and scan targets"
 	@echo "make signoff                     both levels to GDS, sign-off and own checks (hours)"
@@ -102,6 +104,7 @@ eco: final $(ECO_PARASITICS)
 	$(STAGE) $(STAMPS)/eco.stamp $(ECO_INPUTS) -- \
 	  env ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(if $(ECO_HOLD_MEND),ECO_HOLD_MEND=$(ECO_HOLD_MEND)) \
 	  ECO_CONSTRAINTS=$(ECO_CONSTRAINTS) $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(ECO_SPEF_DIR)) \
 	  $(if $(ECO_SETUP_REPAIR),ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR)) \
 	  $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_eco \
@@ -117,30 +120,95 @@ eco-parasitics: final
 
 # Views for the top, one corner a session
 VIEW_CORNERS ?= slow typ fast
-views: eco
+views: eco view-parasitics
 	$(STAGE) $(STAMPS)/views.stamp $(VIEWS_INPUTS) -- $(MAKE) --no-print-directory views-steps
+
+# Sign-off's extraction of each corner, which the views read. The flow's own
+# extraction has one corner, and sign-off's capacitance is 12% above it at
+# the slow corner and 12% below at the fast one.
+.PHONY: view-parasitics
+view-parasitics: eco
+	$(STAGE) $(STAMPS)/view_parasitics.stamp $(STAMPS)/eco.stamp signoff/$(BLOCK).toml -- \
+	  signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --only parasitics \
+	  --out $(BUILD)/view_parasitics -j 4
 
 .PHONY: views-steps
 views-steps:
 	@mkdir -p $(BUILD)/views
 	@for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
-	    VIEW_DIR=$(BUILD)/views \
+	  VIEW_CORNER=$$corner VIEW_DB=$(RESULTS)/6_final.odb \
+	    VIEW_SPEF='$(BUILD)/view_parasitics/parasitics/{corner}.spef' VIEW_DIR=$(BUILD)/views \
 	    openroad -threads 8 -no_init -no_splash -exit flow/$(BLOCK)/views.tcl \
 	    > $(BUILD)/views/$$corner.log 2>&1 || { cat $(BUILD)/views/$$corner.log; exit 1; }; \
 	  grep "^views: wrote" $(BUILD)/views/$$corner.log; \
 	done
 
-# Hand-off views of a level: GDS, LEF and Liberty by corner (partition),
-# netlist, extracted SPEF and the constraints of each mode
-HANDOFF ?= build/handoff/$(BLOCK)
-.PHONY: handoff
+# Hand-off views of a level, every one generated from its final database
+# into $(BUILD)/handoff. Each step below names the view's generator.
+HANDOFF         = $(BUILD)/handoff
+HANDOFF_DB      = $(RESULTS)/6_final.odb
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES   = func shift $(if $(filter txbf_top,$(BLOCK)),txoff)
+HANDOFF_RCX    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+HANDOFF_ENV     = BLOCK=$(BLOCK) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) \
+  PARTITION_VIEWS=$(PARTITION_VIEWS) RCX_RULES=$(HANDOFF_RCX)
+HANDOFF_TOOL    = openroad -threads 4 -no_init -no_splash -exit
+.PHONY: handoff handoff-steps handoff-all
 handoff: $(if $(filter txbf_partition,$(BLOCK)),views,eco)
-	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
-	cp flow/$(BLOCK)/*.sdc flow/common/derate.sdc $(HANDOFF)/
-	$(if $(filter txbf_partition,$(BLOCK)),cp $(BUILD)/views/*.lef $(BUILD)/views/*.lib $(HANDOFF)/)
-	@ls $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-steps
+
+handoff-steps:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
+
+# Copy the GDS of the final stage (make final, rewritten by make eco)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(BLOCK).gds
+
+# Extract the SPEF with the platform's RCX rules, one corner a session
+# (flow/handoff/extract.tcl)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF)/logs/extract_$$corner.log; \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(HANDOFF_TOOL) flow/handoff/extract.tcl > $$log 2>&1 \
+	    || { cat $$log; exit 1; }; \
+	  grep "^extract: wrote" $$log; \
+	done
+
+# Write the SDC of each sign-off mode with every name resolved, read on the
+# final database with every corner's SPEF (flow/handoff/constraints.tcl)
+	@for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF)/logs/constraints_$$mode.log; \
+	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode $(HANDOFF_TOOL) flow/handoff/constraints.tcl > $$log 2>&1 \
+	    || { cat $$log; exit 1; }; \
+	  if grep -E "WARNING STA|Error" $$log; then echo "handoff: $$mode has timer warnings"; exit 1; fi; \
+	  grep "^constraints: wrote" $$log; \
+	done
+
+# Write the netlists without and with supply ports (flow/handoff/netlist.tcl)
+	@$(HANDOFF_ENV) $(HANDOFF_TOOL) flow/handoff/netlist.tcl > $(HANDOFF)/logs/netlist.log 2>&1 \
+	  || { cat $(HANDOFF)/logs/netlist.log; exit 1; }
+	@grep "^netlist: wrote" $(HANDOFF)/logs/netlist.log
+
+# Copy the partition's LEF and Liberty from make views (flow/txbf_partition/views.tcl),
+# or write the top's abstract (flow/handoff/abstract.tcl)
+ifeq ($(BLOCK),txbf_partition)
+	cp $(BUILD)/views/txbf_partition.lef $(HANDOFF)/
+	cp $(BUILD)/views/txbf_partition_slow.lib $(HANDOFF)/txbf_partition_slow_1p08V_125C.lib
+	cp $(BUILD)/views/txbf_partition_typ.lib $(HANDOFF)/txbf_partition_typ_1p20V_25C.lib
+	cp $(BUILD)/views/txbf_partition_fast.lib $(HANDOFF)/txbf_partition_fast_1p32V_m40C.lib
+else
+	@$(HANDOFF_ENV) $(HANDOFF_TOOL) flow/handoff/abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1 \
+	  || { cat $(HANDOFF)/logs/abstract.log; exit 1; }
+	@grep "^abstract: " $(HANDOFF)/logs/abstract.log
+endif
+
+# Copy the committed UPF, with the partition's own for its domain
+	cp upf/txbf_partition.upf $(if $(filter txbf_top,$(BLOCK)),upf/txbf_top.upf) $(HANDOFF)/
+	@ls -l $(HANDOFF)
+
+# Both levels, the partition first because the top reads its views
+handoff-all:
+	$(MAKE) --no-print-directory BLOCK=txbf_partition handoff
+	$(MAKE) --no-print-directory BLOCK=txbf_top handoff
 
 # CI: partition through placement, constraints and floorplan held to target
 ci-flow:

@@ -17,6 +17,9 @@ view = lay.LayoutView()
 view.load_layout(os.environ["PICTURE_DEF"], options, True)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.max_hier()
+
+# Hide the port labels, which run off the die at this scale
+view.set_config("text-visible", "false")
 view.zoom_fit()
 view.save_image(os.environ["PICTURE"], 1600, 820)
 print("wrote", os.environ["PICTURE"])

@@ -7,8 +7,19 @@
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 \
   -drc_report_iter_step 5]
+
+# Lift the hold on the partition output nets while diodes join them, since
+# odb refuses a new pin on a held net (ODB-0373)
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_nets $net
+  }
+}
 for {set round 1} {$round <= 3} {incr round} {
   if {![repair_antennas -allow_congestion]} break
   utl::info FLW 940 "antenna round $round: diodes placed, routing again"
   detailed_route {*}$route_args
 }
+foreach net $held_nets { $net setDoNotTouch 1 }

@@ -5,7 +5,9 @@ source flow/txbf_top/floorplan.tcl
 # Move each control clamp into the outer strip, level with the partition pin
 # that drives it. The clamps are not fenced, because global placement
 # diverged in fences this small (GPL-0305). Detailed placement then
-# legalizes them within the strip.
+# legalizes them within the strip. The symbol clamps stay where the placer
+# puts them in the inner strip, toward the tx_sym ports: moved level with
+# their pins, the tx_sym paths missed by 1.3 ns after the tree (T16).
 set block [ord::get_db_block]
 set strip_centre [database_units [expr {$::outer_strip / 2.0}]]
 set moved 0
@@ -28,6 +30,31 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 962 "moved $moved control clamps beside their partition pins"
+
+# Bring back into the inner strip each symbol clamp that the placer left
+# beyond it or past the ends of its partition's edge. T15m had clamps up to
+# 377 um out, in the gap beside u_part2.
+set inner_low [database_units [expr {$::outer_strip + $::partition_width}]]
+set inner_high [database_units $::half]
+set inner_centre [expr {($inner_low + $inner_high) / 2}]
+set returned 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^g_clamp\[([0-3])\]\.u_clamps\.u_symbol\.} $name -> part]} { continue }
+  set frame [[$block findInst u_part$part] getBBox]
+  lassign [$inst getLocation] x y
+  if {[[$block findInst u_part$part] getOrient] eq "R0"} {
+    set along [expr {min(max($y, [$frame yMin]), [$frame yMax] - [[$inst getMaster] getHeight])}]
+    if {$x >= $inner_low && $x < $inner_high && $along == $y} continue
+    $inst setLocation $inner_centre $along
+  } else {
+    set along [expr {min(max($x, [$frame xMin]), [$frame xMax] - [[$inst getMaster] getWidth])}]
+    if {$y >= $inner_low && $y < $inner_high && $along == $x} continue
+    $inst setLocation $along $inner_centre
+  }
+  incr returned
+}
+utl::info FLW 970 "returned $returned symbol clamps to their inner strip"
 
 # Find the partition pin that a net reaches, or an empty string
 proc partition_pin_on {net partition} {
@@ -157,6 +184,10 @@ foreach net [$block getNets] {
   incr released
 }
 utl::info FLW 967 "released $released high-fanout nets"
+
+# Hold the nets from partition outputs to their clamps
+source $::env(BLOCK_FLOW)/clamp_nets.tcl
+hold_clamp_nets
 
 # Bring cells out of the notch
 # The notch has no rows but no blockage either, so global placement leaves

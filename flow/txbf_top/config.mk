@@ -6,6 +6,9 @@ export DESIGN_NICKNAME = txbf_top
 export BLOCK_FLOW      = flow/txbf_top
 export NUM_CORES       = 8
 export SKIP_REPORT_METRICS = 1
+# Swapping a clamp's inputs would join its isolation enable to the held
+# partition output net (ODB-0373 after the tree, T16)
+export SKIP_PIN_SWAP   = 1
 
 # Libraries and corners
 # The kit's SRAM views, since the platform's copies give A_DOUT a maximum

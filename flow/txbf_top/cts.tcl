@@ -108,6 +108,93 @@ foreach inst [$block getInsts] {
 utl::info FLW 983 "moved $moved leaf buffers to their registers"
 detailed_placement
 
+# Buffer each partition's clock pin beside its clock gate
+# The gate (sg13g2_slgcp_1) drove the pin's 117 fF alone, which gave the
+# partition's clock root 0.85 ns of slew at the slow corner (T15m).
+set partition_buffers 0
+foreach part {0 1 2 3} {
+  set pin [[$block findInst u_part$part] findITerm tx_clk]
+  set gated [$pin getNet]
+  set gate [[$gated getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_partition_$part]
+  set net [odb::dbNet_create $block clknet_partition_$part]
+  $net setSigType CLOCK
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  incr partition_buffers
+}
+utl::info FLW 932 "buffered $partition_buffers partition clock pins"
+
+# Repeat the long clock wires
+# The tree builder leaves a few clock nets over 1 mm long with sinks at their
+# far end (T15m: a net from beside the bottom arm to two leaf buffers and a
+# stage register in the bottom strip, 381 ps of clock-pin slew at typical).
+# Give each net's far sinks a chain of buffers, one every 300 um on the way.
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
+set repeater_step [expr {300 * $dbu}]
+set far_reach [expr {600 * $dbu}]
+set repeaters 0
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { lappend clock_nets $net }
+}
+foreach net $clock_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] ne $repeater_master} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+
+  # Group the far sinks by the 300-um tile that they lie in
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_reach} continue
+    dict lappend groups "[expr {$x / $repeater_step}],[expr {$y / $repeater_step}]" $iterm
+  }
+
+  dict for {tile sinks} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set end_x [expr {$sum_x / [llength $sinks]}]
+    set end_y [expr {$sum_y / [llength $sinks]}]
+
+    # Walk back from the sinks to the driver, first along y, then along x
+    set length [expr {abs($end_x - $driver_x) + abs($end_y - $driver_y)}]
+    set count [expr {$length / $repeater_step}]
+    set loads $sinks
+    foreach iterm $sinks { $iterm disconnect }
+    for {set step 0} {$step < $count} {incr step} {
+      set along [expr {$step * $repeater_step}]
+      set rise [expr {min($along, abs($end_y - $driver_y))}]
+      set run [expr {$along - $rise}]
+      set x [expr {$end_x + ($driver_x > $end_x ? $run : -$run)}]
+      set y [expr {$end_y + ($driver_y > $end_y ? $rise : -$rise)}]
+      set name "clkrep_${repeaters}"
+      set buffer [odb::dbInst_create $block $repeater_master $name]
+      set output [odb::dbNet_create $block "clknet_rep_${repeaters}"]
+      $output setSigType CLOCK
+      [$buffer findITerm X] connect $output
+      foreach load $loads { $load connect $output }
+      set loads [list [$buffer findITerm A]]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr repeaters
+    }
+    foreach load $loads { $load connect $net }
+  }
+}
+utl::info FLW 933 "inserted $repeaters clock repeaters on long clock wires"
+detailed_placement
+
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
@@ -139,6 +226,8 @@ utl::info FLW 985 [format "slow corner: partition registers %.3f ns (%.3f inside
 
 # Repair setup and hold against the built tree, then remove the chains of
 # x1 rebuffers that repair strings on side paths, and legalise
+source $::env(BLOCK_FLOW)/clamp_nets.tcl
+release_clamp_nets
 repair_timing_helper
 source $::env(BLOCK_FLOW)/repair.tcl
 source $::env(BLOCK_FLOW)/report.tcl

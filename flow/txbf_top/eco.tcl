@@ -7,13 +7,13 @@
 # net kept its pins, drops the wires of nets that repair changed or moved,
 # and of nets on ports and macro pins, and routes those from their guides.
 
+# Load the routed block without constraints, which are read once the wires
+# are, so that the port budgets count from the register that sign-off
+# chooses on the extracted wires (flow/common/eco.tcl)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-
-# Read the block's constraints with the tree built
-set ::clock_tree_built 1
-source $::env(ECO_CONSTRAINTS)
-set_propagated_clock [all_clocks]
+set no_constraints $::env(RESULTS_DIR)/7_eco_unconstrained.sdc
+close [open $no_constraints w]
+load_design 5_route.odb [file tail $no_constraints]
 
 # Take the fill out, so that new and resized cells find room
 remove_fillers
@@ -110,6 +110,14 @@ estimate_parasitics -placement
 set spef_dir $::env(ECO_SPEF_DIR)/parasitics
 read_spef -reduce -corner slow $spef_dir/slow_1p08V_125C.spef
 read_spef -reduce -corner fast $spef_dir/fast_1p32V_m40C.spef
+
+# Read the block's constraints with the tree built
+set ::clock_tree_built 1
+source $::env(ECO_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+foreach name [array names ::clock_arrival::chosen] {
+  utl::info FLW 994 "port budgets count from [lindex [split $name ,] 1]"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -163,12 +171,12 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 set_case_analysis 0 [get_ports test_mode]
 set setup_repair [expr {[info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : "full"}]
 if {$setup_repair eq "full"} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
 } elseif {$setup_repair eq "sizing"} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap \
     -skip_buffering -skip_gate_cloning
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
 
 # Size up each buffer that still drives more than 85% of its limit. Repair
 # left a sg13g2_buf_1 on 300 fF of detour round the banks, 335 fF at
@@ -349,7 +357,16 @@ proc route_until_clean {route_args} {
 route_until_clean $route_args
 
 # Repair antennas, legalise the diodes, and route what they moved, for up to
-# five rounds. Three left three nets over the ratio (T14).
+# five rounds. Three left three nets over the ratio (T14). The partition
+# output nets' hold is lifted meanwhile, since odb refuses a new pin on a
+# held net (ODB-0373).
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_nets $net
+  }
+}
 for {set round 1} {$round <= 5} {incr round} {
   set before [net_pins]
   if {![repair_antennas -allow_congestion]} break
@@ -364,6 +381,7 @@ for {set round 1} {$round <= 5} {incr round} {
   utl::info FLW 992 "antenna round $round: $moved nets changed"
   route_until_clean $route_args
 }
+foreach net $held_nets { $net setDoNotTouch 1 }
 
 # Fill again
 filler_placement $::env(FILL_CELLS)

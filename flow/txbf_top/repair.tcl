@@ -41,6 +41,12 @@ repair_timing -hold -hold_margin 0.02
 detailed_placement
 estimate_parasitics -placement
 
+# Take any buffer from ahead of the clamps and hold their nets again
+source $::env(BLOCK_FLOW)/clamp_nets.tcl
+restore_clamp_nets
+detailed_placement
+estimate_parasitics -placement
+
 # Join the supply pins of cells that repair added since the grid was built
 global_connect
 report_worst_slack -max

@@ -20,6 +20,9 @@ foreach part {0 1 2 3} {
         if {[$load isInputSignal] && [$load getInst] ne $partition} { lappend targets $load }
       }
     }
+    # Lift the hold that clamps.tcl puts on output nets while the diode joins
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach target $targets {
       set name [string map {[ _ ] _ . _ \\ _ $ _} "[[$target getInst] getName]_[[$target getMTerm] getName]"]
       set inst [odb::dbInst_create $block $diode diode_$name]
@@ -29,6 +32,7 @@ foreach part {0 1 2 3} {
       [$inst findITerm A] connect $net
       incr count
     }
+    $net setDoNotTouch $held
   }
 }
 utl::info FLW 988 "placed $count partition boundary diodes"

@@ -5,3 +5,8 @@
 # timing repair did not split it.
 estimate_parasitics -placement
 repair_design -max_wire_length 1000
+
+# Lift the clamp nets' hold for timing repair, which swaps pins;
+# repair.tcl takes out what repair put there and holds them again
+source $::env(BLOCK_FLOW)/clamp_nets.tcl
+release_clamp_nets
