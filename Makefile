@@ -34,13 +34,13 @@ PLACE_INPUTS    = $(STAMPS)/floorplan.stamp flow/$(BLOCK)/place.mk \
 CTS_INPUTS      = $(STAMPS)/place.stamp flow/$(BLOCK)/cts.mk \
   $(wildcard flow/$(BLOCK)/cts_setup.tcl flow/$(BLOCK)/cts.tcl flow/$(BLOCK)/report.tcl) \
   $(if $(filter txbf_top,$(BLOCK)),flow/txbf_top/clamp_nets.tcl flow/txbf_top/repair.tcl)
-GRT_INPUTS      = $(STAMPS)/cts.stamp flow/$(BLOCK)/route.mk $(wildcard flow/$(BLOCK)/route.tcl flow/$(BLOCK)/grt.tcl)
+GRT_INPUTS      = $(STAMPS)/cts.stamp flow/$(BLOCK)/route.mk $(wildcard flow/$(BLOCK)/route.tcl flow/$(BLOCK)/grt.tcl flow/$(BLOCK)/sram_routing.tcl)
 ROUTE_INPUTS    = $(STAMPS)/grt.stamp flow/$(BLOCK)/route.mk $(wildcard flow/$(BLOCK)/antennas.tcl)
 FINAL_INPUTS    = $(STAMPS)/route.stamp flow/$(BLOCK)/route.mk \
   $(if $(filter txbf_top,$(BLOCK)),$(PARTITION_GDS))
 ECO_SCRIPT     ?= flow/common/eco.tcl
 ECO_INPUTS      = $(STAMPS)/final.stamp $(ECO_SCRIPT) \
-  $(wildcard flow/$(BLOCK)/eco.mk flow/$(BLOCK)/eco_constraints.tcl)
+  $(wildcard flow/$(BLOCK)/eco.mk flow/$(BLOCK)/eco_constraints.tcl flow/$(BLOCK)/sram_routing.tcl)
 VIEWS_INPUTS    = $(STAMPS)/eco.stamp $(STAMPS)/view_parasitics.stamp flow/$(BLOCK)/views.tcl $(SDC_FILES)
 
 -include flow/$(BLOCK)/eco.mk

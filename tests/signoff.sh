@@ -25,13 +25,13 @@ step() {
 
 # Partition: layout, views, sign-off
 step partition_flow make BLOCK=txbf_partition views
-step partition_signoff signoff run signoff/txbf_partition.toml --out build/signoff/txbf_partition
+step partition_signoff signoff run signoff/txbf_partition.toml --record --out build/signoff/txbf_partition
 step partition_floorplan env CHECK_DB=build/txbf_partition/results/6_final.odb \
   openroad -threads 4 -no_init -no_splash -exit tests/check_floorplan.tcl
 
 # Top: layout, sign-off
 step top_flow make BLOCK=txbf_top eco
-step top_signoff signoff run signoff/txbf_top.toml --out build/signoff/txbf_top
+step top_signoff signoff run signoff/txbf_top.toml --record --out build/signoff/txbf_top
 step top_channels env CHECK_DB=build/txbf_top/results/6_final.odb \
   openroad -threads 4 -no_init -no_splash -exit tests/layout/top_channels.tcl
 
@@ -50,6 +50,10 @@ step scan_top env SCAN_LEVEL=top SCAN_NETLIST=build/txbf_top/results/6_final.v \
 # Isolation of the final top netlist
 step isolation env ISOLATION_NETLIST=build/txbf_top/results/6_final.v \
   ISOLATION_BUILD=build/isolation/final bash tests/isolation/run.sh
+
+# Clamp table against the routed top
+step clamps env CLAMP_DB=build/txbf_top/results/6_final.odb CLAMP_BUILD=build/clamps/final \
+  bash tests/clamps/run.sh
 
 # Flat timing across the hierarchy, every mode, slow and fast
 # Sign-off's netlists keep the antenna diodes that its SPEF lists

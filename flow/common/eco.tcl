@@ -62,16 +62,35 @@ foreach inst [[ord::get_db_block] getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Size up each buffer that still drives more than 85% of its limit, ahead of
+# timing repair. Repair left a sg13g2_buf_1 on 300 fF of detour round the
+# banks, 335 fF at sign-off's slow corner. Sized after hold repair, the input
+# buffer of mem_wdata[24] went from x1 to x4 and took 0.26 ns from two hold
+# paths that repair had seen met (R18, -6.5 ps at sign-off).
+set_max_capacitance 0.255 [current_design]
+set report $::env(RESULTS_DIR)/7_eco_capacitance.rpt
+sta::redirect_file_begin $report
+report_check_types -max_capacitance -violators
+sta::redirect_file_end
+set sized 0
+foreach line [split [read [open $report]] "\n"] {
+  if {![regexp {^(\S+)/X\s} $line -> name]} continue
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![string match "sg13g2_buf_1" [[$inst getMaster] getName]]} continue
+  replace_cell $name sg13g2_buf_4
+  incr sized
+}
+utl::info FLW 993 "sized up $sized buffers near their capacitance limit"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Delay each endpoint that stays within ECO_HOLD_MEND of a hold miss, where
-# setup has room for the delay cell. The whole block is routed again below,
-# which moved the clock leaves' wires: R17's repair left mem_wdata[24] into
-# bank 2's host port register above the 0.08-ns margin here, and it missed
-# by 1.6 ps at sign-off. A cell at the register pin changes only that path.
-# The endpoints are collected before any slack is read, since reading one
-# stales the found paths (a crash, R18), and the cell is joined through odb.
+# Delay each endpoint that hold repair left within ECO_HOLD_MEND of a miss,
+# where setup has room for the delay cell. Repair leaves some endpoints
+# under its margin (RSZ-0064). A cell at the register pin changes only that
+# path. The endpoints are collected before any slack is read, since reading
+# one stales the found paths (a crash), and the cell is joined through odb.
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set found {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 200 \
@@ -98,23 +117,6 @@ foreach iterm [lsort -unique $endpoints] {
 }
 utl::info FLW 995 "put a delay cell ahead of $mended endpoints under the hold margin"
 
-# Size up each buffer that still drives more than 85% of its limit. Repair
-# left a sg13g2_buf_1 on 300 fF of detour round the banks, 335 fF at
-# sign-off's slow corner.
-set_max_capacitance 0.255 [current_design]
-set report $::env(RESULTS_DIR)/7_eco_capacitance.rpt
-sta::redirect_file_begin $report
-report_check_types -max_capacitance -violators
-sta::redirect_file_end
-set sized 0
-foreach line [split [read [open $report]] "\n"] {
-  if {![regexp {^(\S+)/X\s} $line -> name]} continue
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL" || ![string match "sg13g2_buf_1" [[$inst getMaster] getName]]} continue
-  replace_cell $name sg13g2_buf_4
-  incr sized
-}
-utl::info FLW 993 "sized up $sized buffers near their capacitance limit"
 
 # Legalise the new and resized cells, then free the rest again
 detailed_placement

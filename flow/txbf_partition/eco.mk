@@ -5,6 +5,6 @@ ECO_SLEW_MARGIN  = 20
 ECO_CAP_MARGIN   = 20
 ECO_SETUP_MARGIN = 0.25
 ECO_HOLD_MARGIN  = 0.08
-# Endpoints under 0.15 ns of hold after repair get a delay cell at their pin
-ECO_HOLD_MEND    = 0.15
+# Endpoints that hold repair leaves under its margin get a delay cell
+ECO_HOLD_MEND    = 0.08
 ECO_CONSTRAINTS  = flow/txbf_partition/eco_constraints.tcl

@@ -154,6 +154,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Repair slew, capacitance, setup and hold. The margins cover the 12% more
 # wire capacitance that sign-off reads at the slow corner.
 source $::env(FASTROUTE_TCL)
+source $::env(BLOCK_FLOW)/sram_routing.tcl
 global_route -start_incremental
 
 # Buffer test_mode at its port, and repair slew and capacitance with its case

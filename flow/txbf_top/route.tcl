@@ -40,3 +40,7 @@ utl::info FLW 988 "placed $count partition boundary diodes"
 # Legalise the diodes and join their supply pins
 global_connect
 detailed_placement
+
+
+# Keep the global routes off the profile SRAMs
+source $::env(BLOCK_FLOW)/sram_routing.tcl

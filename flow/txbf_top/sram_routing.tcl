@@ -1,0 +1,21 @@
+# Top global routing kept off the profile SRAMs
+
+# Keep the global routes off the profile SRAMs on Metal4 and Metal5. The
+# SRAM blocks Metal1 and Metal3 but leaves gaps on Metal4 between its supply
+# pins, under the Metal5 straps of its grid. With the lanes fenced on the
+# far side of each SRAM, the routes between a lane and the corner went over
+# it, and detailed routing stalled on 2,285 shorts with VDD and VSS there
+# (T16).
+set blocked 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM)} continue
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                 [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  foreach layer {Metal4 Metal5} {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+  }
+  incr blocked
+}
+utl::info FLW 936 "global routing kept off Metal4 and Metal5 over $blocked SRAMs"
