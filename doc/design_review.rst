@@ -13,7 +13,11 @@ change in row 18 and of the core's growth to 1,988.16 by 1,001.70 um, by a
 reviewer who had no part in either and read only the requirements, the plan
 and the partition floorplan, measuring on the routed partition of run R7.
 Rows 23 to 28 come from a review, made the same way, of the top's wider
-outer strips (50 to 80 um), measured on the placed top of run T10.
+outer strips (50 to 80 um), measured on the placed top of run T10. Rows 33
+to 37 come from a review of the partition's bank corridor (row 18) by a
+reviewer who read only the requirements, the specification and the
+floorplan document and worked its numbers; the Covered by column gives what
+was measured here on the layouts against each row.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +332,53 @@ outer strips (50 to 80 um), measured on the placed top of run T10.
        beyond the strip's VSS line only. The ECO mends a database drawn
        before (T15m, which kept four notches at one hook).
      - sign-off's DRC of the top
+   * - 33
+     - The taps table of the floorplan document still gave the tap centres
+       of the 1,920-um outline: the VDD_TX tap at y = 3,276 um would lie
+       63 um into P0 (6% of its edge, not 40%), and the spine drop alone
+       would then be 15.5 mV.
+     - high
+     - The table now gives the centres as built (n = 2,118.72 um). The
+       layout never used the typed figures: straps.tcl places every tap at
+       its fraction of the placed partition's edge.
+     - the tap table of the floorplan document; sign-off's IR check of the
+       top reads the taps from the layout
+   * - 34
+     - The grid table's 24 TopMetal1 strap pairs a net cover 23.9% of the
+       2,008.32-um die, under the 25% of TM1.c.
+     - high
+     - None needed: the as-built partition GDS (run R13) holds 26.6%
+       TopMetal1 (548,113 of 2,057,283 um2, measured on the GDS with
+       KLayout), since the straps run over the corridor too. Sign-off does
+       not run the density rules, so this figure is the only check.
+     - measurement of R13's GDS; density is not signed off
+   * - 35
+     - The partition's ``tx_clk`` pin lies between the bank pairs, where no
+       row exists: its first buffer is 249 um or more away, so the pin
+       carries an unbuffered wire (117 fF as seen from the top).
+     - medium
+     - The top now drives each partition pin with a ``sg13g2_buf_16``
+       beside its clock gate (cts.tcl), in place of the gate's x1 output,
+       which gave the partition's root 0.85 ns of slew at the slow corner.
+       The wire inside the partition stays; moving the pin to a pin
+       channel is not done.
+     - open for the partition; the top's clock slew check
+   * - 36
+     - The utilization target has no single definition: counted over the
+       core, R9 placed 48.4%, and over the area that can take cells (less
+       the corridor and the gap), 52.7%.
+     - medium
+     - The locked limits define it: 48% of the partition's cells and its
+       four banks over the die, which gives the die area goal of at most
+       2.08 mm2; the die is 2.057 mm2.
+     - sign-off's goal on ``die_area_um2``
+   * - 37
+     - The corridor's width is not derived from the nets that cross it, and
+       several tables (bank column spaces, pin pitches, region table, IR
+       lengths, the longest budget wire of 3,897 um) still hold the plan's
+       figures.
+     - medium
+     - *Sizes as built* holds the built figures; the tables that derive the
+       plan are not derived again. The corridor's 48 um gives 100 Metal2 and
+       100 Metal4 tracks against at most about 220 crossing nets.
+     - partition global route (no overflow, runs R9 to R13)

@@ -320,6 +320,53 @@ that insertion delay. The partition must therefore register ``sym`` at its
 pins rather than use the 3.54 ns that its budget allows. The flat timing
 across the hierarchy checks the whole path.
 
+Steering lanes
+--------------
+
+Each lane computes one channel's start delay a cycle: the 16-bit profile
+word from its SRAM (``stage_reference``) plus the rounded steering sum
+(``stage_steer``), clamped into ``arm_delay``, which goes to the strip
+stages of its arm. The lane's own registers (``t_sum``, ``d_sum``, the two
+stage registers, ``arm_delay`` and the host access flags, about 100 flops)
+exchange data only with each other and with the SRAM's read registers,
+while the event table loads ``t_sum`` and ``d_sum`` once an event. The long
+wires therefore belong on the load path, which has a whole cycle and a
+register at each end, and not inside the sum.
+
+The delay sum sets the band's size. At the slow corner its cells take about
+4.4 ns (a 17-bit add and a 16-bit clamp, run T15m), clock to output 0.46 ns,
+setup 0.2 ns and uncertainty 0.2 ns, which leaves about 1.8 ns of the
+7.14-ns cycle for wire and skew. At about 0.5 ns/mm of buffered wire on
+Metal3 to Metal5 (estimate) the sum must stay within about 1 mm of wire from
+its first register to ``arm_delay``, and ``arm_delay`` within about 0.5 mm of
+the strip stage that it feeds. In T15m the placer left the lane's sums
+beside the event table, 600 to 1,200 um from the SRAM, and its ``arm_delay``
+registers spread over 1 mm, so the sum carried 1.2 ns of wire and missed by
+0.52 ns.
+
+The flow fences each lane into a band beside its SRAM's pins
+(flow/txbf_top/regions.tcl):
+
+===================== ===================== ===================== ====================
+Fence                 x (um)                y (um)                Registers
+===================== ===================== ===================== ====================
+Lane 0                260.0 to 844.5        1,944.5 to 2,118.7    sums, stages, host
+Lane 0 output end     60.0 to 260.0         1,944.5 to 2,118.7    ``arm_delay``
+Lane 1                1,314.7 to 1,899.1    3.8 to 173.9          sums, stages, host
+Lane 1 output end     1,899.1 to 2,099.1    3.8 to 173.9          ``arm_delay``
+===================== ===================== ===================== ====================
+
+Each band is as wide as its SRAM (784.5 um) and reaches from two rows past
+the SRAM's pin edge to the corner's edge, 174 um for lane 0 and 170 um for
+lane 1, so any path inside it is under 1 mm. The output end is the 200 um of
+the band nearest the lane's arm: lane 0's lies 30 um below P1's first
+control pins in the left strip, and lane 1's 50 um left of P2's in the
+bottom strip. The SRAM's own interface registers are not fenced, since the
+flow moves each beside its pin after global placement, and the registers
+that synthesis shares between the lanes (``arm_chan``, ``arm_start``,
+``arm_length``, ``arm_valid``, ``b_value``, ``profile`` and the stage
+channel) stay free, because they feed both arms.
+
 Clock trees
 -----------
 
@@ -344,6 +391,51 @@ In run T10 that took 10 buffers, and at the slow corner the partitions'
 registers were clocked at 5.58 ns and the top's at 5.28 ns on average. The
 trunks are buffered every 200 um, since the partition pins lie up to 3 mm
 from the corner. ``hclk`` reaches only the corner's registers.
+
+Clock budget of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``tx_clk`` registers exchange data with the partitions in two
+ways, and each sets a bound on where they may be clocked:
+
+============================================== =====================================================
+Path                                           Bound on the top register's clock
+============================================== =====================================================
+Strip stage register to a partition input      within 0.5 ns of the partitions' registers (sign-off's
+                                               port skew with macros), since the partition's input
+                                               budget counts from their mean arrival
+Partition output to a corner register          no earlier than the partitions' registers: the
+(``mem_ack``, ``mem_rdata``, ``busy``)         output budget leaves 7.14 - 4.0 - 0.2 - 0.45 = 2.5 ns
+                                               for up to 3.5 mm of wire and the corner's logic, and
+                                               an earlier capture clock takes from that
+Corner register to a strip stage register      a full cycle over up to 3.5 mm; about 1 ns of skew
+                                               either way is affordable
+Within the corner (event table, lanes)         the lanes' delay sums keep about 1.8 ns for wire and
+                                               skew (section *Steering lanes*), so a lane's
+                                               registers must share a subtree
+============================================== =====================================================
+
+So the top's registers are balanced to the partitions' mean arrival, as the
+tree builder does from the views, and the insertion that this forces is set
+by the partitions: the trunk from the ``tx_clk`` port to the farthest
+partition pin (P0's, about 3.9 mm by the strips) takes about 2.4 ns at the
+slow corner, and the partition's own tree 1.8 ns behind its pin, which puts
+the top's registers near 4.2 to 5.8 ns (T15m, T16). Only the partition's
+share can be cut, by a tree of fewer and stronger levels inside the
+partition; that was not done. What the top can afford is about 0.5 ns of
+skew between its stage registers and the partitions, and local skew within
+each lane and within the access controller.
+
+Two repairs follow the tree builder at the top (flow/txbf_top/cts.tcl). Each
+partition's clock pin is driven by a ``sg13g2_buf_16`` beside its clock
+gate, because the gate (``sg13g2_slgcp_1``) drove the pin's 117 fF with
+0.85 ns of slew at the slow corner. And every clock net whose far sinks lie
+more than 600 um from its driver gets a chain of ``sg13g2_buf_16``, one every
+300 um, ending at those sinks: moving the leaf buffers beside their
+registers had left one net 1.7 mm long, which gave four strip stage
+registers 381 ps of clock-pin slew at the typical corner (T15m). Applied to
+T15m's tree in a trial, the two repairs took the worst register clock-pin
+slew at the slow corner from 1.20 ns to 0.14 ns on placement estimates.
 
 Power grid
 ----------
@@ -373,19 +465,22 @@ Taps
 ~~~~
 
 The chip feeds 14 TopMetal2 taps, each a 40-um pin, on the outer long edges.
-Fractions count along each edge from the origin.
+Fractions count along each edge from the origin, and along a partition's
+edge from the partition's own origin as placed (n = 2,118.72 um, P1 from
+y = 2,148.78 um, P0 from y = 3,213.06 um, and P2, P3 at the same x). The
+flow computes every tap from the placed partitions (flow/txbf_top/straps.tcl).
 
 ========== ============================================ ===================
 Supply     Position                                     Centres (um)
 ========== ============================================ ===================
-VDD        1/4 and 3/4 of the corner's left edge        y = 480, 1,440
-VDD        1/4 and 3/4 of the corner's bottom edge      x = 480, 1,440
-VSS        middle of the corner's left edge             y = 960
-VSS        middle of the corner's bottom edge           x = 960
-VDD_TX     40% of the outer edge of P1, P0              y = 2,296, 3,276
-VDD_TX     40% of the outer edge of P2, P3              x = 2,296, 3,276
-VSS        60% of the outer edge of P1, P0              y = 2,484, 3,464
-VSS        60% of the outer edge of P2, P3              x = 2,484, 3,464
+VDD        1/4 and 3/4 of the corner's left edge        y = 529.7, 1,589.0
+VDD        1/4 and 3/4 of the corner's bottom edge      x = 529.7, 1,589.0
+VSS        middle of the corner's left edge             y = 1,059.4
+VSS        middle of the corner's bottom edge           x = 1,059.4
+VDD_TX     40% of the outer edge of P1, P0              y = 2,558.5, 3,622.8
+VDD_TX     40% of the outer edge of P2, P3              x = 2,558.5, 3,622.8
+VSS        60% of the outer edge of P1, P0              y = 2,763.4, 3,827.7
+VSS        60% of the outer edge of P2, P3              x = 2,763.4, 3,827.7
 ========== ============================================ ===================
 
 Top grid

@@ -56,6 +56,16 @@ T15     top            final, GDS   -1.044    -7.85      -0.116    264        0 
 T15e    top            ECO          -1.768    -4.54      +0.024    264        0         not used (26)
 T15n    top            ECO          -1.038    -7.89      +0.043    264        0         sign-off run (27)
 T15m    top            ECO          -0.185    -0.56      +0.019    264        0         sign-off run (28)
+R17     partition      ECO          +0.24     0          +0.01     0          see (29)  48.4%
+R18     partition      ECO          +0.27     0          0.00      0          not run   discarded (30)
+R19     partition      ECO          +0.24     0          +0.08     0          see (33)  48.4%
+E5      top            IR trial     not read  not read   not read  not run    not run   runs/txbf_top_ir.rst
+E6b     top            IR trial     not read  not read   not read  not run    not run   runs/txbf_top_ir.rst
+E7      top            IR trial     not read  not read   not read  not run    not run   runs/txbf_top_ir.rst
+T16     top            placement    -0.02     not read   not read  not run    not run   lanes fenced (31)
+T16     top            clock tree   -0.550    -8.56      +0.046    not run    not run
+T16     top            global route -1.06     not read   not read  308        not run   (32)
+T16     top            route        not read  not read   not read  308        2,285     stopped (34)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -186,4 +196,36 @@ new or resized in all), and the mend of T15's two supply spacing faults
 (600 TopVia2 cuts over pdngen's arrays removed, the bottom strip's VDD line
 raised). This is the top's final database; sign-off's figures are in the
 record.
+
+(29) The ECO reads its constraints after extracting the wires, so that the
+register from which the port budgets count is chosen on them (R13's was
+chosen on placement estimates, 55 ps from sign-off's). Sign-off's slack
+check: one shift-mode hold at -1.6 ps (``mem_wdata[24]`` into bank 2's host
+port register); the partition's full sign-off run was not completed.
+
+(30) R17 with a delay cell at each endpoint left within 0.15 ns of a hold
+miss after repair (168 cells). Sign-off's slack check: -6.5 ps on the same
+two paths. Their input buffer was sized from x1 to x4 after hold repair, by
+the ECO's step that sizes up buffers near their capacitance limit, which
+took 0.26 ns from both paths (the ECO had seen them at +0.34 ns). R19 sizes
+before timing repair.
+
+(31) Commit ``9c7bba6``'s flow on R17's database, with views written by the
+view script of commit ``f8bb630`` (a trial, ``build/txbf_top_t16``).
+Placement slack is the post-placement repair's own figure.
+
+(32) The flow's report after global routing read -12.06 ns at the slow
+corner; the same database timed in a fresh session with the saved guides
+(``read_guides``, ``estimate_parasitics -global_routing``) read -1.06 ns,
+so the flow's figure is not used.
+
+(33) The ECO of commit ``c0f40a4``: near-limit buffers sized before timing
+repair, and no endpoint left under the hold margin (no delay cell added).
+The figures are the flow's final report on its own extraction.
+
+(34) Detailed routing stalled at 2,285 markers after six iterations (55
+minutes): shorts with VDD and VSS on Metal4 and Metal5 over both profile
+SRAMs, where the global routes between the fenced lanes and the rest of the
+corner crossed them. The run was stopped; global routing now leaves those
+layers over the SRAMs (commit ``c0f40a4``).
 
