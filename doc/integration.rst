@@ -1,98 +1,167 @@
 Integration notes
 =================
 
-``txbf_top`` is the 64-channel transmit beamformer as the chip sees it: an L
-whose notch (the upper right quadrant of its square bounding box) is left to
-the serializer and pulser drivers. It contains four instances of the hardened
-partition ``txbf_partition`` (``u_part0`` to ``u_part3``) on the switched rail
-VDD_TX, and the always-on logic on VDD. This section lists what you need to
-place and connect it. Ports and registers are specified in *Batfish-TXBF
+``txbf_top`` is the 64-channel transmit beamformer as the chip sees it. It is
+an L in a square bounding box, and the notch (the upper right quadrant) is
+left to the serializer and pulser drivers. It contains four instances of the
+hardened partition ``txbf_partition`` (``u_part0`` to ``u_part3``) on the
+switched rail VDD_TX, and the always-on logic and both profile SRAMs on VDD.
+You place it, feed its TopMetal2 taps, connect its ports and sequence VDD_TX
+with the power manager. Ports and registers are specified in *Batfish-TXBF
 interface* and behaviour in *Batfish-TXBF transmit beamformer*. Sizes, pin
 edges and tap positions are derived in *Floorplan and power*.
 
-Hand-off views
---------------
+Every figure in these notes names the run that produced it, the top's run
+T15m or the partition's run R13 (see *Runs*).
 
-The views are built from the repository and are not stored in it.
-``make handoff BLOCK=txbf_partition`` (or ``BLOCK=txbf_top``) collects them
-in ``build/handoff``.
-
-========= ============================================ ============================================
-View      ``txbf_partition``                           ``txbf_top``
-========= ============================================ ============================================
-GDS       the partition's layout                       the whole block, with the four partition
-                                                       instances and all 18 SRAMs
-LEF       abstract, supply pins on TopMetal1           not built yet
-Liberty   ``slow_1p08V_125C``, ``typ_1p20V_25C``,      not built yet
-          ``fast_1p32V_m40C``, each written in a
-          session of its own
-Netlist   gate-level Verilog                           gate-level Verilog, with the partition
-                                                       instantiated four times
-SPEF      the flow's extraction, nominal RC            the flow's extraction, nominal RC
-SDC       modes ``func`` and ``shift``                 modes ``func``, ``shift`` and ``txoff``
-========= ============================================ ============================================
-
-Sign-off extracts its own SPEF at maximum and minimum RC for each level
-(``build/signoff/LEVEL/parasitics``).
-
-The UPF describes both domains, ``PD_TOP`` on VDD and ``PD_TX`` on VDD_TX.
-Pin edges and layers are given in *Floorplan and power*.
-
-Timing is signed off at ``slow_1p08V_125C`` with maximum RC and at
-``fast_1p32V_m40C`` with minimum RC. Power is taken at ``typ_1p20V_25C``.
-Note that the SRAMs' fast view is characterised at -55 C and stands in for
-the -40 C corner. The partition's Liberty is its timing model for the top.
-You only need it if you time the top from its netlist rather than from the
-top's own Liberty. The clamp on every partition output, and its value, is
-listed with the partition ports in *Batfish-TXBF interface* (section
-Partition ports).
-
-Ports and budgets
+Outline and notch
 -----------------
 
-Budgets are referred to the clock at the block's own clock port. Every
-minimum input and output delay is 0 ns.
+The coordinates below have their origin at the outer corner of the L, where
+the two outer long edges meet.
 
-=================== ============================== ========== ==========================================
-Group               Ports                          Clock      Budget
-=================== ============================== ========== ==========================================
-Clocks and resets   ``tx_clk``, ``hclk``,                     see Resets
-                    ``hresetn``, ``tx_rst_n``
-AHB-Lite            ``hsel`` to ``irq``            ``hclk``   5.0 ns in and out, 50 fF load, driven by
-                                                              ``sg13g2_buf_4``
-Trigger             ``trig_fire``, ``trig_next``   ``tx_clk`` 3.2 ns in, driven by ``sg13g2_buf_4``
-Symbols             ``tx_sym[511:0]``              ``tx_clk`` 2.5 ns out, 20 fF load
-Power manager       ``pm_tx_req``, ``pm_tx_ack``              asynchronous, see below
-Test                ``scan_en``, ``test_mode``,               25% of the 40-ns shift period
-                    ``scan_in``, ``scan_out``
-=================== ============================== ========== ==========================================
+============================== ==============================================
+Item                           Value (T15m)
+============================== ==============================================
+Bounding box                   4,237.44 x 4,237.44 um
+Notch                          x and y from 2,118.72 to 4,237.44 um, kept
+                               free on every layer
+Left arm                       x from 0 to 2,118.72 um, full height
+Bottom arm                     y from 0 to 2,118.72 um, full width
+Outer long edges               left (x = 0) and bottom (y = 0)
+Inner edges                    x = 2,118.72 um above the inner corner, and
+                               y = 2,118.72 um right of it
+Partitions                     ``u_part0`` at (80.0, 3,213.0) and ``u_part1``
+                               at (80.0, 2,148.72), R0; ``u_part2`` at
+                               (2,148.72, 80.0) and ``u_part3`` at
+                               (3,213.0, 80.0), R90; each 2,008.32 x
+                               1,024.38 um
+Signal layers                  Metal1 to TopMetal1 in the top, Metal1 to
+                               Metal5 in the partitions
+Supply layer                   TopMetal2, over the whole L
+============================== ==============================================
 
-The AHB-Lite slave decodes a 64-KB space and accepts only 32-bit transfers.
-Its address map, error responses and registers are in *Batfish-TXBF
-interface*.
+The database blocks every routing and cut layer over the notch, and the LEF
+abstract covers only the two arms on each layer. Note that two VSS via
+stacks at the top edge of the left arm, at x = 34 and x = 2,105 um, reach
+0.57 um above the bounding box (T15m, read from the database when the
+abstract was written). Keep that strip clear until the grid is mended.
+
+Pins
+----
+
+The ports are on two edges. Every control, bus, clock and test port lies on
+the bottom edge of the corner, and the 512 symbol bits lie along the two
+inner edges, facing the serializer.
+
+=================== ================================= ============= ==================================
+Interface           Ports                             Edge, layer   Position (T15m)
+=================== ================================= ============= ==================================
+AHB-Lite            ``hclk``, ``hresetn``, ``hsel``,  bottom,       x = 99.8 to 797.8 um, in the
+                    ``haddr[15:0]``, ``htrans[1:0]``, Metal4        order listed
+                    ``hwrite``, ``hsize[2:0]``,
+                    ``hready``, ``hwdata[31:0]``,
+                    ``hreadyout``, ``hresp``,
+                    ``hrdata[31:0]``, ``irq``
+Trigger             ``trig_fire``, ``trig_next[1:0]`` bottom,       x = 805.0 to 818.9 um
+                                                      Metal4
+Transmit clock      ``tx_clk``, ``tx_rst_n``          bottom,       x = 825.6 and 832.8 um
+                                                      Metal4
+Power manager       ``pm_tx_req``, ``pm_tx_ack``      bottom,       x = 839.5 and 846.7 um
+                                                      Metal4
+Test                ``scan_en``, ``test_mode``,       bottom,       x = 853.9 to 1,194.2 um
+                    ``scan_in[19:0]``,                Metal4
+                    ``scan_out[19:0]``
+Symbols 0 to 31     ``tx_sym[255:0]``                 inner         y = 4,222.3 (``tx_sym[0]``) down
+                                                      vertical,     to 2,163.8 um (``tx_sym[255]``)
+                                                      Metal3
+Symbols 32 to 63    ``tx_sym[511:256]``               inner         x = 2,163.8 (``tx_sym[256]``) out
+                                                      horizontal,   to 4,222.1 um (``tx_sym[511]``)
+                                                      Metal4
+=================== ================================= ============= ==================================
+
+The symbol pins run without a break from channel 0 at the tip of the left
+arm, down to the inner corner and out to channel 63 at the tip of the bottom
+arm. Each channel's eight bits are adjacent, about 55 um in all.
 
 Power hook-up
 -------------
 
 Both rails are 1.2 V and share VSS, and no level shifters are needed. The
-chip feeds fixed TopMetal2 taps, each a 40-um pin, on the outer long edges.
+chip feeds 14 fixed TopMetal2 taps on the outer long edges, each 40 um
+along the edge. These are the block's only supply pins.
 
-=========== ====== =====================================================
-Supply      Taps   Position
-=========== ====== =====================================================
-VDD         4      one quarter and three quarters of each outer edge of
-                   the corner
-VDD_TX      4      40% of each partition's outer edge
-VSS         6      60% of each partition's outer edge, and the middle of
-                   each outer edge of the corner
-=========== ====== =====================================================
+======== ====== ====================================== ========================
+Net      Edge   Centre along the edge (um, T15m)       Serves
+======== ====== ====================================== ========================
+VDD      left   y = 529.68, 1,589.04                   corner
+VDD      bottom x = 529.68, 1,589.04                   corner
+VSS      left   y = 1,059.36                           corner
+VSS      bottom x = 1,059.36                           corner
+VDD_TX   left   y = 2,558.47 (P1), 3,622.75 (P0)       one partition each
+VDD_TX   bottom x = 2,558.47 (P2), 3,622.75 (P3)       one partition each
+VSS      left   y = 2,763.35 (P1), 3,827.63 (P0)       one partition each
+VSS      bottom x = 2,763.35 (P2), 3,827.63 (P3)       one partition each
+======== ====== ====================================== ========================
 
-VDD is always on, because it holds the registers, the event table, the
-profiles and the clamps. VDD_TX is switched
-outside the chip in freeze and standby, under the handshake below. The
-static IR drop of the block is budgeted from its taps inward, at 1.2% in the
-top and 0.4% in the partition at the workload's power. It counts from the
-taps, so the chip's own drop up to them comes on top of it.
+The VDD and VSS pins are 4 um deep and the VDD_TX pins 9 um. VDD is always
+on, because it holds the registers, the event table, the profiles and the
+clamps. VDD_TX is switched outside the chip, under the handshake below. The
+static IR drop is counted from the taps inward, so the chip's own drop up to
+them comes on top of it. The figures and their margins are in *Power
+intent*, section Static IR drop.
+
+Clocks
+------
+
+``tx_clk`` runs at 140 MHz and must keep running whenever ``pm_tx_req``
+changes, because the power sequencer runs on it. ``hclk`` is the fabric
+clock at 100 MHz, asynchronous to ``tx_clk``. Scan shift runs at 25 MHz on
+both. The insertion delays below are the delays from the top's clock pin,
+read by ``tests/clock/run.sh`` on the flow's extraction. The partitions'
+registers are clocked through their own trees after the partition pin.
+
+=================================== ======================= ======================= =======================
+Clock path                          slow_1p08V_125C (ns)    typ_1p20V_25C (ns)      fast_1p32V_m40C (ns)
+=================================== ======================= ======================= =======================
+``tx_clk`` to the top's registers   4.22 mean, 3.66 to 5.05 2.79 mean, 2.38 to 3.43 1.99 mean, 1.68 to 2.50
+(T15m)
+``tx_clk`` to the partition pins    2.11 to 2.52            1.42 to 1.74            1.01 to 1.27
+(T15m)
+Partition pin to its registers      1.93 mean, 1.74 to 2.42 1.26 mean, 1.13 to 1.63 0.89 mean, 0.80 to 1.19
+(R13)
+``hclk`` to the top's registers     0.88 mean, 0.70 to 0.96 0.57 mean, 0.45 to 0.62 0.39 mean, 0.31 to 0.43
+(T15m)
+=================================== ======================= ======================= =======================
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's own
+registers, as sign-off times it, so the chip's launching and capturing
+registers are taken to see the clock at the same time. Balance the chip's
+tree to the insertion delays above. Every minimum input and output delay is
+0 ns. Ports are driven by ``sg13g2_buf_4``.
+
+=================== ============================ ========== ============================== =========
+Group               Ports                        Clock      Budget                         Load
+=================== ============================ ========== ============================== =========
+AHB-Lite            ``hsel`` to ``irq``, and     ``hclk``   5.0 ns in and out              50 fF
+                    ``hresetn``
+Trigger             ``trig_fire``,               ``tx_clk`` 3.2 ns in
+                    ``trig_next[1:0]``
+Symbols             ``tx_sym[511:0]``            ``tx_clk`` 2.5 ns out                     20 fF
+Power acknowledge   ``pm_tx_ack``                ``tx_clk`` 25% of the period out          20 fF
+Power request       ``pm_tx_req``                none       asynchronous, 7.0-ns bound
+Test                ``scan_en``, ``test_mode``,  both       25% of the 40-ns shift period  20 fF
+                    ``scan_in``, ``scan_out``
+=================== ============================ ========== ============================== =========
+
+Inside the block, the partition ports are closed to budgets of the
+project's own, derived in *Floorplan and power*, section Partition port
+budgets: control inputs 4.0 ns in (0.2 ns minimum), ``sym`` 3.4 ns out and
+the status, memory and BIST outputs 4.0 ns out, each into 20 fF. The top's
+setup is not yet closed to these budgets (see Not signed off).
 
 Power manager handshake
 -----------------------
@@ -100,136 +169,219 @@ Power manager handshake
 The power manager is the master of a four-phase handshake on ``pm_tx_req``
 and ``pm_tx_ack``. ``pm_tx_req`` is taken through a two-stage synchronizer on
 ``tx_clk``, and ``pm_tx_ack`` comes from a ``tx_clk`` register, so
-synchronize it on your side. ``tx_clk`` must run whenever the request
-changes, because the power sequencer runs on it.
+synchronize it on your side.
+
+=============== ======================================================= =====================
+Sequence        Steps                                                   ``tx_clk`` cycles
+=============== ======================================================= =====================
+Power-up        synchronize the request, enable the partition clocks    28, request to
+                with the resets asserted, hold the resets 16 cycles,    acknowledge (bench
+                release them and wait 8, release isolation, set         ``test=power``, T15m)
+                ``tx_ready`` and raise ``pm_tx_ack``
+Power-down      synchronize the request, clear ``tx_ready``, wait for   8, request to
+                a partition access in flight, engage isolation, assert  acknowledge with no
+                the partition resets, stop the partition clocks, drop   access in flight
+                ``pm_tx_ack``                                           (bench ``test=power``,
+                                                                        T15m)
+=============== ======================================================= =====================
 
 From the power manager's side:
 
 1. Switch VDD_TX on. Raise ``pm_tx_req`` only once VDD_TX is good.
-2. Wait for ``pm_tx_ack`` to rise. By then the top has enabled the partition
-   clocks, held and released the partition resets, released isolation and
-   set ``tx_ready``. The specification's steps add up to roughly 30 ``tx_clk``
-   cycles, the synchronizer included.
-3. To switch off, lower ``pm_tx_req``. The top refuses strobes, arm requests,
-   BIST starts and new partition accesses from the first step, clears the
-   armed event, abandons any arm and aborts any BIST (``BIST_ABORT``), waits
-   for a partition access in flight, engages isolation, asserts the partition
-   resets and stops the partition clocks.
+2. Wait for ``pm_tx_ack`` to rise. The partitions are then out of reset and
+   unclamped, and ``TX_READY`` is set.
+3. To switch off, lower ``pm_tx_req``. From the cycle in which ``tx_ready``
+   clears, the top refuses strobes, arm requests, BIST starts and new
+   partition accesses, clears the armed event, abandons any arm and aborts
+   any BIST (``BIST_ABORT``).
 4. Wait for ``pm_tx_ack`` to fall. Only then may you cut VDD_TX.
-
-Note that a strobe accepted in the very cycle in which ``tx_ready`` clears
-still fires, and its arm is abandoned in the next cycle (*Batfish-TXBF
-transmit beamformer*, section Arm requests).
 
 Keep each phase until the acknowledge has followed. The top does accept a
 request that changes early: it goes from any step of power-up straight to
 power-down, or to power-up after power-down has completed. A request lowered
-before ``pm_tx_ack`` has risen, however, gives no falling acknowledge to show
-that isolation is engaged, so you must never cut VDD_TX on that basis.
+before ``pm_tx_ack`` has risen gives no falling acknowledge to show that
+isolation is engaged, so you must never cut VDD_TX on that basis.
 
-``pm_tx_ack`` also falls while ``tx_rst_n`` is asserted, and the power-up
-sequence reruns after its release with ``pm_tx_req`` still high. Isolation is
-engaged from reset, so every symbol is idle from power-up of VDD.
+A replay that still runs when ``pm_tx_req`` falls is cut to idle when
+isolation engages, because power-down does not wait for it. Note that a
+strobe accepted in the very cycle in which ``tx_ready`` clears still fires,
+and its arm is abandoned in the next cycle.
 
-After every power-up of VDD_TX the host must reload the sequences, which were
-lost with VDD_TX, and arm again. The ``POWER`` bit of ``EVENTS`` is set on
-every change of ``TX_READY`` and can raise ``irq`` for this.
+After every power-up of VDD_TX the host must reload the sequences, which
+were lost with VDD_TX, and arm again. The ``POWER`` bit of ``EVENTS`` is set
+on every change of ``TX_READY`` and can raise ``irq`` for this.
 
 Resets
 ------
 
-=============== =================== ==================================================
-Reset           Minimum low         Release
-=============== =================== ==================================================
-``hresetn``     2 ``hclk`` cycles   synchronous to ``hclk``, by the system
-``tx_rst_n``    40 ns               asynchronous, synchronized inside (two stages)
-=============== =================== ==================================================
+=============== =================== =============================================== ===============================================
+Reset           Minimum low         Release                                         First access after it
+=============== =================== =============================================== ===============================================
+``hresetn``     2 ``hclk`` cycles   synchronous to ``hclk``, by the system, timed   an AHB-Lite transfer in the first ``hclk``
+                                    with the AHB-Lite inputs                        cycle after the release is taken
+``tx_rst_n``    40 ns               asynchronous, through a two-stage synchronizer  a strobe before the synchronized release and in
+                                    on ``tx_clk``                                   the first cycle after it is ignored; partition
+                                                                                    accesses end with ERROR until ``TX_READY``
+Partition       16 ``tx_clk``       by the power sequencer, then 8 cycles for the   none from outside: the top accepts partition
+``rst_n``       cycles              partitions' own synchronizers                   accesses from ``TX_READY`` on
+=============== =================== =============================================== ===============================================
 
-``hresetn`` may be asserted at any time, but you must release it
-synchronously to ``hclk``, as AHB-Lite allows. The slave uses it without a
-synchronizer and takes an access in the first cycle after it ends. It is
-timed with the AHB-Lite inputs. ``hresetn`` alone clears the AHB-Lite
-slave, the register file, the event table staging and the ``hclk`` side of
-the bridge, and leaves the partitions and ``pm_tx_ack`` untouched.
+``hresetn`` alone clears the AHB-Lite slave, the register file, the event
+table staging and the ``hclk`` side of the bridge, and leaves the
+partitions and ``pm_tx_ack`` untouched. ``tx_rst_n`` alone clears the
+``tx_clk`` domain (event table, sequencer, armed state, steering lanes, power
+sequencer, BIST controller and the ``tx_clk`` side of the bridge), engages
+isolation, resets the partitions and drops ``pm_tx_ack``. The power-up
+sequence then reruns with ``pm_tx_req`` still high, and the host must write
+the event table again and arm. While the ``tx_clk`` domain is in reset, an
+AHB access that needs it ends with ERROR. The 40 ns of ``tx_rst_n`` cover
+four cycles of each clock.
 
-``tx_rst_n`` is asserted asynchronously and may be released at any time.
-Its 40 ns cover four cycles of each clock. It clears the ``tx_clk`` domain
-(event table, sequencer, armed state, steering lanes, power sequencer, BIST
-controller and the ``tx_clk`` side of the bridge), engages isolation, resets
-the partitions and drops ``pm_tx_ack``. While the ``tx_clk`` domain is in
-reset, an AHB access that needs it ends with ERROR. A strobe before the
-synchronized release, and in the first cycle after it, is ignored. The host
-must write the event table again and arm after ``tx_rst_n``.
-
-Trigger
--------
+Trigger and symbols
+-------------------
 
 ``trig_fire`` is a strobe, one ``tx_clk`` cycle high, and ``trig_next[1:0]``
-is valid with it. Both are registered at the top's inputs on the corner's
-bottom edge, within the input budget given above. The edge at which
-that register samples ``trig_fire`` high is E0.
-
-A strobe is accepted when an event is armed, every partition reports
-``ready``, ``tx_ready`` is set and no BIST runs. It fires the armed event and
-starts arming the entry at ``trig_next``. Any other strobe is ignored with its
-index and sets ``STROBE_ERR``. A second cycle high counts as a second strobe
-and is refused, because accepting a strobe clears armed at once. The next
-strobe is accepted only after the arm has ended (E38) and every partition is
-ready again, that is, after every channel has finished its replay and holds
-the head of the next sequence.
-
-A channel with delay ``d`` (quarter-cycles) shows its first symbol at
-E(6 + (d >> 2)) in quarter slot ``d & 3``. At zero delay that is 6 cycles
-after E0, the same on all 64 channels.
-
-Symbols to the serializer
--------------------------
+is valid with it. The edge at which the top's input register samples
+``trig_fire`` high is E0. A strobe is accepted when an event is armed, every
+partition reports ``ready``, ``TX_READY`` is set and no BIST runs. It fires
+the armed event and starts arming the entry at ``trig_next``, and the arm
+ends by E38. Any other strobe is ignored with its index and sets
+``STROBE_ERR``. A channel with delay ``d`` (quarter-cycles) shows its first
+symbol at E(6 + (d >> 2)) in quarter slot ``d & 3``, which is 6 cycles after
+E0 at zero delay on all 64 channels (bench ``test=workload``, T15m).
 
 ``tx_sym[511:0]`` carries four 2-bit symbols per channel per cycle. Slot
-``k`` (0 earliest) of channel ``c`` is ``tx_sym[8c + 2k + 1 : 8c + 2k]``.
-The code is ``00`` idle, ``01`` positive and ``10`` negative. ``11`` never
-leaves the block.
+``k`` (0 earliest) of channel ``c`` is ``tx_sym[8c + 2k + 1 : 8c + 2k]``. The
+code is ``00`` idle, ``01`` positive and ``10`` negative, and ``11`` never
+leaves the block. The symbols come from the partitions' output registers
+through the clamps and output buffers in the inner strips, with no register
+in the top, so the serializer captures them at the next edge. Every symbol
+is idle outside a replay and whenever isolation is engaged.
 
-The pins run without a break along the inner edges. Channel 0 is at the tip
-of the left arm, channels 0 to 31 run down the vertical inner edge to the
-inner corner, and channels 32 to 63 run out along the horizontal inner edge
-to the tip of the bottom arm. The symbols come from the partitions' output
-registers through the clamps and output buffers in the inner strips, with no
-register in the top, so the serializer captures them at the next edge within
-the output budget given above.
+Memory BIST
+-----------
 
-Every symbol is idle outside a replay and whenever isolation is engaged. A
-replay that still runs when ``pm_tx_req`` falls is cut to idle when isolation
-engages a few cycles later, because power-down does not wait for it.
+BIST runs only while VDD_TX is ready and no event is armed, arming or
+replaying. Run it as follows:
+
+1. Write 1 to ``BIST_CTRL``. A refused start sets ``BIST_ERR`` instead.
+2. Wait for ``BIST_DONE`` in ``EVENTS``, which can raise ``irq``. The top
+   runs a March C- test on both profile SRAMs through their BIST ports and
+   starts the partition engines on all 16 sequence banks.
+3. Read ``BIST_RESULT``: bits 1 and 0 are the profile SRAMs, and bit
+   ``2 + 4p + q`` is bank ``q`` of partition ``p``.
+4. Reload the profiles and sequences, whose contents BIST leaves undefined,
+   and arm again.
+
+While BIST runs, arm requests and strobes are refused and memory accesses
+end with ERROR. A power-down during BIST aborts it and sets ``BIST_ABORT``.
 
 Scan and test mode
 ------------------
 
-The block has 20 scan chains, shifted at 25 MHz (40 ns) on both clock ports
-with both rails up.
+The block has 20 scan chains, shifted at 25 MHz on both clock ports with
+both rails up. Every chain stays inside one power domain and one clock, so
+there are no lockup latches between clocks, and the falling-edge SRAM input
+registers come first in their chains. Every chain shifts on the final
+netlist in ``tests/scan/run.sh`` (T15m).
 
-========= ========================== ==========
-Chain     Contents                   Clock
-========= ========================== ==========
-0 to 15   partition p chain k,       ``tx_clk``
-          at chain 4p + k
-16, 17    top                        ``tx_clk``
-18, 19    top                        ``hclk``
-========= ========================== ==========
-
-Every chain stays inside one power domain and one clock, so there are no
-lockup latches between clocks. The falling-edge SRAM input registers come
-first in their chains.
+========= ============================ ========== ============================
+Chain     Contents                     Clock      Length in flops (T15m)
+========= ============================ ========== ============================
+4p + k    partition p, its chain k     ``tx_clk`` 1,235 for k = 0 to 2, 1,233
+                                                  for k = 3
+16        top                          ``tx_clk`` 852
+17        top                          ``tx_clk`` 851
+18        top                          ``hclk``   184
+19        top                          ``hclk``   184
+========= ============================ ========== ============================
 
 ``test_mode`` forces isolation off and the partition clock enables on, makes
 every partition ``rst_n`` follow the ``tx_rst_n`` port alone, and bypasses
-every reset synchronizer with its raw reset. No shifted register can
-therefore reset a partition. Hold ``hresetn`` and ``tx_rst_n`` high while
-you shift, because in ``test_mode`` they reach the registers directly. Tie
-``test_mode`` and ``scan_en`` low in functional use, where the constraints
-hold them by case analysis.
+every reset synchronizer with its raw reset, so no shifted register can
+reset a partition. Hold ``hresetn`` and ``tx_rst_n`` high while you shift,
+because in ``test_mode`` they reach the registers directly. Tie
+``test_mode`` and ``scan_en`` low in functional use.
 
-Because isolation is off in ``test_mode``, assert it only while VDD_TX is up.
-With VDD_TX off it would pass the partitions' floating outputs to
+Because isolation is off in ``test_mode``, assert it only while VDD_TX is
+up. With VDD_TX off it would pass the partitions' floating outputs to
 ``tx_sym``. ``tx_sym`` also toggles during shift, so keep the pulser drivers
 disabled while you test.
+
+Hand-off views
+--------------
+
+The views are built from the final databases and are never stored in the
+repository. ``make handoff`` builds those of one level (``BLOCK`` is
+``txbf_partition`` or ``txbf_top``) into ``BUILD/handoff``, and ``make
+handoff-all`` builds both, the partition first.
+
+=============== =============================================== ============================================
+View            ``txbf_partition``                              ``txbf_top``
+=============== =============================================== ============================================
+GDS             the partition's layout                          the whole block, with the four partitions
+                                                                and all 18 SRAMs
+LEF             abstract, every used layer covered, supply      abstract, each layer covered over the L only,
+                pins on TopMetal1                               supply taps on TopMetal2
+Liberty         timing model at each corner (``make views``)    none; time the top from its netlist
+Netlist         without supply ports (fill and decaps left      the same, with the partition instantiated
+                out), and with supply ports and every instance  four times and its VDD on VDD_TX
+                for LVS and power-aware simulation
+SPEF            one file for each corner                        one file for each corner
+SDC             ``func`` and ``shift``                          ``func``, ``shift`` and ``txoff``
+UPF             the partition's                                 both levels'
+=============== =============================================== ============================================
+
+Each SPEF is extracted in a session of its own with the platform's RCX
+rules. Those rules hold one process corner, so the three files carry the
+same resistance and capacitance, and the corner goes with the Liberty that
+you read them with. Sign-off extracts its own parasitics at maximum RC for
+the slow corner and minimum RC for the fast one. Each SDC is the mode's
+committed constraints read on the final database with every corner's SPEF,
+and written with every name resolved. Its port budgets refer to the clock
+pin of the register nearest the mean clock arrival at every corner.
+
+Timing is signed off at ``slow_1p08V_125C`` and ``fast_1p32V_m40C``, and power
+is taken at ``typ_1p20V_25C``. The SRAMs' fast view is characterised at
+-55 C and stands in for the -40 C corner.
+
+Partition model
+~~~~~~~~~~~~~~~
+
+The partition's Liberty files are its timing model in the top. Read
+``txbf_partition_slow_1p08V_125C.lib`` and so on with the top's netlist, the
+partition LEF and the top's SPEF, and time the top in the mode's SDC. The
+model's arcs start at an ideal edge on the partition's ``tx_clk`` pin and
+include the partition's own tree (1.93 ns at the slow corner, R13), so the
+top's tree clocks the partition pins about that much before the top's own
+registers. The model holds ``test_mode`` and ``scan_en`` at 0, so it times
+functional paths only, and the partition's shift mode is signed off by the
+partition's own run. The model is slower than flat timing on some paths and
+faster on others (see Not signed off), so time across the boundary flat
+(``tests/flat/run.sh``) before you rely on a margin under 0.6 ns there.
+
+Not signed off
+--------------
+
+The block is not signed off. These items stand open with their figures:
+
+- The top's setup at the slow corner: -0.52 ns on 45 endpoints in ``func``
+  and ``txoff``, lane 0's delay sums into its ``arm_delay`` registers and two
+  AHB-Lite read-data paths (-0.087 ns, also in ``shift``) (T15m).
+- The partition's hold in shift mode at the fast corner: -7.8 ps on two
+  endpoints into the bank 2 host port register (R13).
+- VDD_TX's static IR drop reads 1.36% (16.3 mV) in the bottom arm, against
+  the top's 1.2% share, which the records trace to the IR solver (T15m).
+  The left arm reads 0.29% with the same layout turned about the diagonal.
+- Static IR drop at the peak workload. Sign-off's power figure averages the
+  whole workload run, not its replay. With the window set to the replay, the
+  top's VSS reads 27.0 mV and its VDD 16.2 mV, so VSS misses the 24-mV limit
+  (T15m and R13, replay window; *Power intent*, section Static IR drop).
+- Clock-pin slew of 381 ps at typical on 4 registers of the partition stages
+  in the strips, against 150 ps (T15m).
+- Four TM1.b notches at the bottom strip's VDD hook in the top's DRC (T15m).
+- The two VSS via stacks that reach 0.57 um above the bounding box (T15m).
+- The top's mutant score, 25 of 30 against 26 (T15m).
+- Flat timing across the hierarchy: setup -0.724 ns at the slow corner and
+  hold -0.011 ns at the fast one, and the partitions' read acknowledge reads
+  up to 0.53 ns worse flat than by the model (T15m on R13).

@@ -12,6 +12,93 @@ The power intent is written in UPF 2.1, one file for each level:
 has one domain on its supply pins VDD and VSS. At the top, those pins join
 VDD_TX and VSS.
 
+Static IR drop
+--------------
+
+The specification limits the static drop on VDD, on VDD_TX and on VSS to 2%
+of 1.2 V (24 mV) at 1.25 times the power of the peak workload, in which every
+channel replays full sequences back to back while the next event is armed.
+The grids are resistive, so each drop is linear in the load current and a
+drop read at the workload's own power is scaled by 1.25. The drops of the two
+levels add, because a partition's cells see the top's drop at the partition's
+supply pins plus the partition's own drop from them. The limit is shared as
+0.4% (4.8 mV) in the partition and 1.2% (14.4 mV) in the top at the
+workload's power (*Floorplan and power*, section IR budget). VDD reaches only
+the top, so its drop is the top's alone.
+
+Power workload
+~~~~~~~~~~~~~~
+
+Sign-off's power check takes its activity from the testbench's workload run
+(``test=workload``), on the final netlist at ``typ_1p20V_25C`` in mode
+``func``, with ``tx_clk`` at 7.142 ns and ``hclk`` at 10 ns. The run brings up
+VDD_TX, loads 128 words of sequence into every channel over AHB-Lite, writes
+the profiles and four event-table entries and arms entry 0. It then fires
+five events back to back, each strobe arming the next entry while all 64
+channels replay sequences of 2,048 symbols (2,560 for entry 3). The bench
+measures four symbols a cycle without a gap and 40 cycles for each arm (T15m).
+That replay, from the first strobe at ``tx_clk`` edge 174,148 to the end of
+the run at 1,267.7 us, is the peak workload of the specification and lasts
+about 23.7 us.
+
+Neither level's sign-off configuration sets a power window, so sign-off
+averages the activity over the whole run, of which the replay is under 2%.
+The rest is power-up and the sequence load, with the partition clocks
+running and the banks mostly idle. Sign-off's recorded power is therefore
+below the peak workload's. Sign-off's power and IR checks were run again on
+the same databases with its power window set to the replay (``from_ns``
+1,243,900 and ``to_ns`` 1,267,600), and at the top with each partition at
+its own replay power (``macro_mw`` 81.01).
+
+=============================== ====================== ======================
+Power at ``typ_1p20V_25C``      Whole run (sign-off)   Replay window
+=============================== ====================== ======================
+Partition, each                 62.66 mW (R13)         81.01 mW (R13)
+of which sequence SRAMs         1.14 mW (R13)          11.52 mW (R13)
+Top, with its four partitions   292.89 mW (T15m)       369.31 mW (T15m)
+=============================== ====================== ======================
+
+In the replay window the top's run takes each partition's power as a given
+figure, which sign-off marks as an estimate.
+
+Drops and margins
+~~~~~~~~~~~~~~~~~
+
+Each drop is sign-off's worst point on the net. The sum adds the worst point
+of each level, which is an upper bound where the two lie apart. VDD_TX is
+given for each arm, because the bottom arm's figure is held to be a fault of
+the IR solver, whose cause is listed with the pending items of sign-off. The
+left arm has the same layout turned about the diagonal.
+
+============== ================== ============ ============ ========= ============= ===========
+Power          Rail               Partition    Top          Sum (mV)  1.25 x sum    Margin to
+                                  (mV)         (mV)                   (mV)          24 mV
+============== ================== ============ ============ ========= ============= ===========
+Whole run      VDD                none         9.35 (T15m)  9.35      11.69         12.31
+               VDD_TX, bottom arm 2.45 (R13)   16.3 (T15m)  18.75     23.44         0.56
+               VDD_TX, left arm   2.45 (R13)   3.51 (T15m)  5.96      7.45          16.55
+               VSS                1.95 (R13)   12.3 (T15m)  14.25     17.81         6.19
+Replay window  VDD                none         16.2 (T15m)  16.2      20.25         3.75
+               VDD_TX, bottom arm 2.48 (R13)   21.1 (T15m)  23.58     29.48         -5.48
+               VDD_TX, left arm   2.48 (R13)   4.54 (T15m)  7.02      8.78          15.22
+               VSS                1.98 (R13)   27.0 (T15m)  28.98     36.23         -12.23
+============== ================== ============ ============ ========= ============= ===========
+
+The partition's drop hardly moves with the workload, because its worst
+points lie at clock buffers (``clkbuf_7_18_0_tx_clk`` on VDD), whose current
+is the same in every window. The top's VDD and VSS drops grow by 73% and 120% in
+the replay window. Their worst points move from the outer strips to the left
+arm's inner strip, where the symbol clamps and output buffers switch with
+the replay: VSS at (2,096.9, 2,234.0) and VDD at (2,112.2, 2,948.9) um. At
+the partitions' own pins the top's replay drop is at most 14.7 mV on VSS
+(``u_part1``) and 4.5 mV on VDD_TX in the left arm.
+
+At the peak workload the limit is therefore not met. The top's VSS alone
+reads 27.0 mV (2.25%) in the replay window, over the 24 mV of the whole
+limit before the factor of 1.25, and its VDD reads 1.35% against its 1.2%
+share. Only the whole-run figures, which sign-off records, stay within
+24 mV.
+
 Isolation
 ---------
 
