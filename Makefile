@@ -244,6 +244,11 @@ picture:
 	  $(if $(filter txbf_top,$(BLOCK)),$(PARTITION_VIEWS)/txbf_partition.lef)" \
 	  klayout -zz -r flow/common/picture.py
 
+# Picture of the final GDS, with the macros drawn from their own GDS
+.PHONY: picture-gds
+picture-gds:
+	PICTURE_GDS=$(RESULTS)/6_final.gds PICTURE=$(PICTURE) klayout -zz -r flow/common/picture_gds.py
+
 clean-block:
 	rm -rf $(BUILD)
 

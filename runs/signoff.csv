@@ -3,20 +3,22 @@ txbf_partition,bench_arm_cycles,40
 txbf_partition,bench_fire_latency_cycles,6
 txbf_partition,bench_fire_latency_spread,0
 txbf_partition,bench_gap_cycles,0
+txbf_partition,bench_replay_end_ns,1.26757e+06
+txbf_partition,bench_replay_start_ns,1.24375e+06
 txbf_partition,bench_symbol_rate,4
-txbf_partition,cell_area_um2,591161
+txbf_partition,cell_area_um2,591128
 txbf_partition,core_area_um2,1.99154e+06
 txbf_partition,die_area_um2,2.05728e+06
 txbf_partition,excepted_endpoints,4218
 txbf_partition,exceptions,8
-txbf_partition,hold_slack_ns,-0.007771
+txbf_partition,hold_slack_ns,0.066687
 txbf_partition,max_delays_ns,7
 txbf_partition,period_ns,7.14286
-txbf_partition,power_mw,62.6607
-txbf_partition,setup_slack_ns,0.004367
+txbf_partition,power_mw,81.0219
+txbf_partition,setup_slack_ns,0.070083
 txbf_partition,synth_cells,23464
 txbf_partition,timed_endpoints,26019
-txbf_partition,wire_length_um,2.1006e+06
+txbf_partition,wire_length_um,2.09969e+06
 txbf_top,bench_arm_cycles,40
 txbf_top,bench_fire_latency_cycles,6
 txbf_top,bench_fire_latency_spread,0

@@ -51,16 +51,19 @@ foreach name {u_part0 u_part1 u_part2 u_part3} part {0 1 2 3} {
     [list "g_clock_gate\\\[$part\\\].*"]
 }
 
-# Steering lanes
-# Fence each lane's own registers into the band beside its profile SRAM, and
-# its arm_delay registers into the end of the band nearest the arm that they
-# feed. Left free, lane 0's sums sat 600 to 1,200 um from its SRAM, next to
-# the event table that loads them, and its arm_delay registers spread over
-# 1 mm, so its delay sum missed by 0.52 ns (T15m). The registers that
-# synthesis shares between the lanes (arm_chan, arm_start, arm_length,
-# arm_valid, b_value, profile and the stage channel, all in lane 1) stay free.
+# Steering lane 0
+# Fence lane 0's own registers into the band beside its profile SRAM, and
+# its arm_delay registers into the end of the band nearest the left arm.
+# Left free, lane 0's sums sat 600 to 1,200 um from its SRAM, next to the
+# event table that loads them, and its arm_delay registers spread over 1 mm,
+# so its delay sum missed by 0.52 ns (T15m). Lane 1 stays free: its band,
+# between SRAM 1's pins and the die edge, opens only to the left, and with
+# the lane fenced there detailed routing stalled on 5,941 markers (T17). The
+# registers that synthesis shares between the lanes (arm_chan, arm_start,
+# arm_length, arm_valid, b_value, profile and the stage channel, all in lane
+# 1) stay free.
 set output_reach 200.0
-foreach lane {0 1} {
+foreach lane {0} {
   lassign [dict get $::srams $lane] sram_x sram_y orientation
   if {$orientation eq "MX"} {
     set band_low [expr {$sram_y + $::sram_height + 2 * $::row_height}]
