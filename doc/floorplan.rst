@@ -344,26 +344,32 @@ beside the event table, 600 to 1,200 um from the SRAM, and its ``arm_delay``
 registers spread over 1 mm, so the sum carried 1.2 ns of wire and missed by
 0.52 ns.
 
-The flow fences each lane into a band beside its SRAM's pins
+The flow fences lane 0 into the band beside its SRAM's pins
 (flow/txbf_top/regions.tcl):
 
 ===================== ===================== ===================== ====================
 Fence                 x (um)                y (um)                Registers
 ===================== ===================== ===================== ====================
-Lane 0                260.0 to 844.5        1,944.5 to 2,118.7    sums, stages, host
-Lane 0 output end     60.0 to 260.0         1,944.5 to 2,118.7    ``arm_delay``
-Lane 1                1,314.7 to 1,899.1    3.8 to 173.9          sums, stages, host
-Lane 1 output end     1,899.1 to 2,099.1    3.8 to 173.9          ``arm_delay``
+Lane 0                260.2 to 844.3        1,946.7 to 2,116.8    sums, stages, host
+Lane 0 output end     60.0 to 259.7         1,946.7 to 2,116.8    ``arm_delay``
 ===================== ===================== ===================== ====================
 
-Each band is as wide as its SRAM (784.5 um) and reaches from two rows past
-the SRAM's pin edge to the corner's edge, 174 um for lane 0 and 170 um for
-lane 1, so any path inside it is under 1 mm. The output end is the 200 um of
-the band nearest the lane's arm: lane 0's lies 30 um below P1's first
-control pins in the left strip, and lane 1's 50 um left of P2's in the
-bottom strip. The SRAM's own interface registers are not fenced, since the
-flow moves each beside its pin after global placement, and the registers
-that synthesis shares between the lanes (``arm_chan``, ``arm_start``,
+The band is as wide as SRAM 0 (784.5 um) and reaches from two rows past the
+SRAM's pin edge to the corner's edge, 170 um, so any path inside it is under
+1 mm. The output end is the 200 um of the band nearest the left arm, 30 um
+below P1's first control pins in the left strip. The band opens to the
+right onto the rest of the corner, so the lane's load paths leave it
+without crossing the SRAM, whose Metal4 and Metal5 the global router keeps
+clear (flow/txbf_top/sram_routing.tcl).
+
+Lane 1 is not fenced. Its band, between SRAM 1's pins and the die edge,
+opens only to the left, since the bottom arm lies to its right. With lane 1
+fenced there (T17), the SRAM's interface registers, the lane's logic and
+every wire between them and the corner shared that one opening, and
+detailed routing stalled on 5,941 markers. Left free, as in T15m, lane 1's
+logic spreads above the SRAM and its paths met. The SRAM's own interface
+registers are placed beside its pins in both lanes, and the registers that
+synthesis shares between the lanes (``arm_chan``, ``arm_start``,
 ``arm_length``, ``arm_valid``, ``b_value``, ``profile`` and the stage
 channel) stay free, because they feed both arms.
 
