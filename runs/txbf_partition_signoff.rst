@@ -80,3 +80,47 @@ list.
 
 Not checked here: density (sign-off notes that it was not run), and the
 partition's drop at the top's supply taps, which the top's own run covers.
+
+R17 to R19: the shift-mode holds
+--------------------------------
+
+R13's two misses were traced in three steps, each an ECO from R13's routed
+database timed by sign-off's slack check.
+
+R17 read the constraints only after extracting the wires. R13's ECO had
+loaded the flow's SDC, whose port-budget register (a bank 2 read register)
+was chosen on placement estimates and clocked 55 ps after sign-off's at the
+fast corner, so every input's hold looked 55 ps easier. With the register
+chosen on the wires (``fire_go``, 2.6 ps from sign-off's choice) one miss
+was left, at -1.6 ps.
+
+R18 added a delay cell at each register pin left within 0.15 ns of a miss
+after hold repair (168 cells), and still missed by 6.5 ps on the same two
+paths. Timing R18's pre-ECO database the way the ECO does showed why: the
+path read +0.34 ns there, with the port's input buffer a ``sg13g2_buf_1``.
+The ECO's last step sized every buffer near its capacitance limit up to x4,
+that buffer among them, after hold repair, which took 0.26 ns from both
+paths::
+
+    before: 0.3575    1.2293 v input3169/X (sg13g2_buf_1)    slack  0.3359
+    after:  0.0958    0.9661 v input3169/X (sg13g2_buf_4)    slack -0.0065
+
+R19 sizes those buffers before timing repair, and adds a delay cell only
+where hold repair leaves an endpoint under its margin (none). Its sign-off
+run: ``SIGNOFF PASS txbf_partition: 29 passed``.
+
+===================================== ============ ============ ============
+Figure (sign-off)                     R13          R17          R19
+===================================== ============ ============ ============
+Hold, shift, fast corner              -0.0078 ns   -0.0016 ns   +0.0667 ns
+Setup, worst mode, slow corner        +0.004 ns    not read     +0.070 ns
+Power over the replay window          not read     not read     81.02 mW
+IR drop, VDD                          0.204%       not read     0.206%
+IR drop, VSS                          0.162%       not read     0.166%
+Clock-pin slew, typical               not read     not read     67 ps
+===================================== ============ ============ ============
+
+R13's IR figures were read at its whole-run power (62.66 mW); R19's at the
+replay window's. The views of R19 are written by the reworked view script
+(*Partition view against flat timing*) from sign-off's extraction of each
+corner.
