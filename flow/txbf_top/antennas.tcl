@@ -8,6 +8,11 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 \
   -drc_report_iter_step 5]
 
+# Keep the diodes' new global routes off the profile SRAMs, as the first
+# global route did. Without it the first round's routes crossed SRAM 0 and
+# left 520 shorts with its supply on Metal4 and Metal5 (T18).
+source $::env(BLOCK_FLOW)/sram_routing.tcl
+
 # Lift the hold on the partition output nets while diodes join them, since
 # odb refuses a new pin on a held net (ODB-0373)
 set held_nets {}

@@ -62,12 +62,30 @@ foreach name {u_part0 u_part1 u_part2 u_part3} part {0 1 2 3} {
 # registers that synthesis shares between the lanes (arm_chan, arm_start,
 # arm_length, arm_valid, b_value, profile and the stage channel, all in lane
 # 1) stay free.
+set output_reach 200.0
+foreach lane {0} {
+  lassign [dict get $::srams $lane] sram_x sram_y orientation
+  if {$orientation eq "MX"} {
+    set band_low [expr {$sram_y + $::sram_height + 2 * $::row_height}]
+    set band_high $::half
+  } else {
+    set band_low $::core_ly
+    set band_high [expr {$sram_y - 2 * $::row_height}]
+  }
+  set band_right [expr {$sram_x + $::sram_width}]
 
-# Fence the band above SRAM 0's pins, up to the corner's edge, split at its output end
-lassign [dict get $::srams 0] sram_x sram_y orientation
-set band_low [expr {$sram_y + $::sram_height + 2 * $::row_height}]
-set split [expr {$sram_x + 200.0}]
-fence lane_0 [list $split $band_low [expr {$sram_x + $::sram_width}] $::half] \
-  [list "u_lane0.t_sum*" "u_lane0.d_sum*" "u_lane0.stage_steer*" \
-        "u_lane0.stage_reference*" "u_lane0.host_*"]
-fence lane_output_0 [list $sram_x $band_low $split $::half] [list "u_lane0.arm_delay*"]
+  # Split the band, output end toward the lane's arm (lane 0 left, lane 1 bottom)
+  if {$lane == 0} {
+    set split [expr {$sram_x + $output_reach}]
+    set output_box [list $sram_x $band_low $split $band_high]
+    set lane_box [list $split $band_low $band_right $band_high]
+  } else {
+    set split [expr {$band_right - $output_reach}]
+    set output_box [list $split $band_low $band_right $band_high]
+    set lane_box [list $sram_x $band_low $split $band_high]
+  }
+  fence lane_$lane $lane_box \
+    [list "u_lane$lane.t_sum*" "u_lane$lane.d_sum*" "u_lane$lane.stage_steer*" \
+          "u_lane$lane.stage_reference*" "u_lane$lane.host_*"]
+  fence lane_output_$lane $output_box [list "u_lane$lane.arm_delay*"]
+}
