@@ -66,6 +66,9 @@ T16     top            placement    -0.02     not read   not read  not run    no
 T16     top            clock tree   -0.550    -8.56      +0.046    not run    not run
 T16     top            global route -1.06     not read   not read  308        not run   (32)
 T16     top            route        not read  not read   not read  308        2,285     stopped (34)
+T17     top            clock tree   -0.916    -39.47     +0.050    not run    not run   R19 views (35)
+T17     top            route        not read  not read   not read  345        5,941     stopped (35)
+T18     top            clock tree   -0.601    -15.94     +0.050    not run    not run   lane 1 free (36)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -228,4 +231,21 @@ minutes): shorts with VDD and VSS on Metal4 and Metal5 over both profile
 SRAMs, where the global routes between the fenced lanes and the rest of the
 corner crossed them. The run was stopped; global routing now leaves those
 layers over the SRAMs (commit ``c0f40a4``).
+
+(35) Commit ``c0f40a4`` on R19 and its views, with both lanes fenced and
+the SRAMs' Metal4 and Metal5 kept from global routing. The views are now
+never optimistic, and the partitions' outputs into the corner (``mem_ack``
+into the access controller, the event results into the bridge) read
+-0.92 ns after the tree, against -0.55 ns on T16's older views. Detailed
+routing stalled at 5,941 markers, mostly Metal2 shorts, at the only opening
+of lane 1's fenced band (31 global-route overflows there). Stopped.
+
+(36) T17 with lane 1 free again (commit ``5fd4ab8``). Its first detailed
+route reached no marker in three iterations (14,722, 4,528, 31, 0); the
+first antenna round then found 435 violations and placed 726 diodes, and
+the reroute crept down to 741 markers over SRAM 0 (shorts with its supply
+on Metal4 and Metal5), where the diodes' new routes crossed it. Both route
+attempts of that stage were stopped, and the route stage runs again from
+T18's global route with those layers blocked over both SRAMs for the
+detailed router as well (commit after ``f1b09d0``).
 

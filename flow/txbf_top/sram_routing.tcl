@@ -5,7 +5,9 @@
 # pins, under the Metal5 straps of its grid. With the lanes fenced on the
 # far side of each SRAM, the routes between a lane and the corner went over
 # it, and detailed routing stalled on 2,285 shorts with VDD and VSS there
-# (T16).
+# (T16). With the global routes alone kept off, the antenna repair's
+# reroutes still crossed SRAM 0 (741 markers, T18), so the layers are
+# blocked for the detailed router too.
 set blocked 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM)} continue
@@ -16,6 +18,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach layer {Metal4 Metal5} {
     set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
   }
+
+  # Block the same layers for the detailed router, once
+  foreach layer {Metal4 Metal5} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set present 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+      set shape [$obstruction getBBox]
+      if {[$shape getTechLayer] eq $tech_layer && [$shape xMin] == [$box xMin] && [$shape yMin] == [$box yMin]
+          && [$shape xMax] == [$box xMax] && [$shape yMax] == [$box yMax]} { set present 1 }
+    }
+    if {!$present} {
+      odb::dbObstruction_create [ord::get_db_block] $tech_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
   incr blocked
 }
-utl::info FLW 936 "global routing kept off Metal4 and Metal5 over $blocked SRAMs"
+utl::info FLW 936 "routing kept off Metal4 and Metal5 over $blocked SRAMs"
