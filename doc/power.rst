@@ -41,19 +41,21 @@ That replay, from the first strobe at ``tx_clk`` edge 174,148 to the end of
 the run at 1,267.7 us, is the peak workload of the specification and lasts
 about 23.7 us.
 
-Neither level's sign-off configuration sets a power window, so sign-off
-averages the activity over the whole run, of which the replay is under 2%.
-The rest is power-up and the sequence load, with the partition clocks
-running and the banks mostly idle. Sign-off's recorded power is therefore
-below the peak workload's. Sign-off's power and IR checks were run again on
-the same databases with its power window set to the replay (``from_ns``
-1,243,900 and ``to_ns`` 1,267,600), and at the top with each partition at
-its own replay power (``macro_mw`` 81.01).
+Sign-off's configuration of both levels now sets its power window to the
+replay, from the run's ``replay_start_ns`` to its ``replay_end_ns``
+figure. Before, sign-off averaged the activity over the whole run, of which
+the replay is under 2%; the rest is power-up and the sequence load, with
+the partition clocks running and the banks mostly idle. R19's figures are
+from its sign-off run with the window. The top's are from trial runs of
+sign-off's power and IR checks on T15m with the window set by time
+(``from_ns`` 1,243,900 and ``to_ns`` 1,267,600) and each partition at its
+own replay power (``macro_mw`` 81.01), since no top database of the
+committed flow has reached sign-off.
 
 =============================== ====================== ======================
 Power at ``typ_1p20V_25C``      Whole run (sign-off)   Replay window
 =============================== ====================== ======================
-Partition, each                 62.66 mW (R13)         81.01 mW (R13)
+Partition, each                 62.66 mW (R13)         81.02 mW (R19), 81.01 mW (R13)
 of which sequence SRAMs         1.14 mW (R13)          11.52 mW (R13)
 Top, with its four partitions   292.89 mW (T15m)       369.31 mW (T15m)
 =============================== ====================== ======================
@@ -79,9 +81,9 @@ Whole run      VDD                none         9.35 (T15m)  9.35      11.69     
                VDD_TX, left arm   2.45 (R13)   3.51 (T15m)  5.96      7.45          16.55
                VSS                1.95 (R13)   12.3 (T15m)  14.25     17.81         6.19
 Replay window  VDD                none         16.2 (T15m)  16.2      20.25         3.75
-               VDD_TX, bottom arm 2.48 (R13)   21.1 (T15m)  23.58     29.48         -5.48
-               VDD_TX, left arm   2.48 (R13)   4.54 (T15m)  7.02      8.78          15.22
-               VSS                1.98 (R13)   27.0 (T15m)  28.98     36.23         -12.23
+               VDD_TX, bottom arm 2.47 (R19)   21.1 (T15m)  23.57     29.46         -5.46
+               VDD_TX, left arm   2.47 (R19)   4.54 (T15m)  7.01      8.76          15.24
+               VSS                1.99 (R19)   27.0 (T15m)  28.99     36.24         -12.24
 ============== ================== ============ ============ ========= ============= ===========
 
 The partition's drop hardly moves with the workload, because its worst

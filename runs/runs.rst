@@ -69,6 +69,8 @@ T16     top            route        not read  not read   not read  308        2,
 T17     top            clock tree   -0.916    -39.47     +0.050    not run    not run   R19 views (35)
 T17     top            route        not read  not read   not read  345        5,941     stopped (35)
 T18     top            clock tree   -0.601    -15.94     +0.050    not run    not run   lane 1 free (36)
+T18     top            global route not read  not read   not read  291        not run
+T18     top            route        not read  not read   not read  291        3,359     not converged (37)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -248,4 +250,12 @@ on Metal4 and Metal5), where the diodes' new routes crossed it. Both route
 attempts of that stage were stopped, and the route stage runs again from
 T18's global route with those layers blocked over both SRAMs for the
 detailed router as well (commit after ``f1b09d0``).
+
+(37) The route stage again from T18's global route, with Metal4 and Metal5
+blocked over both SRAMs for the detailed router (commit ``6c5d291``). The
+first detailed route again reached no marker (15,047, 4,789, 38, 0); the
+first antenna round found 465 violations and placed 830 diodes, and the
+reroute read 11,856, 2,539 and 3,359 markers in its first three
+iterations. It was still running when these records were written and is
+not used.
 

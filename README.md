@@ -10,151 +10,151 @@ steering unit with its profile SRAMs, the power sequencer and the clamps. Four
 copies of the hardened 16-channel partition `txbf_partition` sit on the
 switched rail VDD_TX, each with four sequence SRAMs.
 
-![Routed top, run T15m](runs/txbf_top_route.png)
+![Routed top T15m, drawn from its GDS with the partitions' and SRAMs' own GDS](runs/txbf_top_route.png)
 
-The design is **not signed off**. The partition (run R13) passes every check
-of `signoff` but one: two hold paths in shift mode at the fast corner miss
-by 7.8 ps (listed in signoff/pending, so its verdict is OPEN). The top (run
-T15m, routed to GDS on that partition, with its ECO) has had a full sign-off
-run: it ended `SIGNOFF FAIL txbf_top (not signed off): 23 passed; failed:
-antenna, drc; open: mutants, ir, slack, clocks, levels`. The antenna check
-failed only on a pending row that the run had made stale (no net breaks the
-rule; a run of the check alone afterwards passes), and the DRC on four
-notches that the ECO's supply mend left at one TopVia2 hook (mended in the
-script since, not rebuilt). Setup (-0.52 ns), VDD_TX's IR figure in one arm,
-clock-pin slew at 4 registers, the mutant score and the partition's level
-stay open with pending rows. The picture shows T15m's routed top (the flow's
-own rendering; the partitions are drawn as their abstracts).
+The design is **not signed off**. The partition is: run R19, built by the
+committed flow, ends `SIGNOFF PASS txbf_partition: 29 passed`, and `signoff
+run --release` passes as well (30 checks). The top is not. Its last routed
+database is still T15m, on the earlier partition R13, whose full sign-off
+run ended `SIGNOFF FAIL txbf_top: 23 passed; failed: antenna, drc; open:
+mutants, ir, slack, clocks, levels`. Since then the top's flow gained a
+fenced band for lane 0, buffered partition clock pins and repeated long
+clock wires, clamp nets kept free of repair cells, an ECO that reads its
+constraints on sign-off's extraction, and routing kept off the profile
+SRAMs. Its run on R19 (T18) placed, built its tree and routed without a
+marker, but the first antenna round placed 830 diodes and the reroute did
+not converge (3,359 markers when this was written), so no top database of
+the committed flow has reached sign-off. Mutants now pass at the top (the
+bench's SRAM model), and power and IR are now judged over the workload's
+replay window, where T15m's VSS and VDD drops exceed the top's share
+(signoff/pending).
 
-RTL freeze is declared here, at the RTL of commit `1e0069c` (section *RTL
-freeze*). Later RTL changes need a reason from a report, a review or a
-failing test.
+RTL freeze is declared at the RTL of commit `1e0069c` (section *RTL
+freeze*); no RTL change was made since.
 
 ## Targets and results
 
 Figures from sign-off name its run; the others are the flow's own reports.
+R19 is the partition as the committed flow builds it (ECO of commit
+`c0f40a4`). T15m is the top's last routed database (commit `4a694a9`'s
+records, on R13); T18 is the committed top flow on R19 (commit `6c5d291`),
+which has not reached the end of routing.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Symbol rate per channel | 4 symbols a cycle | 4 | bench `+test=workload`, signoff bench, T15m |
+| Symbol rate per channel | 4 symbols a cycle | 4 | bench `+test=workload`, signoff bench, R19 |
 | Gap cycles inside a replay | 0 | 0 | same |
 | Strobe to last next-delay write | at most 40 cycles | 40 (upper bound read at the ports; the design writes at E38) | same |
 | Trigger to first symbol, zero delay | at most 11 cycles | 6 | same |
 | Latency spread over 64 channels | 0 | 0 | same |
-| Rate at `PREFETCH_DEPTH` 3 and 6 | 4, no gap | 4, no gap | `tests/rate_depth.sh` |
-| Line and branch coverage | 90% | 98.7%, 98.7% | signoff coverage (CI) |
-| Mutants, partition | 26 of 30, 14 of 20 | met | signoff mutants, R13 |
-| Mutants, top | 26 of 30, 14 of 20 | 25 of 30 (pending), control met | signoff mutants, T15m |
-| No control output unknown after reset | none | none | `tests/xcheck/run.sh` |
-| Partition setup, slow corner, sign-off | slack not negative | +0.004 ns, `func` and `shift` | signoff slack, R13 |
-| Partition hold, fast corner, sign-off | slack not negative | `func` met; `shift` -7.8 ps on 2 endpoints (pending) | signoff slack, R13 |
-| Partition slew, capacitance, clock slew | Liberty's, 150 ps at typical | met | signoff electrical and clocks, R13 |
-| Partition DRC, LVS, antennas, routing | clean | clean | signoff drc, lvs, antenna, routing, R13 |
-| Partition static IR drop | 0.4% | VDD 0.204% (2.45 mV), VSS 0.162% (1.95 mV) | signoff ir, R13 |
-| Partition utilization | 48% | 48.4% final, 45.8% at placement | `tests/check_floorplan.tcl`, R13 |
-| Partition clock tree, slow corner | | `tx_clk` registers 1.93 ns mean, skew 0.67 ns (0.54 ns among rising-edge registers) | `tests/clock/run.sh`, R13 |
-| Partition scan chains | 4 on `tx_clk` | 1,235, 1,235, 1,235, 1,233 flops, all shift | `tests/scan/run.sh`, R13 |
-| Partition cells (planned 18,000) | ceiling 36,000 | 23,464 at synthesis | signoff size, R13 |
+| Rate at `PREFETCH_DEPTH` 3 and 6 | 4, no gap | 4, no gap | `tests/rate_depth.sh`, CI at `45f9a8e` |
+| Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage, R19 |
+| Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff mutants, R19 |
+| No control output unknown after reset | none | none | `tests/xcheck/run.sh`, CI at `45f9a8e` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run`, R19 |
+| Partition setup, slow corner | slack not negative | +0.070 ns (`shift`), +0.136 ns (`func`) | signoff slack, R19 |
+| Partition hold, fast corner | slack not negative | +0.067 ns (`shift`), +0.084 ns (`func`) | signoff slack, R19 |
+| Partition slew, capacitance, clock slew | Liberty's, 150 ps at typical | met, clock-pin slew 67 ps | signoff electrical and clocks, R19 |
+| Partition DRC, LVS, antennas, routing | clean | clean | signoff drc, lvs, antenna, routing, R19 |
+| Partition power, replay window | | 81.02 mW at typical | signoff power, R19 |
+| Partition static IR drop, replay window | 0.4% | VDD 0.206% (2.47 mV), VSS 0.166% (1.99 mV) | signoff ir, R19 |
+| Partition utilization | 48% | 48.4% (die 2.057 mm2, goal at most 2.08 mm2) | signoff goals and placement, R19 |
+| Partition clock tree, slow corner | | `tx_clk` registers 1.97 ns mean, port skew 0.24 ns | signoff clocks, R19 |
+| Partition scan chains | 4 on `tx_clk` | 1,235, 1,235, 1,235, 1,233 flops, all shift | `tests/scan/run.sh`, R19 |
+| Partition view against flat timing | never optimistic | 2 to 70 ps pessimistic in `func` (T15m on R13) | `tests/flat/run.sh`, runs/flat_vs_view.rst |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, control 19 of 20 | signoff mutants (CI subset), `45f9a8e` |
+| Top line and branch coverage | 90% | 98.9% of lines and branches | signoff coverage (CI subset), `45f9a8e` |
 | Top cells of its own (planned 13,000) | ceiling 26,000 | 18,991 placed, with buffers and the clock tree | `tests/layout/top_channels.tcl`, T15m |
-| Top global route | no overflow | 264 left at the bottom arm's symbol pins, routed on | run T15 |
-| Top detailed route | no marker | 0 | signoff routing, T15m |
-| Top setup, slow corner, sign-off | slack not negative | -0.52 ns on 45 endpoints in `func` and `txoff` (lane 0's delay sums into its output registers, and two AHB read-data paths at -0.087 ns, also in `shift`; pending) | signoff slack, T15m |
+| Top global route | no overflow | 291 left at the bottom arm's symbol pins | T18 |
+| Top detailed route | no marker | 0 before antenna repair (T18); 0 after it (T15m); T18's reroute after 830 diodes did not converge | signoff routing, T15m; flow log, T18 |
+| Top setup, slow corner, sign-off | slack not negative | -0.52 ns on 45 endpoints (T15m); -0.60 ns after T18's tree on the new views, the partitions' outputs into the access controller and bridge (pending) | signoff slack, T15m; flow report, T18 |
 | Top hold, fast corner, sign-off | slack not negative | met at every corner and mode | signoff slack, T15m |
 | Top slew and capacitance | Liberty's | met at every corner and mode | signoff electrical, T15m |
-| Top clock-pin slew | 150 ps at typical | 381 ps on 4 of the partition stages' registers in the strips (pending) | signoff clocks, T15m |
-| Top static IR drop | 1.2% in the top | VDD 0.78% (9.35 mV) and VSS 1.02% (12.3 mV), met; VDD_TX 1.36% (16.3 mV) in the bottom arm and 0.29% in the left arm (pending, `tool:`) | signoff ir, T15m |
-| Top antennas | none over the ratio | none | signoff antenna, T15m |
-| Top supply nets | connected | VDD, VSS, VDD_TX each pass the grid check | signoff grid, T15m |
-| Top LVS | clean | clean, with the partition and the SRAMs as black boxes (the partition by its own run) | signoff lvs, T15m |
-| Top DRC, the kit's main rules | clean | 4 TM1.b notches at the bottom strip's VDD hook, left by the ECO's supply mend; no other marker | signoff drc, T15m |
-| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels | `tests/layout/tm2_spacing.py`, T15m and R13 GDS |
-| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions on the final netlist | `tests/scan/run.sh`, T15m |
-| Top clock tree, slow corner | | `tx_clk` registers 4.22 ns mean, skew 1.39 ns; partition clock pins 2.11 to 2.52 ns (1.8 ns more inside) | `tests/clock/run.sh`, T15m |
-| Top function checks at sign-off | bench, coverage, size, equiv, gatesim, crossings | pass (mutants 25 of 30, pending) | signoff, T15m |
-| Isolation simulation | idle symbols throughout | passes: 4 intervals, 343 cycles, every `tx_sym` bit idle, every clamp at its value, the partitions' chains at 0, no control output unknown | `tests/isolation/run.sh`, T15m |
-| Flat timing across the hierarchy | slack not negative | fails: setup -0.724 ns (`func` and `txoff`, slow, as by the views), hold -0.011 ns (fast, a top path in lane 1); the partitions' read acknowledge reads up to 0.53 ns worse flat than by the view (`u_part2` -0.067 ns flat, +0.461 ns by the view) | `tests/flat/run.sh`, T15m on R13 |
+| Top clock-pin slew | 150 ps at typical | 381 ps on 4 strip registers (T15m, pending); the repairs now in the flow took T15m's tree from 1.20 ns to 0.14 ns at slow on placement estimates | signoff clocks, T15m; trial on T15m's tree |
+| Top static IR drop, replay window | 1.2% in the top | VSS 2.25% and VDD 1.35% (pending); VDD_TX 1.76% in the bottom arm (pending, `tool:`), 0.38% in the left arm | trial ir runs on T15m, doc/power.rst |
+| Top antennas | none over the ratio | none (the check failed only on a stale pending row) | signoff antenna, T15m |
+| Top LVS | clean | clean, partitions and SRAMs as black boxes | signoff lvs, T15m |
+| Top DRC, the kit's main rules | clean | 4 TM1.b notches at the bottom strip's VDD hook, which the committed scripts no longer draw | signoff drc, T15m |
+| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels | `tests/layout/tm2_spacing.py`, T15m and R19 |
+| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh`, T15m |
+| Top clock tree, slow corner | | `tx_clk` registers 4.22 ns mean, skew 1.39 ns (T15m); partition registers 5.85 ns and top registers 5.37 ns after T18's tree | `tests/clock/run.sh`, T15m; flow report, T18 |
+| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off; fails with one clamp tied off | `tests/isolation/run.sh`, T15m |
+| Clamp table against the layout | no cell ahead of a clamp | fails on T15m: 540 hold delay cells ahead of 497 symbol clamps, 18 clamps past their partition's edge (the committed flow holds those nets) | `tests/clamps/run.sh`, T15m |
+| Flat timing across the hierarchy | slack not negative | setup -0.522 ns (`func`, `txoff`), -0.087 ns (`shift`), hold +0.023 ns at fast, the same as by the views | `tests/flat/run.sh`, T15m on R13 |
 
 The runs are listed in runs/runs.rst, with records of the partition's
-sign-off (runs/txbf_partition_signoff.rst) and of the top's clock tree,
-routing, grid and ECO (runs/txbf_top_route.rst).
+sign-off (runs/txbf_partition_signoff.rst), the top's clock tree, routing,
+grid and ECO (runs/txbf_top_route.rst), the bottom arm's VDD_TX figure
+(runs/txbf_top_ir.rst) and the partition view (runs/flat_vs_view.rst).
 
 ## RTL freeze
 
-The RTL of commit `1e0069c` is frozen. The runs that called for RTL changes
-(the top's T10 and T11 trees) were answered in that commit, and none of the
-later runs of the top (T13 to T15m) traced a miss to the RTL: lane 0's
-setup misses come from where its logic is placed, the rest from the grid,
-the tree and the ECO. At freeze the RTL passes the bench (twelve runs at
-each level), coverage (98.7% of lines and branches at the top, in CI),
-equivalence, gate-level simulation, crossings and the four-state reset
-check; the partition's mutant score is met and the top's is 25 of 30
-(pending).
+The RTL of commit `1e0069c` is frozen, and no RTL change was made since.
+The top's remaining setup misses trace to the partition outputs' long
+wires into the corner (below); closing them calls for a register on those
+outputs in the strips, which is an RTL change and has not been made.
 
 ## What is closed and what is open
 
-Figures come from the runs named. R13 is the partition as the committed flow
-builds it. T15 is the top on the RTL of commit `1e0069c` and the grid of
-commit `5edca98`, routed on R13's views and GDS; T15m is T15 after the ECO
-of commit `76bd54b` with the settings of `d6725f8`, which also mends two spacing faults of T15's supply
-shapes that the committed floorplan no longer draws. A rebuild by `make`
-draws them right in the floorplan, so its ECO finds nothing to mend.
-
 Closed:
 
-- Specification, interface description, design review table, floorplan and
-  power derivations, integration notes and power intent with the clamp
-  table (doc/, upf/).
-- RTL of both levels at full size, frozen, with `PREFETCH_DEPTH` fixed at 3;
-  the self-checking testbench (twelve runs, all passing), the reference
-  model and the four-state reset check.
-- The partition from RTL to GDS by the committed flow, with scan, its ECO
-  stage and its views, and its sign-off (29 checks pass, slack open).
-- The top from RTL to a routed GDS by the committed flow and its ECO (T15m),
-  with its scan chains, a clock tree balanced to the partitions' views, the
-  profile SRAMs' interface registers beside their pins, and a full sign-off
-  run.
-- The top's grid: VDD and VSS meet the top's 1.2% IR budget (T15m), the
-  taps are the only supply pins, and TopMetal2 spacing passes.
-- The top's slew, capacitance and hold at every corner and mode, after the
-  ECO's repair on sign-off's own extraction.
-- The project's own scripts on the final databases of R13 and T15m: scan
-  shift of every chain, isolation, TopMetal2 spacing, the top's channels,
-  clock trees at three corners (all pass), flat timing (fails, below), and
-  `make signoff`, which runs them all.
+- The partition, RTL to GDS by the committed flow with its ECO and views,
+  signed off: `SIGNOFF PASS txbf_partition: 29 passed` (R19), and
+  `signoff run --release` passes too (30 checks). Its shift-mode hold miss
+  came from the ECO sizing an input buffer up after hold repair (record
+  *Partition to sign-off*, R17 to R19).
+- The partition's timing view agrees with flat timing and is never
+  optimistic (runs/flat_vs_view.rst): it is characterized over port slews,
+  with the checks' derates, an earliest clock-to-output arc and sign-off's
+  extraction of each corner.
+- Power and IR are judged over the workload's replay window, the peak
+  workload of the specification (81.02 mW a partition, R19).
+- The top's mutant score (29 of 30, now met): a bench SRAM
+  model checks the macro's BIST port protocol, the clock stop while VDD_TX is
+  off, and a stuck read bit during BIST.
+- The isolation simulation covers `tx_rst_n` during the off state, and the
+  clamp table is checked against the layout (tests/clamps).
+- The bank corridor's review (design review rows 33 to 37), the lane
+  placement and the top's clock budget (*Floorplan and power*), and the
+  integration notes with every figure's run.
+- `make handoff` writes every hand-off view of a level from its final
+  database; run on R19.
+
 
 Open:
 
-- The top's setup at the slow corner: -0.52 ns on 45 endpoints (T15m),
-  lane 0's delay sums into its `arm_delay` registers, whose logic and
-  registers the placer spread over 1 mm between the event table and the
-  left arm, and two AHB read-data paths from the access controller's error
-  flag (-0.087 ns against the 7-ns bound on that crossing, in every mode).
-  The next change is a placement one: the lane's output registers and logic
-  kept beside the lane band above its SRAM.
-- VDD_TX's IR drop reads 1.36% in the bottom arm and 0.29% in the left
-  arm, which is the same layout turned about the diagonal. The row in
-  signoff/pending starts with `tool:`: the check's solver joins each of the
-  bottom arm's straps to its TopMetal2 spine only through the strap's far
-  end (runs record, *T14 and T15: the new grid*). The left arm's figure
-  stands for both; the floorplan document's resistive estimate is 14.4 mV
-  (1.2%) at sign-off's partition power (estimate).
-- Clock-pin slew of 381 ps at typical on 4 of the partition stages'
-  registers in the strips, whose leaf buffers drive wire along the strip.
-- The partition's two shift-mode hold misses, -7.8 ps (signoff/pending).
-  Three ECO trials to mend them made the partition worse (runs R14 to R16).
-  The top's levels check stays open while the partition's own run is open.
-- The top's mutant score, 25 of 30 against 26. A side-by-side run of each
-  survivor against the unmodified RTL changed no top-level port on any
-  bench run or on stimulus aimed at it (signoff/pending gives each
-  survivor's reason).
-- Flat timing across the hierarchy: setup -0.724 ns at the slow corner and hold -0.011 ns at the fast one (T15m on R13), and the partitions' read acknowledge reads up to 0.53 ns worse flat than by its view.
-- The top's clock tree has 1.39 ns of skew among `tx_clk` registers at the
-  slow corner; the tree is balanced to the partitions' clock pins, 1.8 ns
-  above their registers.
-- The global route leaves 264 overflows at the bottom arm's symbol pins,
-  which the detailed router clears; incremental global routing (antenna
-  repair) therefore runs with the overflow allowed.
-
+- The top has no routed database of the committed flow. T18 routed without
+  a marker before antenna repair, and the first antenna round's 830 diodes
+  left a reroute that did not converge. Two causes were found and fixed on
+  the way (the routes between the fenced lanes and the corner crossed the
+  SRAMs, T16; lane 1's fenced band had one opening, T17), and the SRAMs'
+  Metal4 and Metal5 are now blocked for both routers. Why T18 needs 830
+  diodes, against 382 in T14, is not known.
+- Top setup: -0.52 ns on T15m, and about -0.6 ns after T18's tree. With the
+  partition's view no longer optimistic, the worst paths are the partitions'
+  outputs (`mem_ack`, the event results) over up to 3.5 mm into the access
+  controller and the bridge, with the corner's logic behind them. A register
+  on those outputs in the strips would close them; that is an RTL change and
+  has not been made. The AHB-Lite read-data paths (-0.087 ns against the
+  7-ns crossing bound on T15m) are listed too.
+- IR over the replay window: the top's VSS (2.25%) and VDD (1.35%) exceed
+  its 1.2% share on T15m, worst in the left arm's inner strip, and the
+  bottom arm's VDD_TX figure stays pending with a `tool:` reason: the
+  solver joins each of its straps to the spine only through the strap's far
+  end (runs/txbf_top_ir.rst, three spine shapes tried). The left arm's
+  VDD_TX figure, 0.38% over the replay window (3.5 mV at whole-run power),
+  is the own figure that stands for both arms.
+- Clock-pin slew (381 ps on T15m, 4 registers) and the top tree's skew
+  (1.39 ns): the repairs are in the flow but not measured on a routed top.
+- The top's DRC notches and the clamp check's failures are fixed in the
+  committed scripts, which have not produced a routed top.
+- The partition's `tx_clk` pin has no row beside it (design review row
+  35), and the top's global route leaves about 290 overflows at the bottom
+  arm's symbol pins, which the detailed router clears; the pin access of the
+  rotated partitions was not changed.
+- Release 1.0 is not made: `signoff run --release` passes at the partition
+  and has not been run at the top, and `make handoff` has run at the
+  partition only.
 
 ## Running
 
@@ -174,7 +174,9 @@ and `signoff run --early` at both levels.
 | `make synth`, `make floorplan`, `make place`, `make cts` | the partition flow by stage (`BLOCK=txbf_top` for the top) |
 | `make grt`, `make route`, `make final`, `make eco` | routing, fill and GDS, and the ECO on the routed database |
 | `make eco-parasitics` | sign-off's extraction of the routed top, by which the top's ECO times its repair (run by `make eco`) |
-| `make views`, `make handoff` | the partition's views for the top, and each level's hand-off views |
+| `make views` | the partition's views for the top, from sign-off's extraction of each corner (`make view-parasitics`) |
+| `make handoff`, `make handoff-all` | a level's hand-off views (GDS, LEF, Liberty or abstract, netlists, SPEF by corner, SDC by mode, UPF) in `BUILD/handoff`, or both levels' |
+| `make picture`, `make picture-gds` | a layout picture from the placed database, or from the final GDS with the macros drawn from their own |
 | `make signoff` | both levels to GDS, `signoff run` on each and the project's own checks (hours, outside CI) |
 | `bash tests/run_bench.sh +test=workload` | one bench run on the RTL |
 | `python3 model/txbf_model.py --check` | the reference model's self-check |
