@@ -224,6 +224,40 @@ report_worst_slack -max
 utl::info FLW 985 [format "slow corner: partition registers %.3f ns (%.3f inside the partition), top registers %.3f ns" \
   [partition_register_arrival $inside] $inside [mean_clock_arrival tx_clk slow]]
 
+# Delay the top's register tree to the partitions' registers
+# The tree builder balances the register tree against the partition pins
+# before the pin buffers and repeaters above are in, and those lengthen the
+# partition trunks more than the register tree: in T18 the partitions'
+# registers sat at 5.85 ns and the top's at 5.37 ns, so every path from a
+# partition output into the corner (mem_ack, the event results) lost the
+# difference, up to -0.51 ns. Each buffer put ahead of the register tree's
+# root moves every top register, strip stages and corner alike, by the same
+# amount, and no path between two top registers changes.
+set register_root [$block findInst clkbuf_regs_0_tx_clk]
+if {$register_root eq "NULL"} { utl::error FLW 986 "no register tree root clkbuf_regs_0_tx_clk" }
+set balance_buffers 0
+while {$balance_buffers < 16} {
+  set gap [expr {[partition_register_arrival $inside] - [mean_clock_arrival tx_clk slow]}]
+  if {$gap < 0.06} break
+  set input [$register_root findITerm A]
+  set feed [$input getNet]
+  set buffer [odb::dbInst_create $block $clock_master clkbuf_balance_$balance_buffers]
+  set net [odb::dbNet_create $block clknet_balance_$balance_buffers]
+  $net setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $input connect $net
+  $buffer setLocation {*}[$register_root getLocation]
+  $buffer setPlacementStatus PLACED
+  incr balance_buffers
+  estimate_parasitics -placement
+}
+utl::info FLW 987 [format "put %d buffers ahead of the register tree: partition registers %.3f ns, top registers %.3f ns" \
+  $balance_buffers [partition_register_arrival $inside] [mean_clock_arrival tx_clk slow]]
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup and hold against the built tree, then remove the chains of
 # x1 rebuffers that repair strings on side paths, and legalise
 source $::env(BLOCK_FLOW)/clamp_nets.tcl

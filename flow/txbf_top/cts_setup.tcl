@@ -1,5 +1,7 @@
 # Top clock tree, before the tree
 
+source $::env(BLOCK_FLOW)/fences.tcl
+
 set block [ord::get_db_block]
 
 # Take the SRAM clock pins off the clock net

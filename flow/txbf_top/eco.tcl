@@ -23,6 +23,7 @@ remove_fillers
 # and the bottom strip's VDD line 1.55 um from the TopVia1 pads on the last
 # rail (TM1.b). Both edits find nothing on a floorplan drawn since.
 source flow/txbf_top/floorplan.tcl
+source flow/txbf_top/fences.tcl
 proc overlaps {a b} {
   expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
 }

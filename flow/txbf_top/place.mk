@@ -21,3 +21,5 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(BLOCK_FLOW)/wires.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(BLOCK_FLOW)/repair.tcl
 export PRE_GLOBAL_PLACE_TCL   = $(BLOCK_FLOW)/fanout.tcl
 export POST_GLOBAL_PLACE_TCL  = $(BLOCK_FLOW)/clamps.tcl
+# New cells inside a fence join its group before each legalisation
+export PRE_DETAIL_PLACE_TCL   = $(BLOCK_FLOW)/fences.tcl

@@ -1,5 +1,7 @@
 # Top routing, before global route
 
+source $::env(BLOCK_FLOW)/fences.tcl
+
 # Put a diode beside each partition input and beside each gate that a
 # partition output drives. The partition's abstract has no antenna values,
 # so a long top wire across its edge could break the antenna rule in the GDS

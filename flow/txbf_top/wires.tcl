@@ -1,5 +1,7 @@
 # Top long wires, before timing repair
 
+source $::env(BLOCK_FLOW)/fences.tcl
+
 # Buffer every wire longer than 1 mm. repair_design left 2.7 mm between the
 # last buffer on scan_in[0] and u_part0's pin (1.4 ns, 2.7 ns of slew), and
 # timing repair did not split it.
