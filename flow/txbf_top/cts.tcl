@@ -195,6 +195,11 @@ foreach net $clock_nets {
 utl::info FLW 933 "inserted $repeaters clock repeaters on long clock wires"
 detailed_placement
 
+# Clock each strip stage from its partition's trunk
+source $::env(BLOCK_FLOW)/stage_clocks.tcl
+build_stage_clocks $clock_master
+detailed_placement
+
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
@@ -224,6 +229,11 @@ report_worst_slack -max
 utl::info FLW 985 [format "slow corner: partition registers %.3f ns (%.3f inside the partition), top registers %.3f ns" \
   [partition_register_arrival $inside] $inside [mean_clock_arrival tx_clk slow]]
 
+# Match each strip stage to its partition's registers
+stage_clocks_match $clock_master $inside
+detailed_placement
+estimate_parasitics -placement
+
 # Delay the top's register tree to the partitions' registers
 # The tree builder balances the register tree against the partition pins
 # before the pin buffers and repeaters above are in, and those lengthen the
@@ -234,7 +244,7 @@ utl::info FLW 985 [format "slow corner: partition registers %.3f ns (%.3f inside
 # root moves every top register, strip stages and corner alike, by the same
 # amount, and no path between two top registers changes.
 set register_root [$block findInst clkbuf_regs_0_tx_clk]
-if {$register_root eq "NULL"} { utl::error FLW 986 "no register tree root clkbuf_regs_0_tx_clk" }
+if {$register_root eq "NULL"} { utl::error FLW 925 "no register tree root clkbuf_regs_0_tx_clk" }
 set balance_buffers 0
 while {$balance_buffers < 16} {
   set gap [expr {[partition_register_arrival $inside] - [mean_clock_arrival tx_clk slow]}]
@@ -253,7 +263,7 @@ while {$balance_buffers < 16} {
   incr balance_buffers
   estimate_parasitics -placement
 }
-utl::info FLW 987 [format "put %d buffers ahead of the register tree: partition registers %.3f ns, top registers %.3f ns" \
+utl::info FLW 924 [format "put %d buffers ahead of the register tree: partition registers %.3f ns, top registers %.3f ns" \
   $balance_buffers [partition_register_arrival $inside] [mean_clock_arrival tx_clk slow]]
 detailed_placement
 estimate_parasitics -placement

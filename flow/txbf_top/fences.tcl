@@ -12,6 +12,10 @@ proc join_fences {} {
   foreach region [$block getRegions] {
     set groups [$region getGroups]
     if {[llength $groups] == 0} continue
+    # A clock gate's fence holds the gate alone; a buffer that lands there
+    # is legalised out of it (trial on T20's placement: 20 stage delay buffers placed on
+    # the gate could not all be placed inside its 80-by-57-um box)
+    if {[string match clock_gate_* [$region getName]]} continue
     foreach box [$region getBoundaries] {
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
     }
@@ -33,7 +37,7 @@ proc join_fences {} {
       }
     }
   }
-  utl::info FLW 962 "$joined new cells joined the fence they lie in"
+  utl::info FLW 926 "$joined new cells joined the fence they lie in"
 }
 
 # Run it ahead of every detailed_placement of this session, the flow's own
