@@ -347,20 +347,34 @@ registers spread over 1 mm, so the sum carried 1.2 ns of wire and missed by
 The flow fences lane 0 into the band beside its SRAM's pins
 (flow/txbf_top/regions.tcl):
 
-===================== ===================== ===================== ====================
-Fence                 x (um)                y (um)                Registers
-===================== ===================== ===================== ====================
-Lane 0                260.2 to 844.3        1,946.7 to 2,116.8    sums, stages, host
-Lane 0 output end     60.0 to 259.7         1,946.7 to 2,116.8    ``arm_delay``
-===================== ===================== ===================== ====================
+===================== ===================== ===================== ==========================
+Fence                 x (um)                y (um)                Cells (T21)
+===================== ===================== ===================== ==========================
+SRAM 0 interface      60.0 to 844.3         1,946.7 to 1,992.1    ``u_lane0.u_sram``, 507
+Lane 0                260.2 to 844.3        1,995.8 to 2,116.8    sums, stages, host, 971
+Lane 0 output end     60.0 to 259.7         1,995.8 to 2,116.8    ``arm_delay``, 124
+===================== ===================== ===================== ==========================
 
 The band is as wide as SRAM 0 (784.5 um) and reaches from two rows past the
 SRAM's pin edge to the corner's edge, 170 um, so any path inside it is under
-1 mm. The output end is the 200 um of the band nearest the left arm, 30 um
+1 mm. Its first 45 um hold the SRAM's interface cells, beside the 344
+signal pins on the SRAM's upper edge; the lane's two fences lie behind
+them. The output end is the 200 um of the band nearest the left arm, 30 um
 below P1's first control pins in the left strip. The band opens to the
 right onto the rest of the corner, so the lane's load paths leave it
-without crossing the SRAM, whose Metal4 and Metal5 the global router keeps
-clear (flow/txbf_top/sram_routing.tcl).
+without crossing the SRAM, whose Metal4, Metal5 and TopMetal1 the routers
+keep clear (flow/txbf_top/sram_routing.tcl).
+
+Three rules keep the fences whole. Each fence takes, besides its registers,
+the gates whose every load lies inside it (the lane's adders and clamp
+join their registers), since detailed placement keeps every cell without a
+group out of a fence. Each cell that repair, the tree builder or the ECO
+adds inside a fence joins it before legalisation (flow/txbf_top/fences.tcl).
+And the SRAM's interface has its own fence: with only the lane fenced at
+the pin edge (T18), the placer put the 488 interface cells below the SRAM,
+and every signal net reached its pin round or over it. Run T19, fenced
+without the gates, read -1.06 ns at placement in lane 0's sum; T20, with
+them, -0.05 ns.
 
 Lane 1 is not fenced. Its band, between SRAM 1's pins and the die edge,
 opens only to the left, since the bottom arm lies to its right. With lane 1
@@ -442,6 +456,32 @@ registers had left one net 1.7 mm long, which gave four strip stage
 registers 381 ps of clock-pin slew at the typical corner (T15m). Applied to
 T15m's tree in a trial, the two repairs took the worst register clock-pin
 slew at the slow corner from 1.20 ns to 0.14 ns on placement estimates.
+
+Two more steps then set where the registers are clocked, since the tree
+builder balances before these buffers are in and cannot see the data flow:
+
+* Each strip stage gets a tree of its own (flow/txbf_top/stage_clocks.tcl).
+  Its 45 memory port registers and its isolation control register lie
+  within 330 um of the partition's clock gate and feed only that
+  partition and its clamps. On the register tree they were clocked through
+  the corner's H-tree and its repeaters, up to 1.9 ns after the partition's
+  registers (T20: P3's stage at 7.29 to 7.95 ns against about 6.05 ns), and
+  P3's isolation register started the worst path into the bridge. Now a
+  root buffer fed from the ungated trunk at the gate drives six leaves
+  beside the registers, and buffers ahead of the root bring the stage's
+  mean arrival to the partition registers' (pin arrival plus the view's
+  1.85 ns): 20 or 21 buffers a stage, within 0.06 ns (T21). The stage's
+  symbol isolation register, in the inner strip, stays on the register
+  tree.
+* Buffers go ahead of the register tree's root until the top's mean
+  arrival meets the partitions' (6 in T21, 5.17 to 5.91 ns against
+  5.90 ns), which moves every corner register by the same amount and no
+  path between two of them.
+
+With both, the tree stage read -0.125 ns at the slow corner (total
+-0.46 ns) in T21, against -0.739 ns (total -19.35 ns) in T20, whose
+worst paths ran from P3's late stage and from the partitions into the
+bridge.
 
 Power grid
 ----------
