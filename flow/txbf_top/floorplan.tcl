@@ -81,16 +81,21 @@ proc outer_strip_box {name low high} {
   return [list [expr {min($x0, $x1)}] 0 [expr {max($x0, $x1)}] $::outer_strip]
 }
 
-# Profile SRAMs: SRAM 0 at the root of the left arm with its pins up, SRAM 1
-# at the root of the bottom arm with its pins down, each with a band of
-# lane logic between its pins and the arm.
+# Profile SRAMs: SRAM 0 along the corner's upper edge at the root of the
+# left arm, SRAM 1 along its lower edge at the root of the bottom arm, each
+# with its pins toward the corner and a band of lane logic between its pins
+# and the rest of the corner. With the pins toward the arms (runs up to
+# T21), every net between the lane and the corner (the event table's loads,
+# the bridge's writes, BIST) went round the SRAM, whose routing layers are
+# kept clear, and the placer, which reads no detour, left gates on both
+# sides: up to 0.26 pF on single nets and -5.08 ns at global route (T21).
 set ::sram_width 784.48
 set ::sram_height 118.78
 set ::lane_band 180.0
 set ::srams [dict create \
-  0 [list 60.0 [snap_down [expr {$::half - $::lane_band - $::sram_height}] $::row_height] MX] \
+  0 [list 60.0 [snap_down [expr {$::half - $::sram_height - 2 * $::row_height}] $::row_height] R0] \
   1 [list [snap_down [expr {$::half - 20.0 - $::sram_width}] $::site_width] \
-          [snap_down [expr {$::lane_band + $::core_ly}] $::row_height] R0]]
+          [snap_up [expr {$::core_ly + 2 * $::row_height}] $::row_height] MX]]
 
 # Remove one span of x from a row, keeping the pieces on either side
 proc cut_row_span {row low high} {

@@ -112,9 +112,10 @@ foreach name {u_part0 u_part1 u_part2 u_part3} part {0 1 2 3} {
 # its arm_delay registers into the end of the band nearest the left arm.
 # Left free, lane 0's sums sat 600 to 1,200 um from its SRAM, next to the
 # event table that loads them, and its arm_delay registers spread over 1 mm,
-# so its delay sum missed by 0.52 ns (T15m). Lane 1 stays free: its band,
-# between SRAM 1's pins and the die edge, opens only to the left, and with
-# the lane fenced there detailed routing stalled on 5,941 markers (T17). The
+# so its delay sum missed by 0.52 ns (T15m). Lane 1 stays free: fenced in
+# T17, when its band lay between SRAM 1's pins and the die edge and opened
+# only to the left, detailed routing stalled on 5,941 markers there; with
+# its pins toward the corner, its logic finds their side unaided. The
 # registers that synthesis shares between the lanes (arm_chan, arm_start,
 # arm_length, arm_valid, b_value, profile and the stage channel, all in lane
 # 1) stay free.
@@ -124,22 +125,24 @@ set output_reach 200.0
 set ::sram_port_depth 50.0
 foreach lane {0} {
   lassign [dict get $::srams $lane] sram_x sram_y orientation
+  # The band lies on the SRAM's pin side: above it when its pins are up
+  # (MX), below it when they are down (R0), 170 um deep
   if {$orientation eq "MX"} {
     set band_low [expr {$sram_y + $::sram_height + 2 * $::row_height}]
-    set band_high $::half
+    set band_high [expr {$band_low + $::lane_band - 10.0}]
   } else {
-    set band_low $::core_ly
     set band_high [expr {$sram_y - 2 * $::row_height}]
+    set band_low [expr {$band_high - ($::lane_band - 10.0)}]
   }
   set band_right [expr {$sram_x + $::sram_width}]
 
   # The SRAM's interface registers take the first rows beside its pins, over
   # the SRAM's whole width, and the lane's fences lie behind them. With only
   # the lane fenced at the pin edge, the placer kept its other cells out of
-  # the band and put the 488 interface cells below the SRAM, so each of its
-  # 344 signal pins was reached around or over it: 465 antenna violations
-  # and a reroute that stalled on 2,253 markers over the SRAM on TopMetal1
-  # (T18).
+  # the band and put the 488 interface cells on the SRAM's far side, so each
+  # of its 344 signal pins was reached around or over it: 465 antenna
+  # violations and a reroute that stalled on 2,253 markers over the SRAM on
+  # TopMetal1 (T18).
   if {$orientation eq "MX"} {
     set port_box [list $sram_x $band_low $band_right [expr {$band_low + $::sram_port_depth}]]
     set band_low [expr {$band_low + $::sram_port_depth}]
