@@ -89,13 +89,15 @@ proc outer_strip_box {name low high} {
 # the bridge's writes, BIST) went round the SRAM, whose routing layers are
 # kept clear, and the placer, which reads no detour, left gates on both
 # sides: up to 0.26 pF on single nets and -5.08 ns at global route (T21).
+# SRAM 1 stays above the outer strip's rows, which carry the bottom arm's
+# rails through the corner (on the die edge, pdngen left them unjoined).
 set ::sram_width 784.48
 set ::sram_height 118.78
 set ::lane_band 180.0
 set ::srams [dict create \
   0 [list 60.0 [snap_down [expr {$::half - $::sram_height - 2 * $::row_height}] $::row_height] R0] \
   1 [list [snap_down [expr {$::half - 20.0 - $::sram_width}] $::site_width] \
-          [snap_up [expr {$::core_ly + 2 * $::row_height}] $::row_height] MX]]
+          [snap_up [expr {$::outer_strip + 2 * $::row_height}] $::row_height] MX]]
 
 # Remove one span of x from a row, keeping the pieces on either side
 proc cut_row_span {row low high} {
