@@ -70,7 +70,16 @@ T17     top            clock tree   -0.916    -39.47     +0.050    not run    no
 T17     top            route        not read  not read   not read  345        5,941     stopped (35)
 T18     top            clock tree   -0.601    -15.94     +0.050    not run    not run   lane 1 free (36)
 T18     top            global route not read  not read   not read  291        not run
-T18     top            route        not read  not read   not read  291        3,359     not converged (37)
+T18     top            route        not read  not read   not read  291        2,253     stopped (37)
+T19     top            placement    -1.06     not read   not read  not run    not run   SRAM 0 interface (38)
+T19     top            clock tree   -3.618    -60.14     -0.149    not run    not run   stopped
+T20     top            placement    -0.05     not read   not read  not run    not run   fences' own gates (39)
+T20     top            clock tree   -0.739    -19.35     +0.050    not run    not run
+T20     top            global route -5.782    -157.54    -0.643    284        not run
+T20     top            route        not read  not read   not read  284        73        stopped (40)
+T21     top            placement    -0.06     not read   not read  not run    not run   stage trees (41)
+T21     top            clock tree   -0.125    -0.46      +0.051    not run    not run
+T21     top            global route -5.078    -130.06    -0.353    280        not run   (42)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -256,6 +265,49 @@ blocked over both SRAMs for the detailed router (commit ``6c5d291``). The
 first detailed route again reached no marker (15,047, 4,789, 38, 0); the
 first antenna round found 465 violations and placed 830 diodes, and the
 reroute read 11,856, 2,539 and 3,359 markers in its first three
-iterations. It was still running when these records were written and is
-not used.
+iterations, then 2,564, 2,369 and 2,253, most of them TopMetal1 spacing
+and shorts over SRAM 0 between the SRAM's own interface nets. Stopped. The
+cause: lane 0's fence took the band at SRAM 0's pin edge and kept every
+other cell out of it, so the placer put the SRAM's 488 interface cells on
+the SRAM's far side, and each of its 344 signal nets reached its pin round
+or over the SRAM.
+
+(38) Commit ``ceb86b5``'s first form: SRAM 0's interface fenced in a 45-um
+band beside its pins, and buffers ahead of the register tree until the top's
+registers meet the partitions' mean arrival (4 buffers, 5.43 to 5.81 ns).
+The fences held only their named registers, and detailed placement keeps
+every cell without a group out of a fence, so lane 0's adders and clamp
+were placed outside the band and the repair's buffers on them were
+legalised up to 943 um away: -1.06 ns at placement, -7.0 ns into the tree's
+repair. Stopped after the tree. A second tree with -balance_levels gave the
+same arrivals to the picosecond and was stopped.
+
+(39) Commit ``ceb86b5``: each fence also takes the gates whose every load
+lies in it (lane 0: 86 registers and 885 gates), and new cells inside a
+fence join it before each legalisation. Placement -0.05 ns (an AHB
+read-data path). After the tree, the worst paths ran from P3's strip stage,
+clocked at 7.29 to 7.95 ns through the corner's H-tree, 1.9 ns after P3's
+registers, and from the partitions into the bridge.
+
+(40) The first detailed route reached no marker (14,000, 3,705, 3,099,
+115, 7, 7, 0). The first antenna round found 421 violations and placed 722
+diodes; the reroute went 12,007, 1,198, 960, 230, 155, 92, 80, 73 over
+eight iterations, the last ones over SRAM 0 on TopMetal1, where the event
+table's loads into lane 0 crossed between the grid's straps. Stopped;
+TopMetal1 is now kept clear over the SRAMs too.
+
+(41) Commit ``8fe00c0``: each strip stage's 46 registers on a tree of their
+own from the ungated trunk at the partition's clock gate, 20 or 21 buffers
+ahead of its root bringing the stage to within 0.06 ns of the partition's
+registers, then 6 buffers ahead of the register tree. The tree stage read
+-0.125 ns (total -0.46 ns), hold met at both corners.
+
+(42) With TopMetal1 also blocked over the SRAMs (commit after ``8fe00c0``).
+The flow's report at global route read -5.08 ns (-3.40 ns with TopMetal1
+open). A fresh session of the same global route showed why: the worst paths
+into the event table's lane-0 entries and lane 1's sums drove up to 0.26 pF
+on single x1 and x2 gates (3.8 ns on one nor2), nets between the lanes'
+bands and the rest of the corner that went round an SRAM, since each
+SRAM's pins faced its arm and every layer over it is kept clear. The
+placer reads no detour and had left the gates on both sides.
 
