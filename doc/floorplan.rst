@@ -344,26 +344,38 @@ beside the event table, 600 to 1,200 um from the SRAM, and its ``arm_delay``
 registers spread over 1 mm, so the sum carried 1.2 ns of wire and missed by
 0.52 ns.
 
+Each SRAM faces the corner. SRAM 0 lies along the corner's upper edge,
+x = 60.0 to 844.5 um and y = 1,992.1 to 2,110.8 um, with its pins down;
+SRAM 1 along its lower edge, x = 1,314.2 to 2,098.7 um and y = 90.7 to
+209.5 um, with its pins up and the outer strip's rows, which carry the
+bottom arm's rails through the corner, below it. Up to T21 each SRAM's
+pins faced its arm, so the lane's band lay between the SRAM and the arm,
+and every net between the lane and the rest of the corner (the event
+table's loads, the bridge's writes, BIST) went round the SRAM, since every
+routing layer over it is kept clear (flow/txbf_top/sram_routing.tcl: the
+SRAM blocks Metal1 to Metal3, its supply pins and grid fill Metal4 and
+Metal5, and the top grid's straps TopMetal1). The placer reads no detour
+and left gates on both sides: up to 0.26 pF on single x1 and x2 gates and
+-5.08 ns at T21's global route. With the pins toward the corner, T22 read
+0.00 ns at placement and -0.014 ns after the tree.
+
 The flow fences lane 0 into the band beside its SRAM's pins
 (flow/txbf_top/regions.tcl):
 
 ===================== ===================== ===================== ==========================
-Fence                 x (um)                y (um)                Cells (T21)
+Fence                 x (um)                y (um)                Cells (T22)
 ===================== ===================== ===================== ==========================
-SRAM 0 interface      60.0 to 844.3         1,946.7 to 1,992.1    ``u_lane0.u_sram``, 507
-Lane 0                260.2 to 844.3        1,995.8 to 2,116.8    sums, stages, host, 971
-Lane 0 output end     60.0 to 259.7         1,995.8 to 2,116.8    ``arm_delay``, 124
+SRAM 0 interface      60.0 to 844.3         1,935.4 to 1,984.5    ``u_lane0.u_sram``, 507
+Lane 0                260.2 to 844.3        1,818.2 to 1,931.6    sums, stages, host, 971
+Lane 0 output end     60.0 to 259.7         1,818.2 to 1,931.6    ``arm_delay``, 124
 ===================== ===================== ===================== ==========================
 
-The band is as wide as SRAM 0 (784.5 um) and reaches from two rows past the
-SRAM's pin edge to the corner's edge, 170 um, so any path inside it is under
-1 mm. Its first 45 um hold the SRAM's interface cells, beside the 344
-signal pins on the SRAM's upper edge; the lane's two fences lie behind
-them. The output end is the 200 um of the band nearest the left arm, 30 um
-below P1's first control pins in the left strip. The band opens to the
-right onto the rest of the corner, so the lane's load paths leave it
-without crossing the SRAM, whose Metal4, Metal5 and TopMetal1 the routers
-keep clear (flow/txbf_top/sram_routing.tcl).
+The band is as wide as SRAM 0 (784.5 um) and reaches 170 um down from two
+rows below the SRAM's pin edge, so any path inside it is under 1 mm. Its
+first 50 um hold the SRAM's interface cells, beside the 344 signal pins on
+the SRAM's lower edge; the lane's two fences lie behind them. The output
+end is the 200 um of the band nearest the left arm. The band opens
+downwards and to the right onto the rest of the corner.
 
 Three rules keep the fences whole. Each fence takes, besides its registers,
 the gates whose every load lies inside it (the lane's adders and clamp
@@ -371,19 +383,16 @@ join their registers), since detailed placement keeps every cell without a
 group out of a fence. Each cell that repair, the tree builder or the ECO
 adds inside a fence joins it before legalisation (flow/txbf_top/fences.tcl).
 And the SRAM's interface has its own fence: with only the lane fenced at
-the pin edge (T18), the placer put the 488 interface cells below the SRAM,
-and every signal net reached its pin round or over it. Run T19, fenced
-without the gates, read -1.06 ns at placement in lane 0's sum; T20, with
-them, -0.05 ns.
+the pin edge (T18), the placer put the 488 interface cells on the SRAM's
+far side, and every signal net reached its pin round or over it. Run T19,
+fenced without the gates, read -1.06 ns at placement in lane 0's sum;
+T20, with them, -0.05 ns.
 
-Lane 1 is not fenced. Its band, between SRAM 1's pins and the die edge,
-opens only to the left, since the bottom arm lies to its right. With lane 1
-fenced there (T17), the SRAM's interface registers, the lane's logic and
-every wire between them and the corner shared that one opening, and
-detailed routing stalled on 5,941 markers. Left free, as in T15m, lane 1's
-logic spreads above the SRAM and its paths met. The SRAM's own interface
-registers are placed beside its pins in both lanes, and the registers that
-synthesis shares between the lanes (``arm_chan``, ``arm_start``,
+Lane 1 is not fenced. Fenced in T17, when its band lay between SRAM 1's
+pins and the die edge and opened only to the left, detailed routing
+stalled on 5,941 markers at that opening. With SRAM 1's pins toward the
+corner, its interface and logic find the pin side unaided. The registers
+that synthesis shares between the lanes (``arm_chan``, ``arm_start``,
 ``arm_length``, ``arm_valid``, ``b_value``, ``profile`` and the stage
 channel) stay free, because they feed both arms.
 

@@ -80,6 +80,11 @@ T20     top            route        not read  not read   not read  284        73
 T21     top            placement    -0.06     not read   not read  not run    not run   stage trees (41)
 T21     top            clock tree   -0.125    -0.46      +0.051    not run    not run
 T21     top            global route -5.078    -130.06    -0.353    280        not run   (42)
+T22     top            placement    0.00      not read   not read  not run    not run   SRAMs turned (43)
+T22     top            clock tree   -0.014    -0.01      +0.050    not run    not run
+T22     top            global route -0.554    -11.84     -0.543    296        not run
+T22     top            route        +0.069    0          -0.163    296        0         10 antenna nets (44)
+T22     top            ECO          +0.086    0          +0.023    296        0         sign-off run (45)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -310,4 +315,22 @@ on single x1 and x2 gates (3.8 ns on one nor2), nets between the lanes'
 bands and the rest of the corner that went round an SRAM, since each
 SRAM's pins faced its arm and every layer over it is kept clear. The
 placer reads no detour and had left the gates on both sides.
+
+(43) Commit after ``8fe00c0`` (two commits): SRAM 0 along the corner's upper
+edge with its pins down, SRAM 1 along its lower edge with its pins up,
+above the outer strip's rows (with SRAM 1 on them, pdngen could not join
+the bottom arm's rails through the corner, PDN-0179), and lane 0's band on
+the pin side. Placement met (0.00 ns), the tree stage read -0.014 ns.
+
+(44) The first detailed route reached no marker (12,460, 3,526, 3,021, 43,
+0). The three antenna rounds found 255, 46 and 18 violations and placed
+354, 50 and 18 diodes, each reroute ending without a marker; the route
+stage's own check then listed 10 nets. Setup and hold are the flow's final
+report on its own extraction.
+
+(45) The ECO on sign-off's extraction: 46 cells sized up for setup, 9 hold
+buffers, 13 buffers on 2 slew nets, 2,759 nets routed again, then five
+antenna rounds (138, 24, 10, 7 and 5 nets), each reroute without a
+marker. Setup and hold are the flow's report after the ECO; sign-off's run
+on this database is recorded in runs/signoff.csv.
 

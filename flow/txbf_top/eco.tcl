@@ -369,7 +369,8 @@ foreach net [[ord::get_db_block] getNets] {
     lappend held_nets $net
   }
 }
-for {set round 1} {$round <= 5} {incr round} {
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 5}]
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set before [net_pins]
   if {![repair_antennas -allow_congestion]} break
   detailed_placement
