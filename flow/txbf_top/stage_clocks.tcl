@@ -135,7 +135,12 @@ proc build_stage_clocks {master} {
 }
 
 # Bring each stage's mean arrival to its partition registers' mean at the
-# slow corner, by buffers ahead of the stage root, beside the clock gate
+# slow corner, by buffers ahead of the stage root, beside the clock gate.
+# The chain is of sg13g2_buf_2: with 20 sg13g2_buf_16 a stage, switching
+# every cycle in the outer strip at the die's edge, VDD read its worst drop
+# there (17.5 mV at P3's stage leaves, T22), and a buf_2 draws about a
+# sixth of a buf_16's current for a little more delay.
+set ::stage_delay_cell sg13g2_buf_2
 proc stage_mean {part} {
   set total 0.0
   set count 0
@@ -153,12 +158,13 @@ proc stage_clocks_match {master inside} {
     lassign $pair root gate
     set target [expr {[get_property [get_pins u_part$part/tx_clk] arrival_max_rise] + $inside}]
     set added 0
-    while {$added < 40} {
+    set delay_master [[ord::get_db] findMaster $::stage_delay_cell]
+    while {$added < 60} {
       set gap [expr {$target - [stage_mean $part]}]
       if {$gap < 0.06} break
       set input [$root findITerm A]
       set feed [$input getNet]
-      set buffer [odb::dbInst_create $block $master clkbuf_stage_${part}_delay_$added]
+      set buffer [odb::dbInst_create $block $delay_master clkbuf_stage_${part}_delay_$added]
       set net [odb::dbNet_create $block clknet_stage_${part}_delay_$added]
       $net setSigType CLOCK
       $input disconnect
