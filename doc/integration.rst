@@ -124,15 +124,20 @@ registers are clocked through their own trees after the partition pin.
 =================================== ======================= ======================= =======================
 Clock path                          slow_1p08V_125C (ns)    typ_1p20V_25C (ns)      fast_1p32V_m40C (ns)
 =================================== ======================= ======================= =======================
-``tx_clk`` to the top's registers   4.22 mean, 3.66 to 5.05 2.79 mean, 2.38 to 3.43 1.99 mean, 1.68 to 2.50
-(T15m)
-``tx_clk`` to the partition pins    2.11 to 2.52            1.42 to 1.74            1.01 to 1.27
-(T15m)
-Partition pin to its registers      1.93 mean, 1.74 to 2.42 1.26 mean, 1.13 to 1.63 0.89 mean, 0.80 to 1.19
-(R13)
-``hclk`` to the top's registers     0.88 mean, 0.70 to 0.96 0.57 mean, 0.45 to 0.62 0.39 mean, 0.31 to 0.43
-(T15m)
+``tx_clk`` to the top's registers   5.05 mean, 4.41 to 6.26 3.30 mean, 2.85 to 4.13 2.34 mean, 2.02 to 2.96
+(T23)
+``tx_clk`` to the partition pins    2.71 to 3.55            1.78 to 2.34            1.25 to 1.66
+(T23)
+Partition pin to its registers      1.93 mean, 1.74 to 2.42 1.26 mean, 1.13 to 1.64 0.89 mean, 0.79 to 1.19
+(R19)
+``hclk`` to the top's registers     0.83 mean, 0.65 to 0.91 0.54 mean, 0.42 to 0.59 0.37 mean, 0.29 to 0.41
+(T23)
 =================================== ======================= ======================= =======================
+
+The top's registers include the strip stages, each clocked from its
+partition's trunk at the partition registers' mean arrival, and the
+stages' symbol isolation registers, which sit on the register tree's
+farthest branches and are the latest (see Not signed off).
 
 Port budgets
 ------------
@@ -363,25 +368,23 @@ faster on others (see Not signed off), so time across the boundary flat
 Not signed off
 --------------
 
-The block is not signed off. These items stand open with their figures:
+The block is not signed off. The partition is (R19). These items of the top
+stand open with their figures (T23, sign-off run; signoff/pending):
 
-- The top's setup at the slow corner: -0.52 ns on 45 endpoints in ``func``
-  and ``txoff``, lane 0's delay sums into its ``arm_delay`` registers and two
-  AHB-Lite read-data paths (-0.087 ns, also in ``shift``) (T15m).
-- The partition's hold in shift mode at the fast corner: -7.8 ps on two
-  endpoints into the bank 2 host port register (R13).
-- VDD_TX's static IR drop reads 1.36% (16.3 mV) in the bottom arm, against
-  the top's 1.2% share, which the records trace to the IR solver (T15m).
-  The left arm reads 0.29% with the same layout turned about the diagonal.
-- Static IR drop at the peak workload. Sign-off's power figure averages the
-  whole workload run, not its replay. With the window set to the replay, the
-  top's VSS reads 27.0 mV and its VDD 16.2 mV, so VSS misses the 24-mV limit
-  (T15m and R13, replay window; *Power intent*, section Static IR drop).
-- Clock-pin slew of 381 ps at typical on 4 registers of the partition stages
-  in the strips, against 150 ps (T15m).
-- Four TM1.b notches at the bottom strip's VDD hook in the top's DRC (T15m).
-- The two VSS via stacks that reach 0.57 um above the bounding box (T15m).
-- The top's mutant score, 25 of 30 against 26 (T15m).
-- Flat timing across the hierarchy: setup -0.724 ns at the slow corner and
-  hold -0.011 ns at the fast one, and the partitions' read acknowledge reads
-  up to 0.53 ns worse flat than by the model (T15m on R13).
+- Four nets over the antenna ratio on Metal2 at register inputs (406 to 768
+  against 200), which the flow's own antenna check passes.
+- The symbol isolation registers of the strip stages: P3's is clocked
+  0.895 ns after the registers' mean at the slow corner and 0.590 ns at the
+  typical one, against 0.5 ns for registers on port paths. The ``tx_sym``
+  output paths meet their budget regardless.
+- Static IR drop at the peak workload: VSS 1.97% (23.6 mV) in the left
+  arm's inner strip beside ``u_part1``, against the top's 1.2% share; VDD_TX
+  1.76% in the bottom arm, which the records trace to the IR solver, and
+  0.38% in the left arm with the same layout turned about the diagonal. VDD
+  reads 1.16% (13.9 mV).
+- Four of P2's symbol clamps lie past the ends of its edge in the inner
+  strip (``tests/clamps/run.sh``).
+
+Flat timing across the hierarchy passes on T23 in every mode at the slow and
+fast corners (``tests/flat/run.sh``), and the partition model is never more
+than 5 ps optimistic there in the modes it is written for.

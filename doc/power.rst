@@ -84,7 +84,19 @@ Replay window  VDD                none         16.2 (T15m)  16.2      20.25     
                VDD_TX, bottom arm 2.47 (R19)   21.1 (T15m)  23.57     29.46         -5.46
                VDD_TX, left arm   2.47 (R19)   4.54 (T15m)  7.01      8.76          15.24
                VSS                1.99 (R19)   27.0 (T15m)  28.99     36.24         -12.24
+Replay window, VDD                none         13.95 (T23)  13.95     17.44         6.56
+T23            VDD_TX, bottom arm 2.47 (R19)   21.10 (T23)  23.57     29.46         -5.46
+               VDD_TX, left arm   2.47 (R19)   4.54 (T23)   7.01      8.76          15.24
+               VSS                1.99 (R19)   23.60 (T23)  25.59     31.99         -7.99
 ============== ================== ============ ============ ========= ============= ===========
+
+The T23 rows are from the top's sign-off run on the database of the
+committed flow (commit ``c6015e8``), with each partition at the 81.02 mW
+of its own sign-off run. VDD's drop fell from 16.2 to 13.9 mV once the
+strip stages' clock delay chains were built of small buffers (T22 read
+17.5 mV at P3's stage with ``sg13g2_buf_16``); VSS's worst point is in the
+left arm's inner strip beside ``u_part1``, at (2,118, 2,415) um, where VDD
+reads its worst too.
 
 The partition's drop hardly moves with the workload, because its worst
 points lie at clock buffers (``clkbuf_7_18_0_tx_clk`` on VDD), whose current

@@ -165,3 +165,17 @@ The margin rests on this one pairing of top and partition. A buffer at
 each partition clock pin in the top's tree should shrink the lumped-pin
 error, after which the flat check must be run again on the new top and
 the margin lowered if it allows.
+
+T22 and T23 on R19
+------------------
+
+The same check ran on T22 and on T23, each with R19's sign-off netlist and
+extraction inside it, now with the partition clock pins buffered. On T22
+flat setup read -0.168 ns in ``func`` and ``txoff`` and -0.006 ns in
+``shift``, equal to sign-off's on that database, and the view was 7 ps
+optimistic at one hold check of P3's ``sym`` outputs at the fast corner
+(the check allows 5 ps). On T23 flat timing passes in every mode at the
+slow and fast corners, and no check of ``func`` or ``txoff`` finds the view
+more than 5 ps optimistic. ``shift`` is again compared with the ``func``
+view and not judged; there the view reads ``u_part1``'s ``rst_n`` up to
+0.178 ns better than flat, since the view holds ``test_mode`` at 0.

@@ -85,6 +85,11 @@ T22     top            clock tree   -0.014    -0.01      +0.050    not run    no
 T22     top            global route -0.554    -11.84     -0.543    296        not run
 T22     top            route        +0.069    0          -0.163    296        0         10 antenna nets (44)
 T22     top            ECO          +0.086    0          +0.023    296        0         sign-off run (45)
+E2      top            ECO          -0.055    -0.07      +0.021    296        0         not used (46)
+T23     top            clock tree   -0.014    -0.01      +0.050    not run    not run   buf_2 delay (47)
+T23     top            global route -1.794    -21.81     -0.467    302        not run
+T23     top            route        -0.214    -2.20      -0.153    302        0         5 antenna nets
+T23     top            ECO          +0.241    0          +0.015    302        0         sign-off run (48)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -331,6 +336,36 @@ report on its own extraction.
 (45) The ECO on sign-off's extraction: 46 cells sized up for setup, 9 hold
 buffers, 13 buffers on 2 slew nets, 2,759 nets routed again, then five
 antenna rounds (138, 24, 10, 7 and 5 nets), each reroute without a
-marker. Setup and hold are the flow's report after the ECO; sign-off's run
-on this database is recorded in runs/signoff.csv.
+marker. Setup and hold are the flow's report after the ECO. Sign-off's run
+on T22 read setup -0.168 ns on 3 endpoints (``hsel`` into the AHB-Lite
+read data, ``func`` and ``txoff``) and -0.006 ns in ``shift``, two nets
+over the antenna ratio, the symbol isolation register of P3's stage
+0.95 ns from the registers' mean, and clock-pin slew met. It ran in a
+working copy without the partition's sign-off results, so it counted the
+partitions at 0 mW and could not take them as clean in LVS: its power, IR
+and LVS items are not used. Flat timing on it agreed with sign-off's
+setup to the picosecond.
+
+(46) T22's ECO again with full setup repair (buffering and cloning) and
+eight antenna rounds: sign-off read -0.201 ns on 15 endpoints, worse than
+sizing alone, and two other nets over the antenna ratio. Not used; the
+ECO keeps to sizing.
+
+(47) Commit ``c6015e8``: the strip stages' delay chains of
+``sg13g2_buf_2`` instead of ``sg13g2_buf_16`` (20 a stage), because T22's
+VDD read its worst point at P3's stage in the outer strip. Placement is
+T22's. The route stage's antenna rounds found 258, then fewer, violations.
+
+(48) The ECO on sign-off's extraction: setup met by the flow's report and
+by sign-off (every mode and corner), hold met. Sign-off's run, recorded in
+runs/signoff.csv, ended ``SIGNOFF FAIL txbf_top (not signed off): 26
+passed; failed: antenna, ir, slack, clocks``: setup +0.006 ns and hold
++0.002 ns at worst, DRC, LVS, mutants and power (368.15 mW) pass; slack
+and clock slew failed only on pending rows that this run made stale;
+antenna (4 nets), the symbol isolation registers' port skew, and the static
+IR drop of VSS (1.97%) and of VDD_TX in the bottom arm (1.76%, listed with
+a ``tool:`` reason) fail. VDD reads 1.16% (13.9 mV) against the top's 1.2%.
+The project's scan, isolation, flat timing, channel, TopMetal2 and clock
+checks pass on T23; the clamp check fails on 4 of P2's symbol clamps past
+the ends of its edge.
 

@@ -461,3 +461,39 @@ corners (slow: ``tx_clk`` registers 3.66 to 5.05 ns, mean 4.22 ns, skew
 1.39 ns; partition clock pins 2.11 to 2.52 ns); flat timing fails, setup
 -0.724 ns at the slow corner (92 endpoints, the same as by the views) and
 hold -0.011 ns at the fast corner, on ``u_lane1.stage_steer[1]``.
+
+Routed top of the committed flow (T23)
+--------------------------------------
+
+T23 is commit ``c6015e8``'s flow on the partition R19, from synthesis to
+the ECO, with both profile SRAMs facing the corner (runs/runs.rst, T18 to
+T23, and *Floorplan and power*). Its tree stage read -0.014 ns, the route
+stage cleared every marker after three antenna rounds, and the ECO on
+sign-off's extraction closed setup. Excerpt of its sign-off run::
+
+    PASS  placement    3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    11 of 11 items passed
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 4 nets break an antenna rule: lane0_length[7] on Metal2 at
+            u_event_table.entry_length[17]$_DFFE_PN0P_/SCD (ratio 406.06, at most 200.00), ...
+    PASS  electrical   28 of 28 items passed
+    FAIL  slack        63 of 66 items passed
+            fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    FAIL  clocks       20 of 27 items passed
+            fail port_skew/func/slow_1p08V_125C/tx_clk: 0.8947 ns (at most 0.5),
+            g_stage[3].u_stage.symbol_q$_DFF_PN1_/CLK at 6.043, mean 5.148; 3 of 13 port registers over
+            fail pending/slew/func/typ_1p20V_25C: nothing fails under the pending row ...: remove the row
+    PASS  power        4 of 4 items passed
+    FAIL  ir           1 of 4 items passed
+            fail drop/VSS: 1.9663 % (at most 1.2), 23.6 mV at hold22600 (2116.04, 2415.63)
+            fail drop/VDD_TX: 1.7585 % (at most 1.2), 21.1 mV at u_part3 (3725.19, 1044.21)
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF FAIL txbf_top (not signed off): 26 passed; failed: antenna, ir, slack, clocks
+
+The stale slack and clock-slew rows and the VDD row are removed from
+signoff/pending, and rows for the antenna nets and the symbol isolation
+registers' port skew are added, each with its cause.

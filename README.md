@@ -10,39 +10,44 @@ steering unit with its profile SRAMs, the power sequencer and the clamps. Four
 copies of the hardened 16-channel partition `txbf_partition` sit on the
 switched rail VDD_TX, each with four sequence SRAMs.
 
-![Routed top T15m, drawn from its GDS with the partitions' and SRAMs' own GDS](runs/txbf_top_route.png)
+![Routed top T23, drawn from its GDS with the partitions' and SRAMs' own GDS](runs/txbf_top_route.png)
 
 The design is **not signed off**. The partition is: run R19, built by the
 committed flow, ends `SIGNOFF PASS txbf_partition: 29 passed`, and `signoff
-run --release` passes as well (30 checks). The top is not. Its last routed
-database is still T15m, on the earlier partition R13, whose full sign-off
-run ended `SIGNOFF FAIL txbf_top: 23 passed; failed: antenna, drc; open:
-mutants, ir, slack, clocks, levels`. Since then the top's flow gained a
-fenced band for lane 0, buffered partition clock pins and repeated long
-clock wires, clamp nets kept free of repair cells, an ECO that reads its
-constraints on sign-off's extraction, and routing kept off the profile
-SRAMs. Its run on R19 (T18) placed, built its tree and routed without a
-marker, but the first antenna round placed 830 diodes and the reroute did
-not converge (3,359 markers when this was written), so no top database of
-the committed flow has reached sign-off. Mutants now pass at the top (the
-bench's SRAM model), and power and IR are now judged over the workload's
-replay window, where T15m's VSS and VDD drops exceed the top's share
-(signoff/pending).
+run --release` passes as well (30 checks). The top is routed to GDS by the
+committed flow (run T23, commit `c6015e8`, on R19), and its full sign-off run
+ends `SIGNOFF FAIL txbf_top (not signed off): 26 passed; failed: antenna, ir,
+slack, clocks`. Setup and hold (+0.006 ns and +0.002 ns at their worst),
+every other timing check, DRC, LVS, mutants, power and VDD's static drop
+pass there; slack failed only on pending rows that T23 made stale, which are
+now removed. What still fails is listed in signoff/pending and below: four
+nets over the antenna ratio, the clock arrival of the strip stages' symbol
+isolation registers (port skew), and the static drop of VSS and of VDD_TX
+in the bottom arm (the latter with a `tool:` reason). The figures of T23's
+sign-off run are in runs/signoff.csv.
+
+This pass turned both profile SRAMs to face the corner, gave the SRAM's
+interface and lane 0's logic fences that hold their own gates, clocked each
+strip stage from its partition's trunk at the partition registers' arrival,
+and delayed the top's register tree to the partitions'. The top's setup
+went from -0.52 ns (T15m) to met, and its clock-pin slew from 381 ps to
+within 150 ps.
 
 RTL freeze is declared at the RTL of commit `1e0069c` (section *RTL
 freeze*); no RTL change was made since.
 
 ## Targets and results
 
-Figures from sign-off name its run; the others are the flow's own reports.
-R19 is the partition as the committed flow builds it (ECO of commit
-`c0f40a4`). T15m is the top's last routed database (commit `4a694a9`'s
-records, on R13); T18 is the committed top flow on R19 (commit `6c5d291`),
-which has not reached the end of routing.
+Figures from sign-off name its run; the others are the flow's own reports or
+the project's own checks. R19 is the partition as the committed flow builds
+it (ECO of commit `c0f40a4`). T23 is the top as the committed flow builds it
+(commit `c6015e8`, on R19); its sign-off run and own checks were made on
+that database. Figures that rest on the kit's SRAM views, or on a
+partition's power as a given figure, are estimates, as sign-off notes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Symbol rate per channel | 4 symbols a cycle | 4 | bench `+test=workload`, signoff bench, R19 |
+| Symbol rate per channel | 4 symbols a cycle | 4 | bench `+test=workload`, signoff bench, R19 and T23 |
 | Gap cycles inside a replay | 0 | 0 | same |
 | Strobe to last next-delay write | at most 40 cycles | 40 (upper bound read at the ports; the design writes at E38) | same |
 | Trigger to first symbol, zero delay | at most 11 cycles | 6 | same |
@@ -59,28 +64,31 @@ which has not reached the end of routing.
 | Partition power, replay window | | 81.02 mW at typical | signoff power, R19 |
 | Partition static IR drop, replay window | 0.4% | VDD 0.206% (2.47 mV), VSS 0.166% (1.99 mV) | signoff ir, R19 |
 | Partition utilization | 48% | 48.4% (die 2.057 mm2, goal at most 2.08 mm2) | signoff goals and placement, R19 |
-| Partition clock tree, slow corner | | `tx_clk` registers 1.97 ns mean, port skew 0.24 ns | signoff clocks, R19 |
+| Partition clock tree, slow corner | | `tx_clk` registers 1.93 ns mean after the pin, 1.74 to 2.42 ns | `tests/clock/run.sh`, R19 |
 | Partition scan chains | 4 on `tx_clk` | 1,235, 1,235, 1,235, 1,233 flops, all shift | `tests/scan/run.sh`, R19 |
-| Partition view against flat timing | never optimistic | 2 to 70 ps pessimistic in `func` (T15m on R13) | `tests/flat/run.sh`, runs/flat_vs_view.rst |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, control 19 of 20 | signoff mutants (CI subset), `45f9a8e` |
-| Top line and branch coverage | 90% | 98.9% of lines and branches | signoff coverage (CI subset), `45f9a8e` |
-| Top cells of its own (planned 13,000) | ceiling 26,000 | 18,991 placed, with buffers and the clock tree | `tests/layout/top_channels.tcl`, T15m |
-| Top global route | no overflow | 291 left at the bottom arm's symbol pins | T18 |
-| Top detailed route | no marker | 0 before antenna repair (T18); 0 after it (T15m); T18's reroute after 830 diodes did not converge | signoff routing, T15m; flow log, T18 |
-| Top setup, slow corner, sign-off | slack not negative | -0.52 ns on 45 endpoints (T15m); -0.60 ns after T18's tree on the new views, the partitions' outputs into the access controller and bridge (pending) | signoff slack, T15m; flow report, T18 |
-| Top hold, fast corner, sign-off | slack not negative | met at every corner and mode | signoff slack, T15m |
-| Top slew and capacitance | Liberty's | met at every corner and mode | signoff electrical, T15m |
-| Top clock-pin slew | 150 ps at typical | 381 ps on 4 strip registers (T15m, pending); the repairs now in the flow took T15m's tree from 1.20 ns to 0.14 ns at slow on placement estimates | signoff clocks, T15m; trial on T15m's tree |
-| Top static IR drop, replay window | 1.2% in the top | VSS 2.25% and VDD 1.35% (pending); VDD_TX 1.76% in the bottom arm (pending, `tool:`), 0.38% in the left arm | trial ir runs on T15m, doc/power.rst |
-| Top antennas | none over the ratio | none (the check failed only on a stale pending row) | signoff antenna, T15m |
-| Top LVS | clean | clean, partitions and SRAMs as black boxes | signoff lvs, T15m |
-| Top DRC, the kit's main rules | clean | 4 TM1.b notches at the bottom strip's VDD hook, which the committed scripts no longer draw | signoff drc, T15m |
-| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels | `tests/layout/tm2_spacing.py`, T15m and R19 |
-| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh`, T15m |
-| Top clock tree, slow corner | | `tx_clk` registers 4.22 ns mean, skew 1.39 ns (T15m); partition registers 5.85 ns and top registers 5.37 ns after T18's tree | `tests/clock/run.sh`, T15m; flow report, T18 |
-| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off; fails with one clamp tied off | `tests/isolation/run.sh`, T15m |
-| Clamp table against the layout | no cell ahead of a clamp | fails on T15m: 540 hold delay cells ahead of 497 symbol clamps, 18 clamps past their partition's edge (the committed flow holds those nets) | `tests/clamps/run.sh`, T15m |
-| Flat timing across the hierarchy | slack not negative | setup -0.522 ns (`func`, `txoff`), -0.087 ns (`shift`), hold +0.023 ns at fast, the same as by the views | `tests/flat/run.sh`, T15m on R13 |
+| Partition view against flat timing | never optimistic | within 5 ps in `func` and `txoff` (T23); 7 ps optimistic at one hold check (T22); 2 to 70 ps pessimistic in `func` (T15m) | `tests/flat/run.sh`, T23, T22, T15m, runs/flat_vs_view.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: antenna, clocks (port skew), ir (VSS; VDD_TX with a `tool:` row), and slack and clocks on stale pending rows since removed | `signoff run`, T23 |
+| Mutants, top | 26 of 30, 14 of 20 | passed | signoff mutants, T23 |
+| Top line and branch coverage | 90% | passed | signoff coverage, T23 |
+| Top global route | no overflow | 302 left at the bottom arm's symbol pins, cleared by the detailed router | T23 |
+| Top detailed route | no marker | 0 after the route stage and after the ECO | signoff routing, T23 |
+| Top setup, slow corner | slack not negative | +0.006 ns at worst, met in `func`, `txoff` and `shift` | signoff slack, T23 |
+| Top hold, fast corner | slack not negative | +0.002 ns at worst, met at every corner and mode | signoff slack, T23 |
+| Top slew and capacitance | Liberty's | met at every corner and mode | signoff electrical, T23 |
+| Top clock-pin slew | 150 ps at typical | met | signoff clocks, T23 |
+| Top port skew | registers on port paths within 0.5 ns of the mean | 0.895 ns at slow, 0.590 ns at typical: the symbol isolation register of P3's stage (pending) | signoff clocks, T23 |
+| Top power, replay window | | 368.15 mW at typical, each partition at the 81.02 mW of its own run (estimate) | signoff power, T23 |
+| Top static IR drop, replay window | 1.2% in the top | VDD 1.16% (13.9 mV); VSS 1.97% (23.6 mV, pending); VDD_TX 1.76% in the bottom arm (pending, `tool:`), 0.38% (4.5 mV) in the left arm | signoff ir, T23 |
+| Top antennas | none over the ratio | 4 nets on Metal2 at register inputs, 406 to 768 against 200 (pending) | signoff antenna, T23 |
+| Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels, T23 |
+| Top DRC, the kit's main rules | clean | clean | signoff drc, T23 |
+| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels | `tests/layout/tm2_spacing.py`, T23 and R19 |
+| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh`, T23 |
+| Top clock tree, slow corner | | `tx_clk` registers 4.41 to 6.26 ns, mean 5.05 ns; partition pins 2.71 to 3.55 ns | `tests/clock/run.sh`, T23 |
+| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off; fails with one clamp tied off | `tests/isolation/run.sh`, T23 |
+| Clamp table against the layout | every clamp in its strip beside its partition | no cell ahead of any clamp; 4 of P2's symbol clamps lie past the ends of its edge (fails) | `tests/clamps/run.sh`, T23 |
+| Flat timing across the hierarchy | slack not negative | passes in `func`, `txoff` and `shift` at slow and fast; the view never over 5 ps optimistic in the modes it was written for | `tests/flat/run.sh`, T23 |
+| Top utilization and channels | | passes | `tests/layout/top_channels.tcl`, T23 |
 
 The runs are listed in runs/runs.rst, with records of the partition's
 sign-off (runs/txbf_partition_signoff.rst), the top's clock tree, routing,
@@ -90,9 +98,9 @@ grid and ECO (runs/txbf_top_route.rst), the bottom arm's VDD_TX figure
 ## RTL freeze
 
 The RTL of commit `1e0069c` is frozen, and no RTL change was made since.
-The top's remaining setup misses trace to the partition outputs' long
-wires into the corner (below); closing them calls for a register on those
-outputs in the strips, which is an RTL change and has not been made.
+The top's setup misses of earlier runs, which pointed at the partitions'
+outputs into the corner, closed by floorplan and clock tree work (T23), so
+the register on those outputs that was considered is not needed.
 
 ## What is closed and what is open
 
@@ -100,61 +108,63 @@ Closed:
 
 - The partition, RTL to GDS by the committed flow with its ECO and views,
   signed off: `SIGNOFF PASS txbf_partition: 29 passed` (R19), and
-  `signoff run --release` passes too (30 checks). Its shift-mode hold miss
-  came from the ECO sizing an input buffer up after hold repair (record
-  *Partition to sign-off*, R17 to R19).
-- The partition's timing view agrees with flat timing and is never
-  optimistic (runs/flat_vs_view.rst): it is characterized over port slews,
-  with the checks' derates, an earliest clock-to-output arc and sign-off's
-  extraction of each corner.
+  `signoff run --release` passes too (30 checks).
+- The top, RTL to GDS by the committed flow with its ECO (T23): placement,
+  clock tree, routing without a marker, setup and hold in every mode and
+  corner, slew, capacitance, clock-pin slew, DRC, LVS, mutants, power,
+  VDD's static drop, and
+  the project's own scan, isolation, flat timing, channel, TopMetal2 and
+  clock checks.
+  What changed for it, each with the run that showed the cause
+  (runs/runs.rst, T18 to T23; *Floorplan and power*):
+  - both profile SRAMs face the corner, so no net between a lane and the
+    rest of the corner goes round an SRAM (T21: -5.08 ns at global route
+    from such detours; T22: -0.55 ns);
+  - SRAM 0's interface has its own fence beside its pins, and each fence
+    holds the gates that serve only its registers, with new cells joining
+    the fence they land in (T18's reroute stalled on nets round SRAM 0; T19
+    read -1.06 ns at placement without the gates);
+  - each strip stage is clocked from its partition's trunk and matched to
+    the partition's registers, and the top's register tree is delayed to
+    the partitions' mean arrival (T20: -0.739 ns after the tree; T21:
+    -0.125 ns);
+  - TopMetal1 is kept clear over the SRAMs for both routers, and the stage
+    delay chains use small buffers (T22's VDD hot spot).
+- Flat timing across the hierarchy passes on T23 in every mode, and the
+  partition's view is never more than 5 ps optimistic there in the modes it
+  is written for (runs/flat_vs_view.rst).
 - Power and IR are judged over the workload's replay window, the peak
   workload of the specification (81.02 mW a partition, R19).
-- The top's mutant score (29 of 30, now met): a bench SRAM
-  model checks the macro's BIST port protocol, the clock stop while VDD_TX is
-  off, and a stuck read bit during BIST.
-- The isolation simulation covers `tx_rst_n` during the off state, and the
-  clamp table is checked against the layout (tests/clamps).
-- The bank corridor's review (design review rows 33 to 37), the lane
-  placement and the top's clock budget (*Floorplan and power*), and the
-  integration notes with every figure's run.
 - `make handoff` writes every hand-off view of a level from its final
   database; run on R19.
 
-
 Open:
 
-- The top has no routed database of the committed flow. T18 routed without
-  a marker before antenna repair, and the first antenna round's 830 diodes
-  left a reroute that did not converge. Two causes were found and fixed on
-  the way (the routes between the fenced lanes and the corner crossed the
-  SRAMs, T16; lane 1's fenced band had one opening, T17), and the SRAMs'
-  Metal4 and Metal5 are now blocked for both routers. Why T18 needs 830
-  diodes, against 382 in T14, is not known.
-- Top setup: -0.52 ns on T15m, and about -0.6 ns after T18's tree. With the
-  partition's view no longer optimistic, the worst paths are the partitions'
-  outputs (`mem_ack`, the event results) over up to 3.5 mm into the access
-  controller and the bridge, with the corner's logic behind them. A register
-  on those outputs in the strips would close them; that is an RTL change and
-  has not been made. The AHB-Lite read-data paths (-0.087 ns against the
-  7-ns crossing bound on T15m) are listed too.
-- IR over the replay window: the top's VSS (2.25%) and VDD (1.35%) exceed
-  its 1.2% share on T15m, worst in the left arm's inner strip, and the
-  bottom arm's VDD_TX figure stays pending with a `tool:` reason: the
-  solver joins each of its straps to the spine only through the strap's far
-  end (runs/txbf_top_ir.rst, three spine shapes tried). The left arm's
-  VDD_TX figure, 0.38% over the replay window (3.5 mV at whole-run power),
-  is the own figure that stands for both arms.
-- Clock-pin slew (381 ps on T15m, 4 registers) and the top tree's skew
-  (1.39 ns): the repairs are in the flow but not measured on a routed top.
-- The top's DRC notches and the clamp check's failures are fixed in the
-  committed scripts, which have not produced a routed top.
+- Antenna: 4 nets over the ratio on Metal2 at register inputs in T23
+  (406 to 768 against 200), which the flow's own antenna check passes after
+  the route stage's and the ECO's repair rounds. Why the two checks differ
+  on these nets was not found (pending).
+- Port skew: the strip stages' symbol isolation registers sit in the inner
+  strips, up to 2 mm from the corner, on the register tree's farthest
+  branches; P3's is clocked 0.895 ns after the registers' mean at the slow
+  corner (limit 0.5 ns). They need a branch of their own at the mean, as
+  the stages' other registers now have (pending).
+- Static IR drop over the replay window: VSS reads 1.97% (23.6 mV) in the
+  left arm's inner strip beside u_part1, against the top's 1.2% share
+  (pending); the strip's grid needs strengthening there. VDD_TX in the
+  bottom arm reads 1.76% and stays pending with a `tool:` reason: T23's
+  current file again joins each strap to the spine only through a single
+  2,070-um resistor from its far end (runs/txbf_top_ir.rst); the left arm,
+  the same layout turned about the diagonal, reads 0.38%.
+- The clamp check fails on 4 of P2's symbol clamps placed past the ends of
+  its edge in the inner strip (T23).
 - The partition's `tx_clk` pin has no row beside it (design review row
-  35), and the top's global route leaves about 290 overflows at the bottom
+  35), and the top's global route leaves about 300 overflows at the bottom
   arm's symbol pins, which the detailed router clears; the pin access of the
   rotated partitions was not changed.
 - Release 1.0 is not made: `signoff run --release` passes at the partition
-  and has not been run at the top, and `make handoff` has run at the
-  partition only.
+  and was not run at the top, whose plain run fails; `make handoff` has
+  run at the partition only.
 
 ## Running
 
