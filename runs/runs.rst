@@ -367,5 +367,9 @@ IR drop of VSS (1.97%) and of VDD_TX in the bottom arm (1.76%, listed with
 a ``tool:`` reason) fail. VDD reads 1.16% (13.9 mV) against the top's 1.2%.
 The project's scan, isolation, flat timing, channel, TopMetal2 and clock
 checks pass on T23; the clamp check fails on 4 of P2's symbol clamps past
-the ends of its edge.
+the ends of its edge. ``signoff run --release`` on T23 with the pending
+list as committed ended ``SIGNOFF FAIL txbf_top (not signed off): 28
+passed; failed: antenna, ir, clocks``: slack and record passed, and the
+release refuses the antenna, port skew and IR items that the plain run
+lists as open.
 

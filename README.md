@@ -136,7 +136,7 @@ Closed:
 - Power and IR are judged over the workload's replay window, the peak
   workload of the specification (81.02 mW a partition, R19).
 - `make handoff` writes every hand-off view of a level from its final
-  database; run on R19.
+  database; run on R19 and T23.
 
 Open:
 
@@ -163,8 +163,11 @@ Open:
   arm's symbol pins, which the detailed router clears; the pin access of the
   rotated partitions was not changed.
 - Release 1.0 is not made: `signoff run --release` passes at the partition
-  and was not run at the top, whose plain run fails; `make handoff` has
-  run at the partition only.
+  (R19); at the top, on T23 with the pending list as committed, it ends
+  `SIGNOFF FAIL txbf_top (not signed off): 28 passed; failed: antenna, ir,
+  clocks`, refusing the open items above. `make handoff` ran at both levels (R19,
+  T23): GDS, LEF, netlists with and without supply ports, SPEF at three
+  corners, SDC for each mode and the UPF.
 
 ## Running
 
