@@ -195,9 +195,13 @@ foreach net $clock_nets {
 utl::info FLW 933 "inserted $repeaters clock repeaters on long clock wires"
 detailed_placement
 
-# Clock each strip stage from its partition's trunk
+# Clock each strip stage from its partition's trunk, and each stage's
+# symbol isolation register from the register tree's root
 source $::env(BLOCK_FLOW)/stage_clocks.tcl
 build_stage_clocks $clock_master
+set register_root [$block findInst clkbuf_regs_0_tx_clk]
+if {$register_root eq "NULL"} { utl::error FLW 925 "no register tree root clkbuf_regs_0_tx_clk" }
+build_symbol_clocks $register_root
 detailed_placement
 
 # Read the constraints with the tree built
@@ -243,8 +247,6 @@ estimate_parasitics -placement
 # difference, up to -0.51 ns. Each buffer put ahead of the register tree's
 # root moves every top register, strip stages and corner alike, by the same
 # amount, and no path between two top registers changes.
-set register_root [$block findInst clkbuf_regs_0_tx_clk]
-if {$register_root eq "NULL"} { utl::error FLW 925 "no register tree root clkbuf_regs_0_tx_clk" }
 set balance_buffers 0
 while {$balance_buffers < 16} {
   set gap [expr {[partition_register_arrival $inside] - [mean_clock_arrival tx_clk slow]}]
@@ -266,6 +268,9 @@ while {$balance_buffers < 16} {
 utl::info FLW 924 [format "put %d buffers ahead of the register tree: partition registers %.3f ns, top registers %.3f ns" \
   $balance_buffers [partition_register_arrival $inside] [mean_clock_arrival tx_clk slow]]
 detailed_placement
+
+# Bring each symbol isolation register to the top registers' mean
+symbol_clocks_match
 estimate_parasitics -placement
 
 # Repair setup and hold against the built tree, then remove the chains of
