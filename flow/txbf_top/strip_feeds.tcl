@@ -225,3 +225,53 @@ foreach wire [[$block findNet VSS] getSWires] {
   }
 }
 utl::info FLW 954 "bottom inner strip: $inner_straps VSS straps, $inner_stacks via stacks"
+
+# Inner strip of the left arm: each VSS partition strap runs on past the
+# partition's symbol edge, over the strip's VDD line, onto the strip's VSS
+# line on TopMetal1, joined by TopVia2 cuts on a 2-um pitch. The strip's
+# VSS line otherwise met the corner's grid only at the corner, and the
+# strip's rows read 23 mV on VSS from the corner to the tip (T23, 1.97%),
+# against 12 to 13 mV in the bottom arm's inner strip, whose straps join
+# the partition straps. The strip has no other TopMetal2.
+set symbol_edge [expr {$::outer_strip + $::partition_width}]
+set inner_line {}
+foreach wire [[$block findNet VSS] getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} { continue }
+    if {[microns [$box xMin]] < $symbol_edge || [microns [$box xMax]] > $::half} { continue }
+    if {[microns [$box yMax]] - [microns [$box yMin]] < $::side / 2.0} { continue }
+    set inner_line [list [microns [$box xMin]] [microns [$box xMax]]]
+  }
+}
+if {$inner_line eq {}} {
+  utl::error FLW 955 "no TopMetal1 VSS line in the left arm's inner strip"
+}
+lassign $inner_line line_left line_right
+set joined 0
+set joint_cuts 0
+set extensions {}
+foreach wire [[$block findNet VSS] getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} { continue }
+    if {abs([microns [$box xMin]] - $::vss_strap_start) > 0.01 || abs([microns [$box xMax]] - $symbol_edge) > 0.01} { continue }
+    set ly [microns [$box yMin]]
+    set uy [microns [$box yMax]]
+    if {$ly < $left_low - 15.0 || $uy > $left_high} { continue }
+    lappend extensions [list $ly $uy]
+  }
+}
+foreach extension $extensions {
+  lassign $extension ly uy
+  draw_supply VSS TopMetal2 [list $symbol_edge $ly $line_right $uy]
+  for {set x [expr {$line_left + 1.0}]} {$x <= $line_right - 1.0} {set x [expr {$x + 2.0}]} {
+    for {set y [expr {$ly + 1.0}]} {$y <= $uy - 1.0} {set y [expr {$y + 2.0}]} {
+      odb::dbSBox_create $vss_wire $cut_via [database_units $x] [database_units $y] STRIPE
+      incr joint_cuts
+    }
+  }
+  incr joined
+}
+if {$joined == 0} {
+  utl::error FLW 956 "no VSS partition strap of the left arm to join to its inner strip"
+}
+utl::info FLW 957 "left inner strip: $joined VSS straps joined to its VSS line at ($line_left, $line_right) um, $joint_cuts TopVia2 cuts"
