@@ -37,6 +37,8 @@ utl::info FLW 962 "moved $moved control clamps beside their partition pins"
 set inner_low [database_units [expr {$::outer_strip + $::partition_width}]]
 set inner_high [database_units $::half]
 set inner_centre [expr {($inner_low + $inner_high) / 2}]
+# 20 um inside the edge's ends, as fences.tcl keeps them at each legalisation
+set edge_margin [database_units 20.0]
 set returned 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -44,11 +46,11 @@ foreach inst [$block getInsts] {
   set frame [[$block findInst u_part$part] getBBox]
   lassign [$inst getLocation] x y
   if {[[$block findInst u_part$part] getOrient] eq "R0"} {
-    set along [expr {min(max($y, [$frame yMin]), [$frame yMax] - [[$inst getMaster] getHeight])}]
+    set along [expr {min(max($y, [$frame yMin] + $edge_margin), [$frame yMax] - $edge_margin - [[$inst getMaster] getHeight])}]
     if {$x >= $inner_low && $x < $inner_high && $along == $y} continue
     $inst setLocation $inner_centre $along
   } else {
-    set along [expr {min(max($x, [$frame xMin]), [$frame xMax] - [[$inst getMaster] getWidth])}]
+    set along [expr {min(max($x, [$frame xMin] + $edge_margin), [$frame xMax] - $edge_margin - [[$inst getMaster] getWidth])}]
     if {$y >= $inner_low && $y < $inner_high && $along == $x} continue
     $inst setLocation $along $inner_centre
   }

@@ -40,11 +40,45 @@ proc join_fences {} {
   utl::info FLW 926 "$joined new cells joined the fence they lie in"
 }
 
-# Run it ahead of every detailed_placement of this session, the flow's own
-# calls included
+# Keep each symbol clamp between the ends of its partition's edge
+# Legalisation in the inner strip, crowded with clamps, output buffers and
+# hold buffers, pushed four of P2's symbol clamps 2 to 7 um past the edge's
+# east end (T23), where the floorplan does not put them. Before each
+# legalisation a clamp that is not held lies at least 20 um inside the ends.
+proc hold_symbol_clamps {} {
+  set block [ord::get_db_block]
+  set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^g_clamp\\?\[([0-3])\\?\]\.u_clamps\.u_symbol\.} [$inst getName] -> part]} continue
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    set partition [$block findInst u_part$part]
+    set frame [$partition getBBox]
+    lassign [$inst getLocation] x y
+    if {[$partition getOrient] eq "R0"} {
+      set low [expr {[$frame yMin] + $margin}]
+      set high [expr {[$frame yMax] - $margin - [[$inst getMaster] getHeight]}]
+      set along [expr {min(max($y, $low), $high)}]
+      if {$along == $y} continue
+      $inst setLocation $x $along
+    } else {
+      set low [expr {[$frame xMin] + $margin}]
+      set high [expr {[$frame xMax] - $margin - [[$inst getMaster] getWidth]}]
+      set along [expr {min(max($x, $low), $high)}]
+      if {$along == $x} continue
+      $inst setLocation $along $y
+    }
+    incr moved
+  }
+  if {$moved} { utl::info FLW 961 "moved $moved symbol clamps back inside their partition's edge" }
+}
+
+# Run both ahead of every detailed_placement of this session, the flow's
+# own calls included
 if {[info commands ::fences_detailed_placement] eq ""} {
   rename ::detailed_placement ::fences_detailed_placement
   proc ::detailed_placement {args} {
+    hold_symbol_clamps
     join_fences
     uplevel 1 [list ::fences_detailed_placement {*}$args]
   }
