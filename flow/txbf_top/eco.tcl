@@ -358,10 +358,15 @@ proc route_until_clean {route_args} {
 }
 route_until_clean $route_args
 
-# Repair antennas, legalise the diodes, and route what they moved, for up to
-# five rounds. Three left three nets over the ratio (T14). The partition
-# output nets' hold is lifted meanwhile, since odb refuses a new pin on a
-# held net (ODB-0373).
+# Repair antennas, legalise the diodes, and route what they moved, until a
+# round finds no net over the ratio, for up to six rounds. Three left three
+# nets over the ratio (T14); five left four (T23: each round's rerouting
+# and marker repair brought new nets over, 138, 29, 11, 8 and 6 found, and
+# the last round's routes were not checked again). Rounds beyond the sixth
+# found the same nets again: a trial of twelve on T23 ended with two, each
+# with twelve diodes (trial E3), and T24 found one net in rounds 5 to 7. The
+# partition output nets' hold is lifted meanwhile, since odb refuses a new
+# pin on a held net (ODB-0373).
 set held_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isDoNotTouch]} {
@@ -369,7 +374,7 @@ foreach net [[ord::get_db_block] getNets] {
     lappend held_nets $net
   }
 }
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 5}]
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 6}]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set before [net_pins]
   if {![repair_antennas -allow_congestion]} break
@@ -384,7 +389,81 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   utl::info FLW 992 "antenna round $round: $moved nets changed"
   route_until_clean $route_args
 }
+
+# Read the gate pins over the ratio from a check_antennas report, as
+# {net instance pin} triples
+proc antenna_pins {report} {
+  if {![file exists $report]} { utl::error FLW 906 "check_antennas wrote no $report" }
+  set stream [open $report]
+  set found {}
+  set net ""
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst term]} {
+      set pin [list $net $inst $term]
+    } elseif {[string match "*VIOLATED*" $line] && $pin ne "" && [lsearch -exact $found $pin] < 0} {
+      lappend found $pin
+    }
+  }
+  close $stream
+  return $found
+}
+
+# Buffer each gate pin that the rounds leave over the ratio
+# On these nets the router had joined every diode through Metal3 onto a
+# long Metal2 run that ends on the gate, so no diode counted on Metal2
+# (T23's net20590: 870 um of Metal2 up the left outer strip into a strip
+# stage register's D pin, 768 against 200). A sg13g2_buf_16 beside the gate
+# takes the long wire on its input, whose gate area is 6.4 times the
+# register's D pin (1.4508 against 0.2262 um2 in the cell LEF), and drives
+# the pin over a short wire.
+set antenna_report $::env(REPORTS_DIR)/7_eco_antenna.rpt
+check_antennas -report_file $antenna_report
+set antenna_gates [antenna_pins $antenna_report]
+if {[llength $antenna_gates]} {
+  set block [ord::get_db_block]
+  set before [net_pins]
+  global_route -start_incremental
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set buffered 0
+  foreach triple $antenna_gates {
+    lassign $triple net_name inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { utl::error FLW 907 "no instance $inst_name in the antenna report" }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq "sg13g2_antennanp"} continue
+    set iterm [$inst findITerm $term_name]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$buffered]
+    set short [odb::dbNet_create $block antenna_buffer_net_$buffered]
+    $iterm disconnect
+    $iterm connect $short
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $short
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 909 "antenna: [$buffer getName] ahead of $inst_name/$term_name on $net_name"
+    incr buffered
+  }
+  detailed_placement
+  dict for {name members} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  # The bottom arm's symbol pins keep their global route overflow
+  global_route -end_incremental -allow_congestion
+  global_connect
+  route_until_clean $route_args
+  check_antennas -report_file $antenna_report
+}
 foreach net $held_nets { $net setDoNotTouch 1 }
+set stream [open $antenna_report]
+set over [regexp -all -line {^Net: } [read $stream]]
+close $stream
+utl::info FLW 911 "after the antenna rounds and [llength $antenna_gates] antenna buffers: $over nets over the ratio ($antenna_report)"
 
 # Fill again
 filler_placement $::env(FILL_CELLS)
