@@ -44,7 +44,10 @@ proc join_fences {} {
 # Legalisation in the inner strip, crowded with clamps, output buffers and
 # hold buffers, pushed four of P2's symbol clamps 2 to 7 um past the edge's
 # east end (T23), where the floorplan does not put them. Before each
-# legalisation a clamp that is not held lies at least 20 um inside the ends.
+# legalisation a clamp past the ends that is not held goes back 20 um inside
+# them. Moving every clamp within 20 um of the ends made legalisation push
+# the same 34 clamps back out each time, and in the ECO their nets were
+# routed again at each antenna round (T24).
 proc hold_symbol_clamps {} {
   set block [ord::get_db_block]
   set margin [expr {20 * [$block getDbUnitsPerMicron]}]
@@ -56,16 +59,14 @@ proc hold_symbol_clamps {} {
     set frame [$partition getBBox]
     lassign [$inst getLocation] x y
     if {[$partition getOrient] eq "R0"} {
-      set low [expr {[$frame yMin] + $margin}]
-      set high [expr {[$frame yMax] - $margin - [[$inst getMaster] getHeight]}]
-      set along [expr {min(max($y, $low), $high)}]
-      if {$along == $y} continue
+      set size [[$inst getMaster] getHeight]
+      if {$y >= [$frame yMin] && $y <= [$frame yMax] - $size} continue
+      set along [expr {min(max($y, [$frame yMin] + $margin), [$frame yMax] - $margin - $size)}]
       $inst setLocation $x $along
     } else {
-      set low [expr {[$frame xMin] + $margin}]
-      set high [expr {[$frame xMax] - $margin - [[$inst getMaster] getWidth]}]
-      set along [expr {min(max($x, $low), $high)}]
-      if {$along == $x} continue
+      set size [[$inst getMaster] getWidth]
+      if {$x >= [$frame xMin] && $x <= [$frame xMax] - $size} continue
+      set along [expr {min(max($x, [$frame xMin] + $margin), [$frame xMax] - $margin - $size)}]
       $inst setLocation $along $y
     }
     incr moved

@@ -12,3 +12,12 @@ repair_design -max_wire_length 1000
 # repair.tcl takes out what repair put there and holds them again
 source $::env(BLOCK_FLOW)/clamp_nets.tcl
 release_clamp_nets
+
+# Leave hold to the repair after the tree
+# With ideal clocks the partition views' clock-to-output reads far too early
+# at the fast corner: u_part1/sym[65] launched at -0.68 ns although its arc
+# gives 0.95 ns (T24 placement), and this stage put 1,424 hold buffers on
+# the partitions' outputs, most of them in the inner strips among the
+# symbol clamps. The tree stage repairs hold on the built tree.
+set_false_path -hold -from [all_clocks]
+
