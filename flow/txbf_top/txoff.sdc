@@ -25,3 +25,12 @@ source flow/common/derate.sdc
 source flow/txbf_top/budgets.sdc
 source flow/txbf_top/resets.sdc
 
+
+# Scan data
+# Cut setup from every scan_in port, as in functional mode: each reaches only
+# the scan data pin of its chain's first flop, and scan_en is held at 0 here
+# too, so the pin is never captured. Left timed, scan_in[16] made lane 0's
+# first SRAM input register a port register of this mode, 0.63 ns after
+# the registers' mean at the slow corner (T24). shift.sdc times these wires
+# at the shift period, and hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
