@@ -479,13 +479,30 @@ builder balances before these buffers are in and cannot see the data flow:
   root buffer fed from the ungated trunk at the gate drives six leaves
   beside the registers, and buffers ahead of the root bring the stage's
   mean arrival to the partition registers' (pin arrival plus the view's
-  1.85 ns): 20 or 21 buffers a stage, within 0.06 ns (T21). The stage's
-  symbol isolation register, in the inner strip, stays on the register
-  tree.
+  1.85 ns): 20 or 21 buffers a stage, within 0.06 ns (T21). Put at one
+  point, a stage's chain was legalised into a column that zigzagged over
+  80 um, and on the routed wires P1's stage was clocked 1.0 ns after its
+  partition (T23: ``control_q`` at 6.01 ns against 5.01 ns), past the
+  port skew limit. The chain's buffers now stand in lines along the rows
+  beside the gate, and the chain is matched again after each legalisation,
+  up to three passes.
 * Buffers go ahead of the register tree's root until the top's mean
   arrival meets the partitions' (6 in T21, 5.17 to 5.91 ns against
   5.90 ns), which moves every corner register by the same amount and no
   path between two of them.
+* Each stage's symbol isolation register (``symbol_q``) drives the
+  partition's 128 ``tx_sym`` clamps, so it is a port register, and sign-off
+  allows it 0.5 ns from the top registers' mean arrival. It sits in the
+  inner strip up to 2 mm from the corner; on the register tree it hung below
+  the farthest branches (T23: P3's at 0.895 ns and P0's at 0.766 ns after
+  the mean). Each now has a branch from the register tree's root net, after
+  the balance buffers: a chain of ``sg13g2_buf_4`` at the root, a
+  ``sg13g2_buf_8`` every 300 um along the strip and a leaf beside the
+  register (``sg13g2_buf_16`` repeaters in T24, where one was VSS's worst
+  point). The chain brings the register to 0.1 ns before the mean on
+  placement estimates, since those read the strip's long clock wires
+  slower than the extracted ones (0.146 against 0.12 ns a 300-um step in
+  T23).
 
 With both, the tree stage read -0.125 ns at the slow corner (total
 -0.46 ns) in T21, against -0.739 ns (total -19.35 ns) in T20, whose
@@ -554,7 +571,7 @@ holds:
 Depth (um)      Layer          Net          Shape
 =============== ============== ============ ===========================================
 0 to 4          TopMetal2      VSS, VDD     tap pins (VDD_TX taps run to 9 um)
-0.5 to 12       TopMetal1      VSS          stub from each VSS tap to the spine
+0.5 to 12       TopMetal1      VSS          stub from each VSS tap to the spine, 120 um along it
 9 to 25 or 29   TopMetal2      VDD_TX       spine, 16 um in the left arm, 20 um in the bottom arm
 12 to 40        TopMetal1      VSS          spine, under the VSS straps' first 6 um
 34 to the arm   TopMetal2      VSS          straps (VDD_TX straps start at 9 um)
@@ -585,7 +602,11 @@ a TopMetal2 hook, because the inner strip's VSS line crosses the strip on
 TopMetal1. In the bottom arm's inner strip, whose rails also run along it, a
 TopMetal1 VSS strap under the end of each VSS partition strap joins that
 strap, the strip's VSS line and every VSS rail it crosses, where no other
-net's TopMetal1 is in the way.
+net's TopMetal1 is in the way. In the left arm's inner strip each VSS
+partition strap runs on past the partition's edge, over the strip's VDD
+line, onto the strip's TopMetal1 VSS line, joined by TopVia2 cuts. Without
+these joins the strip's VSS line met the grid only in the corner, and the
+strip's rows read 23 mV on VSS from the corner to the tip (T23).
 
 The sheet resistances are those of the technology LEF: 0.021 ohm/sq for
 TopMetal1 and 0.0145 ohm/sq for TopMetal2. With the current drawn evenly

@@ -170,6 +170,20 @@ set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_16 -buffer_name test_mode_buffer \
   -net_name test_mode_buffered -location [list $port_x $port_y]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Size up the small buffers of the tree that tx_rst_n drives. In test mode
+# tx_rst_n reaches every flop's reset through the bypass, bounded at 7.0 ns,
+# which these constraints, holding test_mode at 0, never time: T24 missed
+# the bound by 0.072 ns in shift mode at sign-off, through five buf_1 and
+# four buf_2 stages at up to 0.56 ns of slew into the event table.
+set reset_buffers 0
+foreach inst [get_fanout -from [get_ports tx_rst_n] -only_cells] {
+  if {[get_property $inst ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    replace_cell [get_full_name $inst] sg13g2_buf_4
+    incr reset_buffers
+  }
+}
+utl::info FLW 912 "sized up $reset_buffers buffers of the tx_rst_n tree"
 set_case_analysis 0 [get_ports test_mode]
 set setup_repair [expr {[info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : "full"}]
 if {$setup_repair eq "full"} {

@@ -299,7 +299,10 @@ proc symbol_register {part} {
 proc build_symbol_clocks {register_root} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set repeater [[ord::get_db] findMaster sg13g2_buf_16]
+  # The repeaters drive 300 um of wire and one buffer, which a buf_8 does
+  # within the slew limit; a buf_16 there, switching every cycle, was the
+  # worst VSS point of T24 (15.5 mV at the low end of the left inner strip).
+  set repeater [[ord::get_db] findMaster sg13g2_buf_8]
   set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
   set feed [[$register_root findITerm X] getNet]
   lassign [$register_root getLocation] root_x root_y

@@ -67,6 +67,12 @@ set symbol_edge [expr {$::outer_strip + $::partition_width}]
 # strip lines at any TopMetal1 shape already there and then leaves the rails
 # beside u_part0 without a strap (PDN-0178).
 set ::tap_stubs {}
+# Each stub reaches 40 um past both ends of its tap along the spine. The
+# tap's whole current, 68 mA at P1's, passes from the stub into the spine,
+# and with the stub as long as the tap sign-off read the outer strip 11 mV
+# down beside it; a stub 120 um long took the worst VSS point of T24 from
+# 15.5 to 14.7 mV (trial IR1).
+set stub_reach 40.0
 set straps 0
 dict for {name placement} $::partitions {
   lassign $placement origin_x origin_y orientation
@@ -102,11 +108,11 @@ dict for {name placement} $::partitions {
   if {$orientation eq "R0"} {
     add_tap VDD_TX [list 0 $transmit_low $spine_low $transmit_high]
     add_tap VSS [list 0 $ground_low $tap_depth $ground_high]
-    lappend ::tap_stubs [list 0.5 $ground_low [lindex $::vss_spine 0] $ground_high]
+    lappend ::tap_stubs [list 0.5 [expr {$ground_low - $stub_reach}] [lindex $::vss_spine 0] [expr {$ground_high + $stub_reach}]]
   } else {
     add_tap VDD_TX [list $transmit_low 0 $transmit_high $spine_low]
     add_tap VSS [list $ground_low 0 $ground_high $tap_depth]
-    lappend ::tap_stubs [list $ground_low 0.5 $ground_high [lindex $::vss_spine 0]]
+    lappend ::tap_stubs [list [expr {$ground_low - $stub_reach}] 0.5 [expr {$ground_high + $stub_reach}] [lindex $::vss_spine 0]]
   }
 }
 utl::info FLW 972 "drew $straps partition straps"
