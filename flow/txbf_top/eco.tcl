@@ -81,12 +81,21 @@ utl::info FLW 937 "supply mend: removed $removed_cuts TopVia2 cuts over via arra
 # that sat in a heap on test_mode onto new nets whose pins the router could
 # not reach (DRT-0206, T14). The antenna rounds below place diodes again
 # where the new routes need them, and the diodes' nets are routed again.
+# A diode on a partition output net, which clamps.tcl holds, is taken off
+# with the hold lifted (ODB-0372 on T25's route stage diode at
+# g_clamp[3].u_clamps.sym_in[97]).
 set diode_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match "ANTENNA_*" [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
     set net [[$inst findITerm A] getNet]
-    if {$net ne "NULL"} { lappend diode_nets [$net getName] }
+    set held 0
+    if {$net ne "NULL"} {
+      lappend diode_nets [$net getName]
+      set held [$net isDoNotTouch]
+      if {$held} { $net setDoNotTouch 0 }
+    }
     odb::dbInst_destroy $inst
+    if {$held} { $net setDoNotTouch 1 }
   }
 }
 set diode_nets [lsort -unique $diode_nets]
