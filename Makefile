@@ -110,6 +110,24 @@ eco: final $(ECO_PARASITICS)
 	  $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_eco \
 	  do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# A second ECO pass on the first one's result, on sign-off's extraction of
+# it, for the paths from the ports (flow/txbf_top/eco.mk, ECO_PORT_MARGIN)
+ECO2_SPEF_DIR = $(BUILD)/eco2_parasitics
+.PHONY: eco2 eco2-parasitics
+eco2-parasitics: eco
+	$(STAGE) $(STAMPS)/eco2_parasitics.stamp $(STAMPS)/eco.stamp signoff/$(BLOCK).toml -- \
+	  signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --only parasitics \
+	  --out $(ECO2_SPEF_DIR) -j 8
+eco2: eco2-parasitics
+	$(STAGE) $(STAMPS)/eco2.stamp $(STAMPS)/eco2_parasitics.stamp $(ECO_INPUTS) -- \
+	  env ECO_INPUT=6_1_fill.odb ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_CONSTRAINTS=$(ECO_CONSTRAINTS) ECO_SPEF_DIR=$(ECO2_SPEF_DIR) \
+	  $(if $(ECO_SETUP_REPAIR),ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR)) \
+	  $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_eco2 \
+	  do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # Sign-off's extraction of the routed database, for an ECO that times the
 # wires as sign-off does
 .PHONY: eco-parasitics
@@ -154,7 +172,7 @@ HANDOFF_ENV     = BLOCK=$(BLOCK) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF)
   PARTITION_VIEWS=$(PARTITION_VIEWS) RCX_RULES=$(HANDOFF_RCX)
 HANDOFF_TOOL    = openroad -threads 4 -no_init -no_splash -exit
 .PHONY: handoff handoff-steps handoff-all
-handoff: $(if $(filter txbf_partition,$(BLOCK)),views,eco)
+handoff: $(if $(filter txbf_partition,$(BLOCK)),views,eco2)
 	$(MAKE) --no-print-directory handoff-steps
 
 handoff-steps:

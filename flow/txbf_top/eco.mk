@@ -15,3 +15,7 @@ ECO_PARASITICS   = eco-parasitics
 ECO_SETUP_REPAIR = sizing
 # Route only the nets that the repair changed (flow/txbf_top/eco.tcl)
 ECO_SCRIPT       = flow/txbf_top/eco.tcl
+# The second pass (make eco2) repairs the paths from the ports again with
+# this margin, for the register that sign-off counts their budgets from at
+# each corner alone (flow/txbf_top/eco.tcl)
+ECO_PORT_MARGIN  = 0.10

@@ -13,7 +13,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set no_constraints $::env(RESULTS_DIR)/7_eco_unconstrained.sdc
 close [open $no_constraints w]
-load_design 5_route.odb [file tail $no_constraints]
+# The first pass starts from the routed database; a second pass
+# (ECO_INPUT=6_1_fill.odb, make eco2) from the first pass's result
+load_design [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route.odb"}] \
+  [file tail $no_constraints]
 
 # Take the fill out, so that new and resized cells find room
 remove_fillers
@@ -176,8 +179,10 @@ set port_box [[lindex [[[ord::get_db_block] findBTerm test_mode] getBPins] 0] ge
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-insert_buffer -net test_mode -buffer_cell sg13g2_buf_16 -buffer_name test_mode_buffer \
-  -net_name test_mode_buffered -location [list $port_x $port_y]
+if {[[ord::get_db_block] findInst test_mode_buffer] eq "NULL"} {
+  insert_buffer -net test_mode -buffer_cell sg13g2_buf_16 -buffer_name test_mode_buffer \
+    -net_name test_mode_buffered -location [list $port_x $port_y]
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # Size up the small buffers of the tree that tx_rst_n drives. In test mode
@@ -202,6 +207,26 @@ if {$setup_repair eq "full"} {
     -skip_buffering -skip_gate_cloning
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+
+# Repair the paths from the ports again with a margin of their own
+# A port's budget counts from the register nearest the mean clock arrival,
+# which sign-off chooses at each corner alone, while this session holds
+# both corners and one choice: on T25 sign-off counted hclk's inputs from
+# u_register_file.steer[61] at the fast corner (0.357 ns) where this ECO
+# had chosen another register, and two AHB-Lite hold paths that the ECO saw
+# met by its 0.05-ns margin missed by 2.7 ps; two setup paths from hsel
+# missed by 15 ps. The second pass (make eco2) sets ECO_PORT_MARGIN and
+# repairs, by sizing and hold cells, only what the ports launch.
+if {[info exists ::env(ECO_PORT_MARGIN)]} {
+  set registers [all_registers -clock_pins]
+  set_false_path -from $registers
+  repair_timing -setup -setup_margin $::env(ECO_PORT_MARGIN) -repair_tns 100 -skip_pin_swap \
+    -skip_buffering -skip_gate_cloning
+  repair_timing -hold -hold_margin $::env(ECO_PORT_MARGIN) -skip_pin_swap
+  unset_path_exceptions -from $registers
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # Size up each buffer that still drives more than 85% of its limit. Repair
 # left a sg13g2_buf_1 on 300 fF of detour round the banks, 335 fF at
@@ -451,6 +476,9 @@ if {[llength $antenna_gates]} {
   global_route -start_incremental
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
   set buffered 0
+  # A second pass numbers its buffers on from the first pass's
+  set index 0
+  while {[$block findInst antenna_buffer_$index] ne "NULL"} { incr index }
   foreach triple $antenna_gates {
     lassign $triple net_name inst_name term_name
     set inst [$block findInst $inst_name]
@@ -459,8 +487,8 @@ if {[llength $antenna_gates]} {
     if {[$master isBlock] || [$master getName] eq "sg13g2_antennanp"} continue
     set iterm [$inst findITerm $term_name]
     set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$buffered]
-    set short [odb::dbNet_create $block antenna_buffer_net_$buffered]
+    set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$index]
+    set short [odb::dbNet_create $block antenna_buffer_net_$index]
     $iterm disconnect
     $iterm connect $short
     [$buffer findITerm A] connect $net
@@ -469,6 +497,7 @@ if {[llength $antenna_gates]} {
     $buffer setPlacementStatus PLACED
     utl::info FLW 909 "antenna: [$buffer getName] ahead of $inst_name/$term_name on $net_name"
     incr buffered
+    incr index
   }
   detailed_placement
   dict for {name members} [net_pins] {
