@@ -19,3 +19,5 @@ ECO_SCRIPT       = flow/txbf_top/eco.tcl
 # this margin, for the register that sign-off counts their budgets from at
 # each corner alone (flow/txbf_top/eco.tcl)
 ECO_PORT_MARGIN  = 0.10
+# and repairs their setup with buffering as well as sizing
+ECO_PORT_REPAIR  = full

@@ -220,8 +220,15 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
 if {[info exists ::env(ECO_PORT_MARGIN)]} {
   set registers [all_registers -clock_pins]
   set_false_path -from $registers
-  repair_timing -setup -setup_margin $::env(ECO_PORT_MARGIN) -repair_tns 100 -skip_pin_swap \
-    -skip_buffering -skip_gate_cloning
+  # Sizing alone left hsel into u_ahb_slave.hrdata[12] at -0.082 ns on
+  # T26, through x1 gates (a221oi, nand4, o21ai come only in x1), so these
+  # few paths may also be buffered (ECO_PORT_REPAIR=full)
+  if {[info exists ::env(ECO_PORT_REPAIR)] && $::env(ECO_PORT_REPAIR) eq "full"} {
+    repair_timing -setup -setup_margin $::env(ECO_PORT_MARGIN) -repair_tns 100 -skip_pin_swap
+  } else {
+    repair_timing -setup -setup_margin $::env(ECO_PORT_MARGIN) -repair_tns 100 -skip_pin_swap \
+      -skip_buffering -skip_gate_cloning
+  }
   repair_timing -hold -hold_margin $::env(ECO_PORT_MARGIN) -skip_pin_swap
   unset_path_exceptions -from $registers
   report_worst_slack -max
