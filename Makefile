@@ -111,7 +111,9 @@ eco: final $(ECO_PARASITICS)
 	  do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # A second ECO pass on the first one's result, on sign-off's extraction of
-# it, for the paths from the ports (flow/txbf_top/eco.mk, ECO_PORT_MARGIN)
+# it, for the paths from the ports (flow/txbf_top/eco.mk, ECO_PORT_MARGIN).
+# A trial; make signoff and the hand-off views stop at eco, because the
+# trial on T26 (T26b) left setup worse than the first pass alone.
 ECO2_SPEF_DIR = $(BUILD)/eco2_parasitics
 .PHONY: eco2 eco2-parasitics
 eco2-parasitics: eco
@@ -172,7 +174,7 @@ HANDOFF_ENV     = BLOCK=$(BLOCK) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF)
   PARTITION_VIEWS=$(PARTITION_VIEWS) RCX_RULES=$(HANDOFF_RCX)
 HANDOFF_TOOL    = openroad -threads 4 -no_init -no_splash -exit
 .PHONY: handoff handoff-steps handoff-all
-handoff: $(if $(filter txbf_partition,$(BLOCK)),views,eco2)
+handoff: $(if $(filter txbf_partition,$(BLOCK)),views,eco)
 	$(MAKE) --no-print-directory handoff-steps
 
 handoff-steps:

@@ -124,20 +124,21 @@ registers are clocked through their own trees after the partition pin.
 =================================== ======================= ======================= =======================
 Clock path                          slow_1p08V_125C (ns)    typ_1p20V_25C (ns)      fast_1p32V_m40C (ns)
 =================================== ======================= ======================= =======================
-``tx_clk`` to the top's registers   5.05 mean, 4.41 to 6.26 3.30 mean, 2.85 to 4.13 2.34 mean, 2.02 to 2.96
-(T23)
-``tx_clk`` to the partition pins    2.71 to 3.55            1.78 to 2.34            1.25 to 1.66
-(T23)
+``tx_clk`` to the top's registers   5.11 mean, 4.54 to 6.17 3.33 mean, 2.92 to 4.16 2.36 mean, 2.01 to 2.96
+(T26)
+``tx_clk`` to the partition pins    2.73 to 3.53            1.80 to 2.32            1.27 to 1.66
+(T26)
 Partition pin to its registers      1.93 mean, 1.74 to 2.42 1.26 mean, 1.13 to 1.64 0.89 mean, 0.79 to 1.19
 (R19)
-``hclk`` to the top's registers     0.83 mean, 0.65 to 0.91 0.54 mean, 0.42 to 0.59 0.37 mean, 0.29 to 0.41
-(T23)
+``hclk`` to the top's registers     0.83 mean, 0.65 to 0.92 0.54 mean, 0.42 to 0.60 0.37 mean, 0.29 to 0.42
+(T26)
 =================================== ======================= ======================= =======================
 
 The top's registers include the strip stages, each clocked from its
 partition's trunk at the partition registers' mean arrival, and the
-stages' symbol isolation registers, which sit on the register tree's
-farthest branches and are the latest (see Not signed off).
+stages' symbol isolation registers, each on a branch of its own from the
+register tree's root at the top registers' mean. The latest are falling-
+edge SRAM input registers, which no port path reaches in a functional mode.
 
 Port budgets
 ------------
@@ -369,22 +370,20 @@ Not signed off
 --------------
 
 The block is not signed off. The partition is (R19). These items of the top
-stand open with their figures (T23, sign-off run; signoff/pending):
+stand open with their figures (T26, sign-off run; signoff/pending):
 
-- Four nets over the antenna ratio on Metal2 at register inputs (406 to 768
-  against 200), which the flow's own antenna check passes.
-- The symbol isolation registers of the strip stages: P3's is clocked
-  0.895 ns after the registers' mean at the slow corner and 0.590 ns at the
-  typical one, against 0.5 ns for registers on port paths. The ``tx_sym``
-  output paths meet their budget regardless.
-- Static IR drop at the peak workload: VSS 1.97% (23.6 mV) in the left
-  arm's inner strip beside ``u_part1``, against the top's 1.2% share; VDD_TX
-  1.76% in the bottom arm, which the records trace to the IR solver, and
-  0.38% in the left arm with the same layout turned about the diagonal. VDD
-  reads 1.16% (13.9 mV).
-- Four of P2's symbol clamps lie past the ends of its edge in the inner
-  strip (``tests/clamps/run.sh``).
+- Setup from ``hsel`` into ``u_ahb_slave.hrdata[12]`` and ``[19]``,
+  -0.082 ns in ``func`` and ``txoff``: the AHB-Lite inputs' 5.0-ns budget
+  leaves these two paths 82 ps short. Hold from ``haddr[3]`` into
+  ``u_ahb_slave.held_arm``, -0.5 ps at the fast corner.
+- One net over the antenna ratio, into a strip stage register's D pin on
+  Metal4 (519 against 200).
+- Static IR drop at the peak workload: VSS 1.21% (14.5 mV) in the left
+  arm's inner strip, against the top's 1.2% share; VDD_TX 1.76% in the
+  bottom arm, which the records trace to the IR solver, and 0.38% in the
+  left arm with the same layout turned about the diagonal (T23). VDD
+  reads 1.15% (13.8 mV).
 
-Flat timing across the hierarchy passes on T23 in every mode at the slow and
-fast corners (``tests/flat/run.sh``), and the partition model is never more
-than 5 ps optimistic there in the modes it is written for.
+Flat timing across the hierarchy on T26 (``tests/flat/run.sh``) finds the
+same five items as sign-off and no other, and the partition model is never
+more than 5 ps optimistic there in the modes it is written for.

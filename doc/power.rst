@@ -88,7 +88,24 @@ Replay window, VDD                none         13.95 (T23)  13.95     17.44     
 T23            VDD_TX, bottom arm 2.47 (R19)   21.10 (T23)  23.57     29.46         -5.46
                VDD_TX, left arm   2.47 (R19)   4.54 (T23)   7.01      8.76          15.24
                VSS                1.99 (R19)   23.60 (T23)  25.59     31.99         -7.99
+Replay window, VDD                none         13.79 (T26)  13.79     17.24         6.76
+T26            VDD_TX, bottom arm 2.47 (R19)   21.10 (T26)  23.57     29.46         -5.46
+               VDD_TX, left arm   2.47 (R19)   4.54 (T26)   7.01      8.76          15.24
+               VSS                1.99 (R19)   14.54 (T26)  16.53     20.66         3.34
 ============== ================== ============ ============ ========= ============= ===========
+
+The T26 rows are from the top's sign-off run on T26 (stages of commit
+``17062cd``, ECO of commit ``ca1da29``), with each partition at the
+81.02 mW of its own sign-off run; the left arm's VDD_TX figure is the worst
+point of that arm in the check's own voltage file. VSS fell from 23.6 to
+14.5 mV once the left arm's VSS partition straps were joined to the inner
+strip's VSS line (T24: 15.5 mV) and the VSS tap stubs lengthened and the
+symbol branches' repeaters made smaller (T26). Its worst point is a
+repeater of P0's symbol branch at (2,094.7, 2,521.6) um; the strip's rows
+now sit at the level of the partition straps' inner ends. With VDD_TX's
+bottom arm taken at the left arm's figure, as the pending item argues,
+every rail meets the 24-mV limit at 1.25 times the peak workload's power;
+read as the check gives it, VDD_TX does not.
 
 The T23 rows are from the top's sign-off run on the database of the
 committed flow (commit ``c6015e8``), with each partition at the 81.02 mW
@@ -107,11 +124,12 @@ the replay: VSS at (2,096.9, 2,234.0) and VDD at (2,112.2, 2,948.9) um. At
 the partitions' own pins the top's replay drop is at most 14.7 mV on VSS
 (``u_part1``) and 4.5 mV on VDD_TX in the left arm.
 
-At the peak workload the limit is therefore not met. The top's VSS alone
-reads 27.0 mV (2.25%) in the replay window, over the 24 mV of the whole
-limit before the factor of 1.25, and its VDD reads 1.35% against its 1.2%
-share. Only the whole-run figures, which sign-off records, stay within
-24 mV.
+On T15m the limit was therefore not met at the peak workload: the top's
+VSS alone read 27.0 mV (2.25%) in the replay window, over the 24 mV of the
+whole limit before the factor of 1.25, and its VDD read 1.35% against its
+1.2% share. On T26 VDD and VSS meet the whole limit at 1.25 times the
+workload's power (17.2 and 20.7 mV), though VSS's top share is 0.1 mV over
+its 1.2%, and VDD_TX meets it on the left arm's figure (table above).
 
 Isolation
 ---------

@@ -90,6 +90,21 @@ T23     top            clock tree   -0.014    -0.01      +0.050    not run    no
 T23     top            global route -1.794    -21.81     -0.467    302        not run
 T23     top            route        -0.214    -2.20      -0.153    302        0         5 antenna nets
 T23     top            ECO          +0.241    0          +0.015    302        0         sign-off run (48)
+T24     top            placement    -0.01     not read   not read  not run    not run   1,494 hold buffers (49)
+T24     top            clock tree   -0.013    -0.01      +0.021    not run    not run
+T24     top            global route -0.949    -12.21     -0.622    306        not run
+T24     top            route        -0.226    -2.57      -0.116    306        0         2 antenna nets
+T24     top            ECO          +0.125    0          +0.025    306        0         sign-off run (50)
+T25     top            placement    -0.01     not read   not read  not run    not run   no hold repair (51)
+T25     top            clock tree   -0.014    -0.01      +0.034    not run    not run   512 hold buffers
+T25     top            global route -1.046    -11.77     -0.619    302        not run
+T25     top            ECO          +0.209    0          +0.008    302        0         sign-off run (52)
+T26     top            placement    -0.01     not read   not read  not run    not run   (53)
+T26     top            clock tree   -0.014    -0.01      -0.007    not run    not run   556 hold buffers
+T26     top            global route -1.974    -15.15     -0.433    301        not run
+T26     top            route        -0.024    -0.02      -0.140    301        0         2 antenna nets
+T26     top            ECO          +0.167    0          +0.008    301        0         sign-off run (54)
+T26b    top            second ECO   -0.160    -0.80      +0.021    301        0         trial, not used (55)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -372,4 +387,108 @@ list as committed ended ``SIGNOFF FAIL txbf_top (not signed off): 28
 passed; failed: antenna, ir, clocks``: slack and record passed, and the
 release refuses the antenna, port skew and IR items that the plain run
 lists as open.
+
+(49) Commits ``362dd68`` to ``e65d54f``: each strip stage's symbol
+isolation register on its own branch from the register tree's root, with
+a chain of ``sg13g2_buf_4`` matched to the registers' mean; the stages'
+delay chains laid in rows and matched again after each legalisation; the
+left arm's VSS partition straps joined to the inner strip's VSS line; the
+symbol clamps kept inside their edge; the ECO's antenna rounds until clean
+with a buffer ahead of any gate still over. A trial of the tree stage on
+T23's placement read -0.005 ns, and a trial of twelve antenna rounds on
+T23's ECO (E3) left the same two nets, each with twelve diodes joined
+through Metal3 onto a long Metal2 run into a strip stage register. The
+placement stage put 1,424 and 70 hold buffers on partition outputs with
+ideal clocks, where the partition views' clock-to-output read up to
+0.68 ns early at the fast corner.
+
+(50) The ECO sized 69 cells, put in 57 hold buffers, routed 2,776 nets
+again, and ran antenna rounds that found 5, 2 and then the same net three
+times; a ``sg13g2_buf_16`` ahead of ``g_stage[1].u_stage.mem_addr[8]``'s D
+pin left no net over the ratio. Sign-off's run, in a copy of the build
+folder: ``SIGNOFF FAIL txbf_top (not signed off): 26 passed; failed:
+antenna, slack, clocks, record; open: ir``. The antenna and the symbol
+registers' port skew pass (those checks failed only on pending rows that
+T24 made stale), and so do DRC, LVS, mutants, power (368.83 mW), VDD's
+drop and clock-pin slew. Setup missed by 0.060 ns on ``hwdata[23]`` into
+``u_ahb_slave.hrdata[23]`` in ``func`` and ``txoff`` (a hold delay cell of
+0.61 ns at the port, then x1 gates at up to 0.76 ns of slew), and recovery
+in ``shift`` by 0.072 ns on 8 endpoints from ``tx_rst_n`` into the event
+table. In ``txoff`` lane 0's first SRAM input register,
+``u_lane0.u_sram.wdata_q[0]``, was a port register through ``scan_in[16]``
+and read 0.63 ns after the mean; the TX-off constraints now cut setup from
+the scan inputs as the functional ones do (commit ``b0bc09d``), and the
+clock checks on T24 then pass in every mode. VSS read 1.29% (15.5 mV), at a
+symbol branch repeater at the low end of the left inner strip, whose rows
+now read 14.3 to 15.5 mV along their whole length, the level of the
+partition straps' inner ends, against 19 to 23 mV on T23. VDD_TX read
+1.76% in the bottom arm (``tool:`` row). The record check failed on one
+figure, 3,958 excepted endpoints against the 3,954 recorded.
+
+A trial on T24's database with each VSS tap's TopMetal1 stub 120 um long
+instead of 40 (trial IR1, sign-off's IR check alone) read VSS 1.23%
+(14.7 mV) at the same point.
+
+(51) Commit ``61b7145``: no hold repair at placement, where the clocks are
+ideal, and symbol clamps moved back only when past their edge's ends.
+The tree stage put in 512 hold buffers on the built tree, against 1,494 at
+T24's placement and 171 at its tree stage. The route stage's own report
+was overwritten by the ECO's and is not kept. The first ECO stopped at
+once on a route-stage diode on a held partition output net (ODB-0372,
+fixed in commit ``17062cd``); it was run again with the ECO of commit
+``10d26c3`` and that fix, which also sizes up the 203 small buffers of the
+``tx_rst_n`` tree.
+
+(52) The ECO sized 57 cells, put in 13 hold buffers and one antenna buffer
+(ahead of ``g_stage[0].u_stage.mem_wdata[11]``), and left no net over the
+antenna ratio. Sign-off's run, in a copy of the build folder, with the
+TX-off constraints of commit ``b0bc09d``: ``SIGNOFF FAIL txbf_top (not
+signed off): 26 passed; failed: antenna, slack, clocks, record; open:
+ir``. Antenna and port skew pass in every mode and corner (those checks
+failed only on the pending rows that T24 and T25 made stale), and so do
+DRC, LVS, mutants, power (368.09 mW), VDD's drop, clock-pin slew and the
+recovery from ``tx_rst_n`` in ``shift``. Setup missed by 0.015 ns on two
+endpoints from ``hsel`` into ``u_ahb_slave.hrdata`` (``func``, ``txoff``)
+and hold by 2.7 ps on two from ``hwdata[12]`` into
+``u_ahb_slave.held_wdata[12]`` at the fast corner: sign-off counted hclk's
+input budgets from ``u_register_file.steer[61]`` at the fast corner and
+``u_bridge.u_alive_sync.q`` at the slow one, where the ECO had counted them
+from ``u_bridge.g_index_sync[1].u_sync.q``. VSS read 1.29% (15.5 mV) at a
+symbol branch repeater in the left inner strip, and VDD_TX 1.76% in the
+bottom arm. The record check failed on figures that differ from the T23
+run recorded in runs/signoff.csv.
+
+(53) The committed flow at commit ``17062cd`` from synthesis, on R19, with
+the ECO of commit ``ca1da29``: VSS tap stubs 120 um along the spine, the
+symbol branches' repeaters of ``sg13g2_buf_8``, and the ECO sizing up the
+``tx_rst_n`` tree. A rebuild at the final commit runs the same steps (the
+later ECO changes act only in the second pass). The first ECO stopped
+with a Tcl error because its script was edited while the run was reading
+it, and was run again.
+
+(54) The ECO sized 57 cells and 203 buffers of the ``tx_rst_n`` tree, put
+in 55 hold buffers, routed 3,013 nets again, and after six antenna rounds
+put a ``sg13g2_buf_16`` ahead of the D pins of ``g_stage[1]``'s
+``mem_addr[2]`` and ``mem_addr[8]``; the buffers' routes brought
+``net20761`` into ``g_stage[1].u_stage.mem_req`` over the ratio on Metal4
+(519 against 200), which the ECO's last check reports and does not
+repair. Sign-off's run with the pending list as committed, recorded in
+runs/signoff.csv, ended ``SIGNOFF OPEN txbf_top (not signed off): 27
+passed; open: antenna, ir, slack``. Port skew, clock-pin slew, DRC, LVS, mutants, power and VDD's drop pass;
+setup misses by 0.082 ns on two paths from ``hsel`` into
+``u_ahb_slave.hrdata`` and hold by 0.5 ps on ``haddr[3]`` into
+``u_ahb_slave.held_arm``; VSS reads 1.21% (14.5 mV) at a repeater of P0's
+symbol branch (T25: 15.5 mV with ``sg13g2_buf_16`` repeaters and 40-um
+stubs).
+
+(55) Trial T26b: a second ECO pass (``make eco2``) on T26's result and on
+sign-off's extraction of it, repairing only the paths from the ports with
+a 0.10-ns margin, by buffering and sizing, then the same steps as the
+first pass. Inside the pass the hsel paths went from -0.087 to -0.060 ns
+with 24 buffers, but the flow's report after it read -0.160 ns (total
+-0.80 ns) against +0.167 ns after the first pass: the buffers were placed
+and timed on placement estimates, as in trial E2. Not used; ``make
+signoff`` stops at the first pass. A pass with sizing alone (T26, second
+pass of commit ``ca1da29``) left the hsel paths at -0.087 ns inside the
+pass and stopped at its end on a script edited while it ran.
 

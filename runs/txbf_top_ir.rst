@@ -78,3 +78,26 @@ out the partition's own TopMetal1 grid, which joins every strap at each
 crossing and carries part of the current in parallel. That is the likely
 reason why the solver reads about a quarter of the estimate in the left arm;
 no trial has separated the two.
+
+Check run again on signoff 1.6d
+-------------------------------
+
+The ``tool:`` row was run again with the current release of the sign-off
+command (``signoff run signoff/txbf_top.toml --only ir`` on T23, 2026-12-26).
+It read the same figures as the T23 sign-off run: VDD_TX 1.7585% (21.1 mV)
+at ``u_part3`` (3,725.19, 1,044.21) um, VDD 1.1623% (13.9 mV), VSS 1.9663%
+(23.6 mV). The bottom arm's reading did not change, so the row stays.
+
+The same run's VSS current file shows a comparable cut in the left arm's
+inner strip. The strip's TopMetal1 VSS line is one shape from the bottom
+edge to the top edge (x = 2,102.82 to 2,107.82 um), with via stacks to
+every rail, but the solver's nodes on it form two chains: the slice
+between the corner's TopMetal2 VSS line at y = 2,114 um and y = 2,139 um
+ends there, and the chain above it, from y = 2,150.82 um on, carries
+2.2e-14 A from below. Every row of the strip above the corner then reads
+22 to 23 mV, against 11.0 to 11.6 mV in the rows just below, and the
+strip is fed through its far end. Unlike the bottom arm's VDD_TX, this
+one has a fix in the layout that is also a stronger grid: from T24 on each
+VSS partition strap of the left arm runs on onto the strip's VSS line with
+TopVia2 cuts (doc/floorplan.rst, *Power grid*), so the line is fed every
+78 um along the strip.

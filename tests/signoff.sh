@@ -30,7 +30,7 @@ step partition_floorplan env CHECK_DB=build/txbf_partition/results/6_final.odb \
   openroad -threads 4 -no_init -no_splash -exit tests/check_floorplan.tcl
 
 # Top: layout, sign-off
-step top_flow make BLOCK=txbf_top eco2
+step top_flow make BLOCK=txbf_top eco
 step top_signoff signoff run signoff/txbf_top.toml --record --out build/signoff/txbf_top
 step top_channels env CHECK_DB=build/txbf_top/results/6_final.odb \
   openroad -threads 4 -no_init -no_splash -exit tests/layout/top_channels.tcl

@@ -15,7 +15,9 @@ ECO_PARASITICS   = eco-parasitics
 ECO_SETUP_REPAIR = sizing
 # Route only the nets that the repair changed (flow/txbf_top/eco.tcl)
 ECO_SCRIPT       = flow/txbf_top/eco.tcl
-# The second pass (make eco2) repairs the paths from the ports again with
+# The second pass (make eco2, a trial that make signoff does not run:
+# on T26 it read -0.160 ns on the flow's extraction against +0.167 ns after
+# the first pass) repairs the paths from the ports again with
 # this margin, for the register that sign-off counts their budgets from at
 # each corner alone (flow/txbf_top/eco.tcl)
 ECO_PORT_MARGIN  = 0.10
