@@ -502,7 +502,8 @@ builder balances before these buffers are in and cannot see the data flow:
   point). The chain brings the register to 0.1 ns before the mean on
   placement estimates, since those read the strip's long clock wires
   slower than the extracted ones (0.146 against 0.12 ns a 300-um step in
-  T23).
+  T23). At sign-off of T26 every port register lay within 0.29 ns of the
+  mean.
 
 With both, the tree stage read -0.125 ns at the slow corner (total
 -0.46 ns) in T21, against -0.739 ns (total -19.35 ns) in T20, whose

@@ -108,8 +108,7 @@ grid and ECO (runs/txbf_top_route.rst), the bottom arm's VDD_TX figure
 The RTL of commit `1e0069c` is frozen, and no RTL change was made since.
 The top's setup misses of earlier runs, which pointed at the partitions'
 outputs into the corner, closed by floorplan and clock tree work (T23), so
-the register on those outputs that was considered is not needed. The
-AHB-Lite input paths that still miss on T26 may call for one (see *Open*).
+the register on those outputs that was considered is not needed.
 
 ## What is closed and what is open
 
