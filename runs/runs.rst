@@ -479,7 +479,12 @@ setup misses by 0.082 ns on two paths from ``hsel`` into
 ``u_ahb_slave.hrdata`` and hold by 0.5 ps on ``haddr[3]`` into
 ``u_ahb_slave.held_arm``; VSS reads 1.21% (14.5 mV) at a repeater of P0's
 symbol branch (T25: 15.5 mV with ``sg13g2_buf_16`` repeaters and 40-um
-stubs).
+stubs). After the run the TX-off cut from the scan inputs was narrowed to
+the scan data pins and made conditional on their existence, because on the
+synthesised netlist, before scan, it matched no path and the early check
+refused it; on T26 ``--only exceptions,clocks,slack,sdc,constrained,crossings``
+with the narrowed cut gave the same items (clocks, exceptions, SDC,
+constraints and crossings pass; slack open on the same five items).
 
 (55) Trial T26b: a second ECO pass (``make eco2``) on T26's result and on
 sign-off's extraction of it, repairing only the paths from the ports with

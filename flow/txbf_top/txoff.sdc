@@ -32,5 +32,11 @@ source flow/txbf_top/resets.sdc
 # too, so the pin is never captured. Left timed, scan_in[16] made lane 0's
 # first SRAM input register a port register of this mode, 0.63 ns after
 # the registers' mean at the slow corner (T24). shift.sdc times these wires
-# at the shift period, and hold stays checked.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+# at the shift period, and hold stays checked. The cut names the scan data
+# pins, and exists only once the flow has swapped in the scan flops: on the
+# synthesised netlist no path from a scan input is timed in this mode, and
+# a cut would match nothing.
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_data_pins]} {
+  set_false_path -setup -from [get_ports {scan_in[*]}] -to $scan_data_pins
+}
