@@ -17,8 +17,8 @@ committed flow, ends `SIGNOFF PASS txbf_partition: 29 passed`, and `signoff
 run --release` passes as well (30 checks). The top is routed to GDS by the
 committed flow (run T26: stages of commit `17062cd`, ECO of commit
 `ca1da29`, on R19; the later commits change only the optional second ECO
-pass and the documents, so a rebuild at the final commit runs the same
-steps). Its full sign-off run, recorded in runs/signoff.csv, ends
+pass, the TX-off mode's constraints, which the flow does not read, and the
+documents, so a rebuild at the final commit runs the same steps). Its full sign-off run, recorded in runs/signoff.csv, ends
 `SIGNOFF OPEN txbf_top (not signed off): 27 passed; open: antenna, ir,
 slack`, every failure being on the pending list. Everything else passes
 there: port skew and clock-pin slew, DRC, LVS, mutants, power, VDD's static
