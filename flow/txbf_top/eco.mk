@@ -13,6 +13,17 @@ ECO_PARASITICS   = eco-parasitics
 # -2.00 ns on the routed wires (T15e), against -1.48 ns before. Sizing keeps
 # every net and took the flow's figure to -0.19 ns (T15m).
 ECO_SETUP_REPAIR = sizing
+# After sizing, buffer each wire of at least this many fF that a gate with
+# no larger size drives on a path under the setup margin, where the buffer
+# gains slack (flow/txbf_top/eco.tcl; T26 missed hsel into hrdata[12] by
+# 0.082 ns through a nand4_1 on 47 fF)
+ECO_WIRE_BUFFER_CAP = 25
+# Hold margin of the paths from the ports, for the register that sign-off
+# counts their budgets from at each corner alone (T26: haddr[3] into
+# u_ahb_slave.held_arm missed by 0.5 ps at the fast corner)
+ECO_PORT_HOLD_MARGIN = 0.10
+# Rounds of antenna buffers ahead of the gates still over the ratio
+ECO_ANTENNA_BUFFER_ROUNDS = 3
 # Route only the nets that the repair changed (flow/txbf_top/eco.tcl)
 ECO_SCRIPT       = flow/txbf_top/eco.tcl
 # The second pass (make eco2, a trial that make signoff does not run:

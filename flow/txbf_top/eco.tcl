@@ -206,7 +206,104 @@ if {$setup_repair eq "full"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap \
     -skip_buffering -skip_gate_cloning
 }
+
+# Buffer the long wires of gates that have no larger size, on the paths
+# still short of the setup margin. Sizing cannot speed such a gate (a221oi, nand4, o21ai come only in x1): on T26, hsel reached
+# u_ahb_slave.hrdata[12] through a nand4_1 on 47 fF of wire (0.89 ns) and an
+# o21ai_1 on 28 fF (0.57 ns), 190 and 280 um long, and missed by 0.082 ns
+# at sign-off. A sg13g2_buf_4 beside such a gate takes the wire and leaves
+# the gate a short net: a trial on T26's final database with sign-off's
+# extraction put one beside that nand4_1 and read +0.27 ns. The buffer's own
+# net is estimated from the placement, which read 36 fF where the routed
+# wire had 47; a buf_4 gives 0.05 ns for that difference.
+proc no_larger_size {master_name} {
+  if {![regexp {^(.*)_([0-9]+)$} $master_name -> base size]} { return 0 }
+  foreach other [get_lib_cells -quiet */${base}_*] {
+    if {[regexp {^(.*)_([0-9]+)$} [$other name] -> other_base other_size]
+        && $other_base eq $base && $other_size > $size} { return 0 }
+  }
+  return 1
+}
+if {[info exists ::env(ECO_WIRE_BUFFER_CAP)]} {
+  set wire_limit [expr {$::env(ECO_WIRE_BUFFER_CAP) * 1e-15}]
+  set wire_drivers {}
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                 -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack] {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port] || ![$pin is_driver] || [sta::is_clock $pin]} continue
+      set net [$pin net]
+      if {$net eq "NULL"} continue
+      set cell_name [get_property [$pin instance] ref_name]
+      if {[string match "sg13g2_buf_*" $cell_name] || [string match "sg13g2_inv_*" $cell_name]} continue
+      if {![no_larger_size $cell_name]} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net isDoNotTouch] || [llength [$db_net getBTerms]] > 0} continue
+      set load 0.0
+      foreach scene [sta::scenes] { set load [expr {max($load, [$net capacitance $scene max])}] }
+      if {$load < $wire_limit} continue
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      dict set wire_drivers [get_full_name $pin] [list [get_full_name $net] $x $y $cell_name $load]
+    }
+  }
+  # insert_buffer appends a number to the names that it is given
+  set index 0
+  set kept 0
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {pin_name entry} $wire_drivers {
+    lassign $entry net_name x y cell_name load
+    set before [get_property [get_pins $pin_name] slack_max]
+    if {$before >= $::env(ECO_SETUP_MARGIN)} continue
+    insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 -buffer_name wire_buffer_${index}_ \
+      -net_name wire_buffer_net_${index}_ -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set buffer NULL
+    foreach iterm [[sta::sta_to_db_net [[get_pins $pin_name] net]] getITerms] {
+      if {[string match "wire_buffer_${index}_*" [[$iterm getInst] getName]]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "NULL"} { utl::error FLW 916 "insert_buffer left no buffer on $net_name" }
+    incr index
+    set after [get_property [get_pins $pin_name] slack_max]
+    # Take the buffer out again where the driver's worst slack gained less
+    # than 5 ps: the buffer's own delay can outweigh the wire it takes (in
+    # the trial, one on a 26-fF net of lane 1 took u_lane1.d_sum[24] to
+    # -0.04 ns)
+    if {$after < $before + 0.005} {
+      set in_net [[$buffer findITerm A] getNet]
+      set out_net [[$buffer findITerm X] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out_net
+      utl::info FLW 915 [format "no wire buffer after %s (%s) on %.1f fF: slack %.3f ns would become %.3f ns" \
+        $pin_name $cell_name [expr {$load * 1e15}] $before $after]
+      continue
+    }
+    utl::info FLW 913 [format "%s after %s (%s) on %.1f fF: slack %.3f to %.3f ns" \
+      [$buffer getName] $pin_name $cell_name [expr {$load * 1e15}] $before $after]
+    incr kept
+  }
+  utl::info FLW 914 "$kept of [dict size $wire_drivers] long wires of gates with no larger size buffered, on paths under the $::env(ECO_SETUP_MARGIN)-ns margin"
+  report_worst_slack -max
+}
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+
+# Repair hold from the ports with a margin of their own. Sign-off counts a
+# port's budget from the register nearest the clock's mean arrival at each
+# corner alone; this session holds both corners and makes one choice. On
+# T26 the ECO counted hclk's inputs from u_ahb_slave.state[1], sign-off
+# from another register at the fast corner, and haddr[3] into
+# u_ahb_slave.held_arm, met here by the 0.05-ns margin, missed by 0.5 ps.
+if {[info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
+  set registers [all_registers -clock_pins]
+  set_false_path -from $registers
+  repair_timing -hold -hold_margin $::env(ECO_PORT_HOLD_MARGIN) -skip_pin_swap
+  unset_path_exceptions -from $registers
+  report_worst_slack -min
+}
 
 # Repair the paths from the ports again with a margin of their own
 # A port's budget counts from the register nearest the mean clock arrival,
@@ -474,10 +571,17 @@ proc antenna_pins {report} {
 # takes the long wire on its input, whose gate area is 6.4 times the
 # register's D pin (1.4508 against 0.2262 um2 in the cell LEF), and drives
 # the pin over a short wire.
+# The buffers' own routes can bring another net over (T26: the two
+# buffers ahead of g_stage[1]'s mem_addr[2] and mem_addr[8] left net20761
+# into its mem_req D pin at 519), so check and buffer again, for up to
+# three rounds. An antenna buffer's own input is not buffered again.
 set antenna_report $::env(REPORTS_DIR)/7_eco_antenna.rpt
+set buffer_rounds [expr {[info exists ::env(ECO_ANTENNA_BUFFER_ROUNDS)] ? $::env(ECO_ANTENNA_BUFFER_ROUNDS) : 1}]
 check_antennas -report_file $antenna_report
-set antenna_gates [antenna_pins $antenna_report]
-if {[llength $antenna_gates]} {
+set antenna_buffers 0
+for {set round 1} {$round <= $buffer_rounds} {incr round} {
+  set antenna_gates [antenna_pins $antenna_report]
+  if {![llength $antenna_gates]} break
   set block [ord::get_db_block]
   set before [net_pins]
   global_route -start_incremental
@@ -492,6 +596,10 @@ if {[llength $antenna_gates]} {
     if {$inst eq "NULL"} { utl::error FLW 907 "no instance $inst_name in the antenna report" }
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getName] eq "sg13g2_antennanp"} continue
+    if {[string match "antenna_buffer_*" [$inst getName]]} {
+      utl::warn FLW 917 "antenna: $inst_name/$term_name on $net_name is an antenna buffer's input, not buffered again"
+      continue
+    }
     set iterm [$inst findITerm $term_name]
     set net [$iterm getNet]
     set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$index]
@@ -502,10 +610,15 @@ if {[llength $antenna_gates]} {
     [$buffer findITerm X] connect $short
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 909 "antenna: [$buffer getName] ahead of $inst_name/$term_name on $net_name"
+    utl::info FLW 909 "antenna round $round: [$buffer getName] ahead of $inst_name/$term_name on $net_name"
     incr buffered
     incr index
   }
+  if {!$buffered} {
+    global_route -end_incremental -allow_congestion
+    break
+  }
+  incr antenna_buffers $buffered
   detailed_placement
   dict for {name members} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
@@ -522,7 +635,7 @@ foreach net $held_nets { $net setDoNotTouch 1 }
 set stream [open $antenna_report]
 set over [regexp -all -line {^Net: } [read $stream]]
 close $stream
-utl::info FLW 911 "after the antenna rounds and [llength $antenna_gates] antenna buffers: $over nets over the ratio ($antenna_report)"
+utl::info FLW 911 "after the antenna rounds and $antenna_buffers antenna buffers: $over nets over the ratio ($antenna_report)"
 
 # Fill again
 filler_placement $::env(FILL_CELLS)

@@ -73,6 +73,13 @@ set ::tap_stubs {}
 # down beside it; a stub 120 um long took the worst VSS point of T24 from
 # 15.5 to 14.7 mV (trial IR1).
 set stub_reach 40.0
+# Each stub starts at the die edge, under the whole depth of its 4-um tap,
+# so that the tap's TopVia2 cuts (taps.tcl, on a 2-um pitch with 1 um of
+# enclosure) stand in two rows of 20 instead of one. At 2.2 ohm a cut, one
+# row of 20 carried the tap's 68 mA across 0.11 ohm, about 7 mV: the outer
+# strip read 8 to 10 mV beside the tap on T26. Trial IR2, T26's database
+# with the stubs so and sign-off's IR check alone: VSS 14.5 to 11.5 mV.
+set stub_edge 0.0
 set straps 0
 dict for {name placement} $::partitions {
   lassign $placement origin_x origin_y orientation
@@ -108,11 +115,11 @@ dict for {name placement} $::partitions {
   if {$orientation eq "R0"} {
     add_tap VDD_TX [list 0 $transmit_low $spine_low $transmit_high]
     add_tap VSS [list 0 $ground_low $tap_depth $ground_high]
-    lappend ::tap_stubs [list 0.5 [expr {$ground_low - $stub_reach}] [lindex $::vss_spine 0] [expr {$ground_high + $stub_reach}]]
+    lappend ::tap_stubs [list $stub_edge [expr {$ground_low - $stub_reach}] [lindex $::vss_spine 0] [expr {$ground_high + $stub_reach}]]
   } else {
     add_tap VDD_TX [list $transmit_low 0 $transmit_high $spine_low]
     add_tap VSS [list $ground_low 0 $ground_high $tap_depth]
-    lappend ::tap_stubs [list [expr {$ground_low - $stub_reach}] 0.5 [expr {$ground_high + $stub_reach}] [lindex $::vss_spine 0]]
+    lappend ::tap_stubs [list [expr {$ground_low - $stub_reach}] $stub_edge [expr {$ground_high + $stub_reach}] [lindex $::vss_spine 0]]
   }
 }
 utl::info FLW 972 "drew $straps partition straps"
