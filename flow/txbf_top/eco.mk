@@ -14,10 +14,13 @@ ECO_PARASITICS   = eco-parasitics
 # every net and took the flow's figure to -0.19 ns (T15m).
 ECO_SETUP_REPAIR = sizing
 # After sizing, buffer each wire of at least this many fF that a gate with
-# no larger size drives on a path under the setup margin, where the buffer
+# no larger size drives, where the buffer
 # gains slack (flow/txbf_top/eco.tcl; T26 missed hsel into hrdata[12] by
 # 0.082 ns through a nand4_1 on 47 fF)
 ECO_WIRE_BUFFER_CAP = 25
+# on paths under this margin: sign-off read the buffered hsel paths of
+# trial T26c 0.12 ns below this ECO's figures (hrdata[22] at +0.028 ns)
+ECO_WIRE_BUFFER_MARGIN = 0.30
 # Hold margin of the paths from the ports, for the register that sign-off
 # counts their budgets from at each corner alone (T26: haddr[3] into
 # u_ahb_slave.held_arm missed by 0.5 ps at the fast corner)

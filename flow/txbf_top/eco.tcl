@@ -226,9 +226,10 @@ proc no_larger_size {master_name} {
 }
 if {[info exists ::env(ECO_WIRE_BUFFER_CAP)]} {
   set wire_limit [expr {$::env(ECO_WIRE_BUFFER_CAP) * 1e-15}]
+  set wire_margin [expr {[info exists ::env(ECO_WIRE_BUFFER_MARGIN)] ? $::env(ECO_WIRE_BUFFER_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
   set wire_drivers {}
   foreach end [sta::find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-                 -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack] {
+                 -slack_max $wire_margin -sort_by_slack] {
     foreach pin [[$end path] pins] {
       if {[$pin is_top_level_port] || ![$pin is_driver] || [sta::is_clock $pin]} continue
       set net [$pin net]
@@ -253,7 +254,7 @@ if {[info exists ::env(ECO_WIRE_BUFFER_CAP)]} {
   dict for {pin_name entry} $wire_drivers {
     lassign $entry net_name x y cell_name load
     set before [get_property [get_pins $pin_name] slack_max]
-    if {$before >= $::env(ECO_SETUP_MARGIN)} continue
+    if {$before >= $wire_margin} continue
     insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 -buffer_name wire_buffer_${index}_ \
       -net_name wire_buffer_net_${index}_ -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     set buffer NULL
@@ -285,7 +286,7 @@ if {[info exists ::env(ECO_WIRE_BUFFER_CAP)]} {
       [$buffer getName] $pin_name $cell_name [expr {$load * 1e15}] $before $after]
     incr kept
   }
-  utl::info FLW 914 "$kept of [dict size $wire_drivers] long wires of gates with no larger size buffered, on paths under the $::env(ECO_SETUP_MARGIN)-ns margin"
+  utl::info FLW 914 "$kept of [dict size $wire_drivers] long wires of gates with no larger size buffered, on paths under the ${wire_margin}-ns margin"
   report_worst_slack -max
 }
 
