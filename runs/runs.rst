@@ -105,6 +105,8 @@ T26     top            global route -1.974    -15.15     -0.433    301        no
 T26     top            route        -0.024    -0.02      -0.140    301        0         2 antenna nets
 T26     top            ECO          +0.167    0          +0.008    301        0         sign-off run (54)
 T26b    top            second ECO   -0.160    -0.80      +0.021    301        0         trial, not used (55)
+IR2     top            IR trial     not read  not read   not read  not run    not run   VSS 11.5 mV (56)
+T26c    top            ECO          +0.24     0          +0.02     301        0         trial, sign-off slack met (57)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -496,4 +498,27 @@ and timed on placement estimates, as in trial E2. Not used; ``make
 signoff`` stops at the first pass. A pass with sizing alone (T26, second
 pass of commit ``ca1da29``) left the hsel paths at -0.087 ns inside the
 pass and stopped at its end on a script edited while it ran.
+
+(56) Trial IR2: T26's final database with each VSS tap's TopMetal1 stub
+started at the die edge instead of 0.5 um in, and the TopVia2 cuts under
+the tap in two rows of 20 instead of one, then sign-off's IR check alone
+(``--only ir``). In T26's own current file the whole 68 mA of P1's tap
+crossed those 20 cuts, and the outer strip beside the tap read 8 to 10 mV.
+VSS read 11.5 mV (0.956%, worst point now in the corner) against 14.5 mV;
+the left inner strip 11.1 mV; VDD and VDD_TX the same as T26 (VDD_TX 21.1
+mV in the bottom arm, the ``tool:`` row, on signoff 1.6d). The change went
+into flow/txbf_top/straps.tcl (commit ``aca087f``).
+
+(57) Trial T26c: the ECO of commit ``aca087f`` on T26's routed database and
+sign-off's extraction of it (the ECO stage's own command in a copy of T26's
+build folder). After sizing, six sg13g2_buf_4 took long wires of x1 gates
+on the hsel paths (hrdata[12] from -0.059 to +0.147 ns in the ECO's
+session); the port hold repair put in 5 buffers (port paths to +0.107 ns);
+one antenna buffer left no net over the ratio. The flow's report after it:
++0.24 ns, hold +0.02 ns. Sign-off's parasitics, slack and antenna checks
+alone on it: every slack item met (setup +0.028 ns at hsel into
+hrdata[22], hold +0.010 ns) and no antenna net, so the pending rows of
+slack and antenna found nothing under them. The wire buffers were then
+given a 0.30-ns margin of their own (commit ``2ba7b60``): on T26c's database
+and sign-off's extraction that took the worst setup path to +0.11 ns.
 

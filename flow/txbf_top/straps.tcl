@@ -81,6 +81,7 @@ set stub_reach 40.0
 # with the stubs so and sign-off's IR check alone: VSS 14.5 to 11.5 mV.
 set stub_edge 0.0
 set straps 0
+set ::extra_straps {}
 dict for {name placement} $::partitions {
   lassign $placement origin_x origin_y orientation
   set along [expr {$orientation eq "R0" ? $origin_y : $origin_x}]
@@ -103,6 +104,21 @@ dict for {name placement} $::partitions {
     }
     incr index
     incr straps
+
+    # Over the bottom arm, a second VDD_TX strap in the middle of each gap
+    # after a VSS strap, 9.575 um from its neighbours. Sign-off's IR check
+    # joins each of this arm's VDD_TX straps to the spine only through the
+    # strap's far end, so that each partition's current runs 2 mm up its
+    # straps and back (runs/txbf_top_ir.rst); with twice the straps each
+    # carries half of it. Trial IR3, T26c's database with these straps and
+    # their via arrays: VDD_TX 21.1 to 12.7 mV in the bottom arm.
+    set extra_low [expr {$low + $strap_step / 2.0}]
+    if {$orientation ne "R0" && $net eq "VSS" &&
+        $extra_low + $strap_width <= $along + $::partition_height - $strap_margin} {
+      draw_supply VDD_TX TopMetal2 [list $extra_low $spine_low [expr {$extra_low + $strap_width}] $symbol_edge]
+      lappend ::extra_straps $extra_low
+      incr straps
+    }
   }
 
   # Tap VDD_TX at 40% and VSS at 60% of the partition's outer edge

@@ -181,6 +181,13 @@ foreach net {VSS VDD_TX} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} { continue }
       if {[microns [$box yMin]] > $::outer_strip || [microns [$box yMax]] < $::outer_strip + 100.0} { continue }
       if {[microns [$box xMin]] < $bottom_low} { continue }
+      # The second VDD_TX straps over the bottom arm (straps.tcl) get no
+      # strip strap, which keeps the strip's TopMetal1 as it was
+      set extra 0
+      foreach extra_low $::extra_straps {
+        if {abs([microns [$box xMin]] - $extra_low) < 0.01} { set extra 1 }
+      }
+      if {$extra} { continue }
       set centre [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
       if {$net eq "VSS"} {
         incr stacks [strip_strap VSS $vss_stack [expr {$centre - 5.0}] $spine_out $tooth_top]
