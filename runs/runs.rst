@@ -107,6 +107,7 @@ T26     top            ECO          +0.167    0          +0.008    301        0 
 T26b    top            second ECO   -0.160    -0.80      +0.021    301        0         trial, not used (55)
 IR2     top            IR trial     not read  not read   not read  not run    not run   VSS 11.5 mV (56)
 T26c    top            ECO          +0.24     0          +0.02     301        0         trial, sign-off slack met (57)
+IR3     top            IR trial     not read  not read   not read  not run    not run   VDD_TX 12.7 mV (58)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -521,4 +522,13 @@ hrdata[22], hold +0.010 ns) and no antenna net, so the pending rows of
 slack and antenna found nothing under them. The wire buffers were then
 given a 0.30-ns margin of their own (commit ``2ba7b60``): on T26c's database
 and sign-off's extraction that took the worst setup path to +0.11 ns.
+
+(58) Trial IR3: T26c's final database with a second VDD_TX strap over the
+bottom arm in the middle of each gap after a VSS strap (25 straps, with
+copies of the TopVia2 arrays of the strap 58.725 um before each, drawn by a
+scratch script), then sign-off's IR check alone. VDD_TX read 12.7 mV
+(1.055%) at u_part3 against 21.1 mV; VSS, without trial IR2's stubs, read
+14.5 mV as on T26. The straps went into flow/txbf_top/straps.tcl (commit
+``631f578``), where pdngen draws their via arrays; the bottom outer strip
+gets no TopMetal1 strap under them.
 

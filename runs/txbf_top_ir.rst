@@ -101,3 +101,20 @@ one has a fix in the layout that is also a stronger grid: from T24 on each
 VSS partition strap of the left arm runs on onto the strip's VSS line with
 TopVia2 cuts (doc/floorplan.rst, *Power grid*), so the line is fed every
 78 um along the strip.
+
+Twice the straps (trial IR3)
+----------------------------
+
+The check was run again on signoff 1.6d on T26's database with the VSS
+stubs of trial IR2 (VDD_TX 21.1 mV, the same figure), so the solver still
+joins each bottom-arm strap to the spine only through its far end. Since
+the whole of each strap's current then runs up the strap and back, the
+figure falls with the current per strap. Trial IR3 put a second VDD_TX
+strap over the bottom arm in the middle of each gap after a VSS strap
+(9.575 um from each neighbour, TopMetal2 from 25.5% to about 38% over the
+bottom arm), on T26c's database, and read VDD_TX 12.7 mV (1.055%) at u_part3
+against 21.1 mV. The solver's model of these straps is unchanged; the left
+arm, whose straps it joins where they meet the spine, reads 4.5 mV with
+half as many, and stays the better measure of the grid itself. The flow
+draws the second straps from commit ``631f578``.
+
