@@ -198,6 +198,35 @@ foreach inst [get_fanout -from [get_ports tx_rst_n] -only_cells] {
   }
 }
 utl::info FLW 912 "sized up $reset_buffers buffers of the tx_rst_n tree"
+
+# Size up the small cells that carry each strip stage's symbol isolation
+# enable from its symbol_q register to its 128 tx_sym clamps. On T27 the
+# enable of P3's stage ran through a nand2b_1 on 80 fF and seven levels of
+# buf_1 (2.9 ns) into the clamp of tx_sym[450]: sign-off, which counts the
+# symbols' output budget from that stage's own register, read +0.19 ns, and
+# flat timing, which counts it from a register 0.21 ns earlier, -0.023 ns.
+# The clamps and the output buffers, which the partitions' symbol data
+# also pass, keep their size.
+set enable_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match "g_stage*.u_stage.symbol_q*" [$inst getName]]} continue
+  foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
+    if {[get_property $pin direction] ne "output"} continue
+    foreach cell [get_fanout -from $pin -only_cells] {
+      set name [get_full_name $cell]
+      if {[string match "*u_clamps*" $name] || [string match "output*" $name]} continue
+      set master [get_property $cell ref_name]
+      if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+        replace_cell $name sg13g2_buf_4
+        incr enable_cells
+      } elseif {$master eq "sg13g2_nand2b_1"} {
+        replace_cell $name sg13g2_nand2b_2
+        incr enable_cells
+      }
+    }
+  }
+}
+utl::info FLW 918 "sized up $enable_cells cells of the symbol isolation enables"
 set_case_analysis 0 [get_ports test_mode]
 set setup_repair [expr {[info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : "full"}]
 if {$setup_repair eq "full"} {
