@@ -572,7 +572,7 @@ holds:
 Depth (um)      Layer          Net          Shape
 =============== ============== ============ ===========================================
 0 to 4          TopMetal2      VSS, VDD     tap pins (VDD_TX taps run to 9 um)
-0.5 to 12       TopMetal1      VSS          stub from each VSS tap to the spine, 120 um along it
+0 to 12         TopMetal1      VSS          stub from each VSS tap to the spine, 120 um along it
 9 to 25 or 29   TopMetal2      VDD_TX       spine, 16 um in the left arm, 20 um in the bottom arm
 12 to 40        TopMetal1      VSS          spine, under the VSS straps' first 6 um
 34 to the arm   TopMetal2      VSS          straps (VDD_TX straps start at 9 um)
@@ -586,7 +586,18 @@ The straps are 10 um wide, and the VDD_TX and VSS straps alternate every
 39.15 um, so that TopMetal2 covers 25.5% of each partition (the kit's TM2.c
 asks for 25%) and neighbours are 29 um apart, well clear of the kit's TM2.bR
 (5 um between TopMetal2 lines wider than 5 um that run side by side for more
-than 50 um). The ends of the VSS straps stay 5 um from the VDD_TX spine. The
+than 50 um). Over the bottom arm a second VDD_TX strap lies in the middle
+of each gap after a VSS strap, 9.575 um from its neighbours, which brings
+TopMetal2 there to about 38%. The IR check joins each bottom-arm VDD_TX
+strap to the spine only through the strap's far end, so that the whole of
+its current runs up the strap and back; with twice the straps that reading
+fell from 21.1 to 12.6 mV (trial IR3, T27), while the left arm, read as
+joined where its straps meet the spine, gives 4.5 mV with the single set.
+The second straps get no TopMetal1 strap in the bottom outer strip. The
+ends of the VSS straps stay 5 um from the VDD_TX spine. Each VSS tap's stub
+starts at the die edge under the whole 4-um depth of the tap pin, so that
+the tap's TopVia2 cuts stand in two rows of 20 (at 2.2 ohm a cut, one row
+carried the tap's 68 mA across about 0.11 ohm, 7 mV; trial IR2). The
 spines of the two partitions of an arm join across the plain channel. The two
 arms' VDD_TX spines are joined by a 5-um link along the corner's outer edges,
 so VDD_TX is one connected net in the top's layout. The link carries almost

@@ -68,9 +68,11 @@ Drops and margins
 
 Each drop is sign-off's worst point on the net. The sum adds the worst point
 of each level, which is an upper bound where the two lie apart. VDD_TX is
-given for each arm, because the bottom arm's figure is held to be a fault of
-the IR solver, whose cause is listed with the pending items of sign-off. The
-left arm has the same layout turned about the diagonal.
+given for each arm, because the check models the bottom arm's straps
+differently from the left arm's (runs/txbf_top_ir.rst); up to T26 the bottom
+arm's figure stood as a pending item with a ``tool:`` reason. The left arm
+had the same layout turned about the diagonal until T27, which doubled the
+bottom arm's VDD_TX straps.
 
 ============== ================== ============ ============ ========= ============= ===========
 Power          Rail               Partition    Top          Sum (mV)  1.25 x sum    Margin to
@@ -92,7 +94,29 @@ Replay window, VDD                none         13.79 (T26)  13.79     17.24     
 T26            VDD_TX, bottom arm 2.47 (R19)   21.10 (T26)  23.57     29.46         -5.46
                VDD_TX, left arm   2.47 (R19)   4.54 (T26)   7.01      8.76          15.24
                VSS                1.99 (R19)   14.54 (T26)  16.53     20.66         3.34
+Replay window, VDD                none         13.78 (T27)  13.78     17.23         6.77
+T27            VDD_TX, bottom arm 2.47 (R19)   12.61 (T27)  15.08     18.85         5.15
+               VDD_TX, left arm   2.47 (R19)   4.54 (T27)   7.01      8.76          15.24
+               VSS                1.99 (R19)   11.47 (T27)  13.46     16.83         7.17
 ============== ================== ============ ============ ========= ============= ===========
+
+The T27 rows are from the top's sign-off run on T27 (the committed flow
+at commit ``631f578`` from synthesis, ECO of commit ``2ba7b60``, on R19),
+with each partition at the 81.02 mW of its own sign-off run; the left arm's
+VDD_TX figure is the worst point of that arm in the check's own voltage
+file. Every rail meets its 1.2% share in the top, and every sum meets the
+24-mV limit at 1.25 times the peak workload's power, read as the check
+gives it. Two grid changes made the difference. Each VSS tap's TopMetal1
+stub now starts at the die edge, so that the tap's TopVia2 cuts stand in two
+rows of 20 instead of one: one row had carried the tap's 68 mA across about
+0.11 ohm (trial IR2: VSS 14.5 to 11.5 mV; the worst point is now in the
+corner, at (1,852.1, 238.5) um). Over the bottom arm a second VDD_TX strap
+lies in each gap after a VSS strap, so that each strap carries half the
+current; the check still joins each of these straps to the spine only
+through its far end (runs/txbf_top_ir.rst), and read 12.6 mV against
+21.1 mV on T26 (trial IR3). The left arm, whose straps the check joins
+where they meet the spine, reads 4.5 mV with half as many straps, and
+remains the better measure of the grid itself.
 
 The T26 rows are from the top's sign-off run on T26 (stages of commit
 ``17062cd``, ECO of commit ``ca1da29``), with each partition at the
@@ -127,9 +151,10 @@ the partitions' own pins the top's replay drop is at most 14.7 mV on VSS
 On T15m the limit was therefore not met at the peak workload: the top's
 VSS alone read 27.0 mV (2.25%) in the replay window, over the 24 mV of the
 whole limit before the factor of 1.25, and its VDD read 1.35% against its
-1.2% share. On T26 VDD and VSS meet the whole limit at 1.25 times the
-workload's power (17.2 and 20.7 mV), though VSS's top share is 0.1 mV over
-its 1.2%, and VDD_TX meets it on the left arm's figure (table above).
+1.2% share. On T26 VDD and VSS met the whole limit at 1.25 times the
+workload's power (17.2 and 20.7 mV), though VSS's top share was 0.1 mV over
+its 1.2%, and VDD_TX met it only on the left arm's figure. On T27 every rail
+meets both the top's share and the whole limit (table above).
 
 Isolation
 ---------

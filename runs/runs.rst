@@ -108,6 +108,11 @@ T26b    top            second ECO   -0.160    -0.80      +0.021    301        0 
 IR2     top            IR trial     not read  not read   not read  not run    not run   VSS 11.5 mV (56)
 T26c    top            ECO          +0.24     0          +0.02     301        0         trial, sign-off slack met (57)
 IR3     top            IR trial     not read  not read   not read  not run    not run   VDD_TX 12.7 mV (58)
+T27     top            placement    -0.01     not read   not read  not run    not run   (59)
+T27     top            clock tree   -0.014    -0.01      -0.007    not run    not run   556 hold buffers
+T27     top            global route -1.974    -15.15     -0.433    301        not run
+T27     top            route        not read  not read   not read  301        0         4 antenna nets
+T27     top            ECO          +0.224    0          +0.021    301        0         sign-off run (60)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -531,4 +536,28 @@ scratch script), then sign-off's IR check alone. VDD_TX read 12.7 mV
 14.5 mV as on T26. The straps went into flow/txbf_top/straps.tcl (commit
 ``631f578``), where pdngen draws their via arrays; the bottom outer strip
 gets no TopMetal1 strap under them.
+
+(59) The committed flow at commit ``631f578`` from synthesis, on R19, with
+the ECO of commit ``2ba7b60`` (``make BLOCK=txbf_top eco`` in
+build/txbf_top). A first start at commit ``2ba7b60`` was stopped in its
+route stage to take in the bottom arm's second VDD_TX straps; it decided
+nothing. Placement, tree and global route gave T26's figures to the last
+digit: the grid changes lie on TopMetal2 and in the outer strips' edge.
+The route stage's own slack report was overwritten by the ECO's.
+
+(60) The ECO sized 57 cells and 203 buffers of the ``tx_rst_n`` tree, put
+22 sg13g2_buf_4 on long wires of gates with no larger size (of 77 found on
+paths under 0.30 ns; the others gained under 5 ps or were over the margin
+by then), 106 hold buffers and 7 more on the paths from the ports (port
+paths to +0.10 ns), routed 3,038 nets again, ran six antenna rounds and put
+3 antenna buffers ahead of gates, after which no net was over the ratio.
+Its own session read +0.30 ns and hold +0.02 ns; the flow's report after it
++0.224 ns and +0.021 ns. The sign-off run with ``--record`` on it (20
+figures in runs/signoff.csv) passed every design check: setup +0.091 ns
+(hwdata[12] into hrdata[12], ``func`` and ``txoff``), hold +0.010 ns (fast
+corner), no antenna net, VSS 0.956% (11.5 mV), VDD 1.148% (13.8 mV),
+VDD_TX 1.051% (12.6 mV, bottom arm), port skew 0.285 ns, clock-pin slew
+86.7 ps, DRC and LVS clean, mutants 29 of 30 and 19 of 20. That first run
+ended FAIL only on the eight pending rows, under which nothing failed any
+more; the rows were removed (commit ``9615954``) and the run repeated.
 
