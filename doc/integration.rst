@@ -363,27 +363,29 @@ top's tree clocks the partition pins about that much before the top's own
 registers. The model holds ``test_mode`` and ``scan_en`` at 0, so it times
 functional paths only, and the partition's shift mode is signed off by the
 partition's own run. The model is slower than flat timing on some paths and
-faster on others (see Not signed off), so time across the boundary flat
+faster on others (runs/flat_vs_view.rst), so time across the boundary flat
 (``tests/flat/run.sh``) before you rely on a margin under 0.6 ns there.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The block is not signed off. The partition is (R19). These items of the top
-stand open with their figures (T26, sign-off run; signoff/pending):
+Both levels are signed off: the partition by its run R19 (``SIGNOFF PASS
+txbf_partition: 29 passed``) and the top by its run T28 (``SIGNOFF PASS
+txbf_top: 30 passed``), each built by the committed flow, and ``signoff
+run --release`` passes at both. The pending list is empty. The top's
+narrowest margins on T28 are setup from ``u_mbist.state[1]`` into lane 1
+at the slow corner (0.086 ns) and hold inside the AHB-Lite slave at the
+fast corner (0.0095 ns); the
+static drops at the peak workload are VDD 1.15%, VSS 0.96% and VDD_TX 1.05%
+against the top's 1.2% share (*Floorplan and power*). The IR check reads the
+bottom arm's VDD_TX straps as joined to their spine only at their far end,
+so its 1.05% there is pessimistic: the left arm, read as joined where its
+straps meet the spine, gives 0.38% with half as many straps.
 
-- Setup from ``hsel`` into ``u_ahb_slave.hrdata[12]`` and ``[19]``,
-  -0.082 ns in ``func`` and ``txoff``: the AHB-Lite inputs' 5.0-ns budget
-  leaves these two paths 82 ps short. Hold from ``haddr[3]`` into
-  ``u_ahb_slave.held_arm``, -0.5 ps at the fast corner.
-- One net over the antenna ratio, into a strip stage register's D pin on
-  Metal4 (519 against 200).
-- Static IR drop at the peak workload: VSS 1.21% (14.5 mV) in the left
-  arm's inner strip, against the top's 1.2% share; VDD_TX 1.76% in the
-  bottom arm, which the records trace to the IR solver, and 0.38% in the
-  left arm with the same layout turned about the diagonal (T23). VDD
-  reads 1.15% (13.8 mV).
-
-Flat timing across the hierarchy on T26 (``tests/flat/run.sh``) finds the
-same five items as sign-off and no other, and the partition model is never
-more than 5 ps optimistic there in the modes it is written for.
+Flat timing across the hierarchy on T28 (``tests/flat/run.sh``) passes in
+every mode at both corners. Flat timing counts the port budgets from the
+register nearest the mean arrival of every ``tx_clk`` register, the
+partitions' included, and so from another register than sign-off, which
+sees only the top's: on T26 and T27 that made ``tx_sym[450]`` miss by 7 and
+23 ps flat while sign-off met it, until the ECO sized up the symbol
+isolation enables (T28).

@@ -113,6 +113,7 @@ T27     top            clock tree   -0.014    -0.01      -0.007    not run    no
 T27     top            global route -1.974    -15.15     -0.433    301        not run
 T27     top            route        not read  not read   not read  301        0         4 antenna nets
 T27     top            ECO          +0.224    0          +0.021    301        0         sign-off run (60)
+T28     top            ECO          +0.22     0          +0.02     301        0         sign-off run (61)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -559,5 +560,27 @@ corner), no antenna net, VSS 0.956% (11.5 mV), VDD 1.148% (13.8 mV),
 VDD_TX 1.051% (12.6 mV, bottom arm), port skew 0.285 ns, clock-pin slew
 86.7 ps, DRC and LVS clean, mutants 29 of 30 and 19 of 20. That first run
 ended FAIL only on the eight pending rows, under which nothing failed any
-more; the rows were removed (commit ``9615954``) and the run repeated.
+more; the rows were removed (commit ``9615954``) and the run repeated:
+``SIGNOFF PASS txbf_top: 30 passed``, and ``signoff run --release`` on it
+passed too (31 checks). Flat timing (``tests/flat/run.sh``) on that run's
+netlists failed on one output, ``tx_sym[450]``, by 23 ps in ``func`` at the
+slow corner: flat timing counts the symbols' budget from the register
+nearest the mean of every ``tx_clk`` register, the partitions' included,
+which was ``g_stage[1].u_stage.mem_addr[9]`` 0.21 ns before the stage's
+own register that sign-off chose, and the path reached the clamp through a
+nand2b_1 on 80 fF and seven levels of buf_1. T26's flat run had missed the
+same output by 7 ps, which its record left out.
+
+(61) T27's routed database with the ECO of commit ``a58e895``, which also
+sizes up the 88 small cells of the four symbol isolation enables (``make
+BLOCK=txbf_top eco``, the only stage whose inputs changed). The ECO put in
+the same 22 wire buffers and 113 hold buffers as T27's, routed 3,128 nets
+and left no net over the antenna ratio with one antenna buffer. Its
+sign-off run with ``--record`` ended ``SIGNOFF PASS txbf_top: 30 passed``
+(setup +0.086 ns, ``u_mbist.state[1]`` into ``u_lane1.d_sum[7]``; hold
++0.0095 ns; ``tx_sym[450]`` +1.045 ns; VSS 0.956%, VDD 1.149%, VDD_TX
+1.051%; DRC and LVS clean; mutants 29 of 30 and 19 of 20), and flat timing
+passed in every mode (setup +0.086 ns, hold +0.010 ns). The own checks
+passed on it: scan (20 chains), isolation, clamps, channels, TopMetal2
+spacing and the clock trees.
 

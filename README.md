@@ -10,52 +10,72 @@ steering unit with its profile SRAMs, the power sequencer and the clamps. Four
 copies of the hardened 16-channel partition `txbf_partition` sit on the
 switched rail VDD_TX, each with four sequence SRAMs.
 
-![Routed top T26, drawn from its GDS with the partitions' and SRAMs' own GDS](runs/txbf_top_route.png)
+![Routed top T28, drawn from its GDS with the partitions' and SRAMs' own GDS](runs/txbf_top_route.png)
 
-The design is **not signed off**. The partition is: run R19, built by the
-committed flow, ends `SIGNOFF PASS txbf_partition: 29 passed`, and `signoff
-run --release` passes as well (30 checks). The top is routed to GDS by the
-committed flow (run T26: stages of commit `17062cd`, ECO of commit
-`ca1da29`, on R19; the later commits change only the optional second ECO
-pass, the TX-off mode's constraints, which the flow does not read, and the
-documents, so a rebuild at the final commit runs the same steps). Its full sign-off run, recorded in runs/signoff.csv, ends
-`SIGNOFF OPEN txbf_top (not signed off): 27 passed; open: antenna, ir,
-slack`, every failure being on the pending list. Everything else passes
-there: port skew and clock-pin slew, DRC, LVS, mutants, power, VDD's static
-drop, antennas but one net, and every timing check but five items on three
-AHB-Lite input paths. What still fails is listed in signoff/pending and below: setup from
-`hsel` into the AHB-Lite read data (-0.082 ns), hold from `haddr[3]`
-(-0.5 ps), one net over the antenna ratio, VSS's static drop by 0.1 mV
-(1.21% against 1.2%), and VDD_TX's drop in the bottom arm (with a `tool:`
-reason).
+Both levels are signed off. The partition: run R19, built by the committed
+flow, ends `SIGNOFF PASS txbf_partition: 29 passed`, and `signoff run
+--release` passes (30 checks). The top: run T28, built by the committed flow
+on R19 (stages of commit `631f578` from synthesis, as run T27; ECO of commit
+`a58e895`), ends `SIGNOFF PASS txbf_top: 30 passed` in its full sign-off
+run, recorded in runs/signoff.csv, and `signoff run --release` passes as
+well (31 checks). The signoff/pending list is empty. The project's own
+checks pass on T28 too: scan shift of all 20 chains, isolation, the clamp
+table, channels, TopMetal2 spacing, the clock trees of both levels, and
+flat timing across the hierarchy.
 
-This pass gave each strip stage's symbol isolation register a clock branch
-of its own at the registers' mean arrival and laid the stage delay chains
-in rows (port skew from 0.895 ns to 0.288 ns), joined the left arm's VSS
-partition straps to the inner strip's VSS line and lengthened the VSS tap
-stubs (VSS from 1.97% to 1.21%), ran the ECO's antenna rounds until clean
-with a buffer ahead of any gate still over (4 nets to 1), kept the symbol
-clamps inside their edges (the clamp check passes), dropped hold repair on
-ideal clocks (1,494 hold buffers at placement to 556 after the tree), cut
-setup from the scan inputs in the TX-off mode as in the functional one,
-and sized up the `tx_rst_n` tree for its test-mode bound.
+This pass closed the top's last items, each at its cause (runs/runs.rst,
+trials IR2, IR3 and T26c, runs T27 and T28):
+
+- Setup from `hsel` into the AHB-Lite read data (-0.082 ns on T26): the
+  read multiplexer's x1 gates (a221oi, nand4, o21ai come in no larger size)
+  drove 30 to 57 fF of wire. The ECO now puts a `sg13g2_buf_4` beside each
+  such gate on a path under 0.30 ns, and keeps it only where it gains slack.
+- Hold from `haddr[3]` (-0.5 ps on T26): the ECO repairs hold from the
+  ports with a 0.10-ns margin of its own, because sign-off counts a port's
+  budget from the register nearest the mean at each corner alone.
+- The last antenna net: the ECO buffers gates still over the ratio for up
+  to three rounds (T28: one buffer, no net over).
+- VSS's static drop (1.21% on T26): each VSS tap's TopVia2 cuts stood in one
+  row of 20, about 7 mV at the tap's 68 mA; the tap stubs now start at the
+  die edge, which gives two rows (0.956% on T28).
+- VDD_TX's drop in the bottom arm (1.76% on T26, a `tool:` row): the IR
+  check joins each bottom-arm strap to the spine only through its far end;
+  with a second VDD_TX strap in each gap there, each strap carries half the
+  current, and the check reads 1.05%. The left arm, which the check joins
+  where its straps meet the spine, reads 0.38% with half as many straps.
+- Flat timing's miss on `tx_sym[450]` (-0.007 ns on T26, -0.023 ns on T27;
+  flat timing counts the symbols' budget from a register 0.21 ns earlier
+  than sign-off): the ECO sizes up the symbol isolation enables' buf_1
+  trees.
 
 RTL freeze is declared at the RTL of commit `1e0069c` (section *RTL
 freeze*); no RTL change was made since.
+
+## Release 1.0
+
+Release 1.0 is the block at the commit that carries this section, with the
+top's run T28 and the partition's run R19, both built by the committed flow
+and signed off with `signoff run --release` (31 checks at the top, 30 at the
+partition), the pending list empty. Chip integration rebuilds its views
+with `make handoff-all` from those databases (GDS, LEF, Liberty at three
+corners for the partition, netlists with and without supply ports, SPEF by
+corner, SDC by mode, UPF); none is stored here. *Integration notes* tell how
+to place, feed, connect and sequence the block, and *Floorplan and power*
+holds the IR record of the peak workload.
 
 ## Targets and results
 
 Figures from sign-off name its run; the others are the flow's own reports or
 the project's own checks. R19 is the partition as the committed flow builds
-it (ECO of commit `c0f40a4`). T26 is the top as the committed flow builds it
-(stages of commit `17062cd`, ECO of commit `ca1da29`, on R19); its sign-off
-run and own checks were made on that database. Figures that rest on the
+it (ECO of commit `c0f40a4`). T28 is the top as the committed flow builds it
+(stages of commit `631f578`, ECO of commit `a58e895`, on R19); its sign-off
+run, its release run and the own checks were made on that database. Figures that rest on the
 kit's SRAM views, or on a partition's power as a given figure, are
 estimates, as sign-off notes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Symbol rate per channel | 4 symbols a cycle | 4 | bench `+test=workload`, signoff bench, R19 and T26 |
+| Symbol rate per channel | 4 symbols a cycle | 4 | bench `+test=workload`, signoff bench, R19 and T28 |
 | Gap cycles inside a replay | 0 | 0 | same |
 | Strobe to last next-delay write | at most 40 cycles | 40 (upper bound read at the ports; the design writes at E38) | same |
 | Trigger to first symbol, zero delay | at most 11 cycles | 6 | same |
@@ -75,28 +95,28 @@ estimates, as sign-off notes.
 | Partition clock tree, slow corner | | `tx_clk` registers 1.93 ns mean after the pin, 1.74 to 2.42 ns | `tests/clock/run.sh`, R19 |
 | Partition scan chains | 4 on `tx_clk` | 1,235, 1,235, 1,235, 1,233 flops, all shift | `tests/scan/run.sh`, R19 |
 | Partition view against flat timing | never optimistic | within 5 ps in `func` and `txoff` (T23); 7 ps optimistic at one hold check (T22); 2 to 70 ps pessimistic in `func` (T15m) | `tests/flat/run.sh`, T23, T22, T15m, runs/flat_vs_view.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open: antenna (1 net), ir (VSS; VDD_TX with a `tool:` row), slack (5 AHB-Lite items) | `signoff run`, T26 |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants, T26 |
-| Top line and branch coverage | 90% | 98.9% of lines, 99.0% of branches | signoff coverage, T26 |
-| Top global route | no overflow | 301 left at the bottom arm's symbol pins, cleared by the detailed router | T26 |
-| Top detailed route | no marker | 0 after the route stage and after the ECO | signoff routing, T26 |
-| Top setup, slow corner | slack not negative | -0.082 ns on 2 endpoints from `hsel` into `u_ahb_slave.hrdata` in `func` and `txoff` (pending); `shift` met | signoff slack, T26 |
-| Top hold, fast corner | slack not negative | -0.0005 ns on 1 endpoint from `haddr[3]` in `func`, `txoff` and `shift` (pending); every other path met | signoff slack, T26 |
-| Top slew and capacitance | Liberty's | met at every corner and mode | signoff electrical, T26 |
-| Top clock-pin slew | 150 ps at typical | 85.6 ps | signoff clocks, T26 |
-| Top port skew | registers on port paths within 0.5 ns of the mean | 0.288 ns at worst (P3's stage `control_q` at the slow corner); 0.895 ns on T23 | signoff clocks, T26 |
-| Top power, replay window | | 367.91 mW at typical, each partition at the 81.02 mW of its own run (estimate) | signoff power, T26 |
-| Top static IR drop, replay window | 1.2% in the top | VDD 1.149% (13.8 mV); VSS 1.21% (14.5 mV, pending; 1.97% on T23); VDD_TX 1.76% in the bottom arm (pending, `tool:`), 0.38% (4.5 mV) in the left arm (T23) | signoff ir, T26 |
-| Top antennas | none over the ratio | 1 net, into a strip stage register's D pin on Metal4, 519 against 200 (pending); 4 on T23 | signoff antenna, T26 |
-| Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels, T26 |
-| Top DRC, the kit's main rules | clean | clean | signoff drc, T26 |
-| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels (5.22 um at the top) | `tests/layout/tm2_spacing.py`, T26 and R19 |
-| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh`, T26 |
-| Top clock tree, slow corner | | `tx_clk` registers 4.54 to 6.17 ns, mean 5.11 ns; partition pins 2.73 to 3.53 ns | `tests/clock/run.sh`, T26 |
-| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off (seen to fail with one clamp tied off, T23) | `tests/isolation/run.sh`, T26 |
-| Clamp table against the layout | every clamp in its strip beside its partition | passes: no cell ahead of any clamp, every symbol clamp within its edge | `tests/clamps/run.sh`, T26 |
-| Flat timing across the hierarchy | slack not negative | fails on the same five items as sign-off (setup -0.082 ns in `func` and `txoff`, hold -0.001 ns at the fast corner); the view is not optimistic by over 5 ps in the modes it is written for | `tests/flat/run.sh`, T26 |
-| Top utilization and channels | | passes (7.2% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl`, T26 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks; `--release` passes, 31 checks | `signoff run`, T28 (T27: the same, 30 checks, before the last ECO change) |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants, T28 |
+| Top line and branch coverage | 90% | 98.9% of lines, 99.0% of branches | signoff coverage, T28 |
+| Top global route | no overflow | 301 left at the bottom arm's symbol pins, cleared by the detailed router | T27 (T28 is T27's route with another ECO) |
+| Top detailed route | no marker | 0 after the route stage and after the ECO | signoff routing, T28 |
+| Top setup, slow corner | slack not negative | +0.086 ns (`func`, `txoff`: `u_mbist.state[1]` into lane 1), +0.455 ns (`shift`); T26: -0.082 ns from `hsel` | signoff slack, T28 |
+| Top hold, fast corner | slack not negative | +0.0095 ns in every mode (inside the AHB-Lite slave); T26: -0.0005 ns from `haddr[3]` | signoff slack, T28 |
+| Top slew and capacitance | Liberty's | met at every corner and mode | signoff electrical, T28 |
+| Top clock-pin slew | 150 ps at typical | 86.7 ps | signoff clocks, T28 |
+| Top port skew | registers on port paths within 0.5 ns of the mean | 0.287 ns at worst (P3's stage `control_q` at the slow corner); 0.895 ns on T23 | signoff clocks, T28 |
+| Top power, replay window | | 367.91 mW at typical, each partition at the 81.02 mW of its own run (estimate) | signoff power, T28 |
+| Top static IR drop, replay window | 1.2% in the top | VDD 1.149% (13.8 mV); VSS 0.956% (11.5 mV; 1.21% on T26); VDD_TX 1.051% (12.6 mV) in the bottom arm as the check reads it (1.76% on T26), 0.38% (4.5 mV) in the left arm | signoff ir, T28 |
+| Top antennas | none over the ratio | none (1 on T26, 4 on T23) | signoff antenna, T28 |
+| Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels, T28 |
+| Top DRC, the kit's main rules | clean | clean | signoff drc, T28 |
+| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels (5.22 um at the top) | `tests/layout/tm2_spacing.py`, T28 and R19 |
+| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh`, T28 |
+| Top clock tree, slow corner | | `tx_clk` registers 4.54 to 6.17 ns, mean 5.11 ns; partition pins 2.79 to 3.53 ns | `tests/clock/run.sh`, T28 |
+| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off (seen to fail with one clamp tied off, T23) | `tests/isolation/run.sh`, T28 |
+| Clamp table against the layout | every clamp in its strip beside its partition | passes: no cell ahead of any clamp, every symbol clamp within its edge | `tests/clamps/run.sh`, T28 |
+| Flat timing across the hierarchy | slack not negative | passes: setup +0.086 ns (`func`, `txoff`), +0.455 ns (`shift`), hold +0.010 ns, as by the views; T27 missed `tx_sym[450]` by 23 ps and T26 by 7 ps besides sign-off's items | `tests/flat/run.sh`, T28, T27, T26 |
+| Top utilization and channels | | passes (7.3% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl`, T28 |
 
 The runs are listed in runs/runs.rst, with records of the partition's
 sign-off (runs/txbf_partition_signoff.rst), the top's clock tree, routing,
@@ -117,67 +137,59 @@ Closed:
 - The partition, RTL to GDS by the committed flow with its ECO and views,
   signed off: `SIGNOFF PASS txbf_partition: 29 passed` (R19), and
   `signoff run --release` passes too (30 checks).
-- The top, RTL to GDS by the committed flow with its ECO (T26): placement,
-  clock tree, routing without a marker, every timing check but the five
-  AHB-Lite items below, slew, capacitance, clock-pin slew, port skew, DRC,
-  LVS, mutants, power, VDD's static drop, and the project's own scan,
-  isolation, clamp, channel, TopMetal2 and clock-tree checks. What changed for it, each with the
-  run that showed the cause (runs/runs.rst, T18 to T26; *Floorplan and
-  power*):
+- The top, RTL to GDS by the committed flow with its ECO, signed off:
+  `SIGNOFF PASS txbf_top: 30 passed` (T28), and `signoff run --release`
+  passes too (31 checks). T27, the same stages with the ECO before its last
+  change, had also ended `SIGNOFF PASS txbf_top: 30 passed`, and its release
+  run had passed. What changed for the top, each with the run that showed
+  the cause (runs/runs.rst, T18 to T28; *Floorplan and power*):
   - both profile SRAMs face the corner, SRAM 0's interface and lane 0's
     logic have fences that hold their own gates (T18 to T22);
   - each strip stage is clocked from its partition's trunk, matched to the
     partition's registers after each legalisation, and each stage's symbol
     isolation register has a branch of its own from the register tree's
     root at the registers' mean; the top's register tree is delayed to the
-    partitions' mean (T20, T21, T23: 0.895 ns of port skew; T24 to T26:
-    0.29 ns);
+    partitions' mean (T23: 0.895 ns of port skew; T24 to T28: 0.29 ns);
   - the left arm's VSS partition straps run on onto the inner strip's VSS
-    line, and the VSS tap stubs reach 40 um past their taps (VSS 23.6 mV on
-    T23, 15.5 on T24 and T25, 14.5 on T26);
+    line, the VSS tap stubs reach 40 um past their taps and start at the
+    die edge, which doubles each tap's TopVia2 cuts (VSS 23.6 mV on T23,
+    14.5 on T26, 11.5 on T28);
+  - a second VDD_TX strap in each gap over the bottom arm (VDD_TX 21.1 mV
+    there on T26, 12.6 on T28, as the check reads that arm);
   - no hold repair on ideal clocks, where the partition views read the
-    partition outputs 0.68 ns early (T24: 1,494 hold buffers at placement,
-    most in the inner strips; T26: 556 after the tree);
-  - the ECO's antenna rounds run until clean, then put a buffer ahead of
-    any gate still over (T23: 4 nets; T26: 1);
-  - the ECO sizes up the `tx_rst_n` tree, whose test-mode path missed its
-    7.0-ns bound by 0.072 ns on T24.
+    partition outputs 0.68 ns early (T24: 1,494 hold buffers at placement;
+    T26 to T28: 556 after the tree);
+  - the ECO buffers the long wires of gates that have no larger size on
+    paths under 0.30 ns, repairs hold from the ports with a 0.10-ns margin,
+    sizes up the `tx_rst_n` tree and the symbol isolation enables, and
+    runs its antenna rounds until clean with up to three rounds of buffers
+    ahead of gates still over.
+- The project's own checks on T28: scan shift of all 20 chains, isolation
+  (6 intervals, 568 cycles), the clamp table, channels, TopMetal2 spacing,
+  the clock trees of both levels at three corners, and flat timing across
+  the hierarchy in every mode.
 - Power and IR are judged over the workload's replay window, the peak
-  workload of the specification (81.02 mW a partition, R19).
+  workload of the specification (81.02 mW a partition, R19); every rail
+  meets the 24-mV limit at 1.25 times that power (*Floorplan and power*).
 - `make handoff` writes every hand-off view of a level from its final
-  database; run on R19 and on T23 (not yet on T26).
+  database; run on R19 and on T28.
 
-Open (signoff/pending):
+Open:
 
-- Setup from `hsel` into `u_ahb_slave.hrdata[12]` and `[19]`: -0.082 ns in
-  `func` and `txoff` (T26), through x1 gates after the 5.0-ns input budget.
-  The ECO sizes only; a second ECO pass with buffering on the ports' paths
-  (trial T26b, `make eco2`) made setup worse (-0.160 ns on the flow's
-  extraction) and is not used. T23 met this path by 6 ps and T25 missed it
-  by 15 ps.
-- Hold from `haddr[3]` into `u_ahb_slave.held_arm`: -0.5 ps at the fast
-  corner in all three modes. Sign-off counts a port's budget from the
-  register nearest the mean arrival at each corner alone, and the ECO,
-  with both corners loaded, from one register for both.
-- Antenna: `net20761` into `g_stage[1].u_stage.mem_req`'s D pin, 519 against
-  200 on Metal4, which the routes of the ECO's two antenna buffers brought
-  over; the ECO checks once after the buffers and does not repeat them.
-- Static IR drop over the replay window: VSS reads 1.21% (14.5 mV) at a
-  repeater of P0's symbol branch in the left inner strip, 0.1 mV over the
-  top's 1.2% share; the strip now sits at the level of the partition
-  straps' inner ends, and more or wider VSS straps over the left arm would
-  lower it. VDD_TX in the bottom arm reads 1.76% and stays pending with a
-  `tool:` reason: the check's current file joins each strap to the spine
-  only through a single 2,070-um resistor from its far end
-  (runs/txbf_top_ir.rst; run again on signoff 1.6d with the same figure);
-  the left arm, the same layout turned about the diagonal, reads 0.38%.
-- The partition's `tx_clk` pin has no row beside it (design review row
-  35), and the top's global route leaves about 300 overflows at the bottom
-  arm's symbol pins, which the detailed router clears; the pin access of the
-  rotated partitions was not changed.
-- Release 1.0 is not made: `signoff run --release` passes at the partition
-  (R19) and was not run at the top on T26, whose plain run already fails or
-  lists open items. `make handoff` was not run on T26.
+- The IR check models the bottom arm's VDD_TX straps as joined to their
+  spine only through their far end (runs/txbf_top_ir.rst). Its 1.05% there
+  passes, and is pessimistic against the left arm's 0.38% on half as many
+  straps; the second straps were drawn so that the figure as read meets the
+  limit. The cause in the check is not changed.
+- The top's global route leaves about 300 overflows at the bottom arm's
+  symbol pins, which the detailed router clears; the pin access of the
+  rotated partitions was not changed. The partition's `tx_clk` pin has no
+  row beside it (design review row 35).
+- The hand-off SPEF of each corner is extracted with the platform's RCX
+  rules, which hold one corner, so the three files carry the same values
+  (*Integration notes*); sign-off extracts its own at each corner.
+- The margins are thin: setup +0.086 ns and hold +0.0095 ns at the top
+  (T28), which the flow reads within about 0.1 ns of sign-off.
 
 ## Running
 
