@@ -53,7 +53,7 @@ freeze*); no RTL change was made since.
 
 ## Release 1.0
 
-Release 1.0 is the block at the commit that carries this section, with the
+Release 1.0 is the block at the tag `v1.0`, with the
 top's run T28 and the partition's run R19, both built by the committed flow
 and signed off with `signoff run --release` (31 checks at the top, 30 at the
 partition), the pending list empty. Chip integration rebuilds its views
@@ -190,6 +190,11 @@ Open:
   (*Integration notes*); sign-off extracts its own at each corner.
 - The margins are thin: setup +0.086 ns and hold +0.0095 ns at the top
   (T28), which the flow reads within about 0.1 ns of sign-off.
+- `make signoff` has not been run in one go from a clean checkout on the
+  final commit: the partition's stages are those of R19, and T28 was built
+  in two invocations of the committed flow (synthesis to the ECO at commit
+  `631f578`, then the ECO stage alone at `a58e895`), each signed off as
+  recorded.
 
 ## Running
 
