@@ -23,6 +23,10 @@ step() {
   tail -n 3 "$log"
 }
 
+# Reference model and four-state reset check of the RTL
+step model python3 model/txbf_model.py --check
+step xcheck env XCHECK_BUILD=build/xcheck/signoff bash tests/xcheck/run.sh
+
 # Partition: layout, views, sign-off
 step partition_flow make BLOCK=txbf_partition views
 step partition_signoff signoff run signoff/txbf_partition.toml --record --out build/signoff/txbf_partition
