@@ -114,6 +114,7 @@ T27     top            global route -1.974    -15.15     -0.433    301        no
 T27     top            route        not read  not read   not read  301        0         4 antenna nets
 T27     top            ECO          +0.224    0          +0.021    301        0         sign-off run (60)
 T28     top            ECO          +0.22     0          +0.02     301        0         sign-off run (61)
+PA1     top            global route -0.583    -9.93      -0.439    59         not run   trial, pin layers (62)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -584,3 +585,26 @@ passed in every mode (setup +0.086 ns, hold +0.010 ns). The own checks
 passed on it: scan (20 chains), isolation, clamps, channels, TopMetal2
 spacing and the clock trees.
 
+(62) Trial PA1, on the cause of the top's global-route overflow (301 on
+T27). Of T27's 301, 254 lay in gcells of the row y = 2,080.8 to 2,088.0 um
+with no vertical capacity at all, each carrying one symbol net: the bottom
+arm's partitions stand R90 with their top edge at y = 2,088.32 um, so the
+0.8-um symbol pins lie inside that row, wholly under the partition's
+obstruction. The global router takes as an edge pin's access layer the
+highest of the pin's layers that runs across the edge, and adds one track
+on that layer out of the pin's gcell; a north pin with only a Metal3 shape
+gets its track in the horizontal direction, so its way out stays blocked.
+The left arm stands R0, its symbol edge faces east, and Metal3 runs across
+it: no overflow there. The trial put a Metal4 box over each symbol pin's
+Metal3 box in the partition master of T27's clock-tree database
+(flow/trials/pin_layers.tcl) and ran the stage's own global route
+(flow/txbf_top/grt.tcl, 6 threads) on it: 59 overflows against 301, slow
+setup -0.583 ns against -1.974 ns, hold -0.439 ns against -0.433 ns. Of
+the 59, 44 are still in the pin row (two neighbouring pins, 7.3 um apart
+on 7.2-um gcells, meeting on one added track, or a net passing through a
+neighbour's gcell) and 15 are horizontal, by one to three tracks, in the
+inner strip's clamp rows above it (y = 2,088 to 2,117 um). Only the abstract was
+changed; the partition's own layout was not drawn again, so the pin's
+Metal4 shape and its via to the Metal3 pin are not in the GDS. Not taken
+into the flow in this release: the change goes into the partition's pins
+(flow/txbf_partition/pins.tcl), so it rebuilds both levels.
