@@ -173,12 +173,11 @@ HANDOFF         = $(BUILD)/handoff
 HANDOFF_DB      = $(RESULTS)/6_final.odb
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   = func shift $(if $(filter txbf_top,$(BLOCK)),txoff)
-HANDOFF_RCX    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF_ENV     = BLOCK=$(BLOCK) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) \
-  PARTITION_VIEWS=$(PARTITION_VIEWS) RCX_RULES=$(HANDOFF_RCX)
+  PARTITION_VIEWS=$(PARTITION_VIEWS)
 HANDOFF_TOOL    = openroad -threads 4 -no_init -no_splash -exit
 .PHONY: handoff handoff-steps handoff-all
-handoff: $(if $(filter txbf_partition,$(BLOCK)),views,eco)
+handoff: $(if $(filter txbf_partition,$(BLOCK)),views,view-parasitics)
 	$(MAKE) --no-print-directory handoff-steps
 
 handoff-steps:
@@ -188,13 +187,15 @@ handoff-steps:
 # Copy the GDS of the final stage (make final, rewritten by make eco)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(BLOCK).gds
 
-# Extract the SPEF with the platform's RCX rules, one corner a session
-# (flow/handoff/extract.tcl)
+# Copy sign-off's extraction of each corner, made on the final database by
+# make view-parasitics (signoff run --only parasitics): maximum RC at the
+# slow corner, minimum at the fast one. The platform's RCX rules hold one
+# process corner and gave three equal files.
 	@for corner in $(HANDOFF_CORNERS); do \
-	  log=$(HANDOFF)/logs/extract_$$corner.log; \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(HANDOFF_TOOL) flow/handoff/extract.tcl > $$log 2>&1 \
-	    || { cat $$log; exit 1; }; \
-	  grep "^extract: wrote" $$log; \
+	  spef=$(BUILD)/view_parasitics/parasitics/$$corner.spef; \
+	  test -s $$spef || { echo "handoff: $$spef is missing"; exit 1; }; \
+	  cp $$spef $(HANDOFF)/$(BLOCK)_$$corner.spef; \
+	  echo "handoff: copied $$spef"; \
 	done
 
 # Write the SDC of each sign-off mode with every name resolved, read on the

@@ -338,11 +338,13 @@ SDC             ``func`` and ``shift``                          ``func``, ``shif
 UPF             the partition's                                 both levels'
 =============== =============================================== ============================================
 
-Each SPEF is extracted in a session of its own with the platform's RCX
-rules. Those rules hold one process corner, so the three files carry the
-same resistance and capacitance, and the corner goes with the Liberty that
-you read them with. Sign-off extracts its own parasitics at maximum RC for
-the slow corner and minimum RC for the fast one. Each SDC is the mode's
+Each SPEF is sign-off's own extraction of the final database (``make
+view-parasitics``, which runs ``signoff run --only parasitics``), copied
+unchanged: the kit's RCX rules with sign-off's via resistances, and the
+capacitance scaled by the file's ``C_UNIT`` (1.12 pF at the slow corner, 1
+at typical and 0.88 at the fast one), so that each file gives maximum,
+nominal or minimum capacitance for the Liberty of its corner. The
+resistance is the same in the three files. Each SDC is the mode's
 committed constraints read on the final database with every corner's SPEF,
 and written with every name resolved. Its port budgets refer to the clock
 pin of the register nearest the mean clock arrival at every corner.

@@ -185,9 +185,6 @@ Open:
   symbol pins, which the detailed router clears; the pin access of the
   rotated partitions was not changed. The partition's `tx_clk` pin has no
   row beside it (design review row 35).
-- The hand-off SPEF of each corner is extracted with the platform's RCX
-  rules, which hold one corner, so the three files carry the same values
-  (*Integration notes*); sign-off extracts its own at each corner.
 - The margins are thin: setup +0.086 ns and hold +0.0095 ns at the top
   (T28), which the flow reads within about 0.1 ns of sign-off.
 - `make signoff` has not been run in one go from a clean checkout on the
