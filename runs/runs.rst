@@ -608,3 +608,16 @@ changed; the partition's own layout was not drawn again, so the pin's
 Metal4 shape and its via to the Metal3 pin are not in the GDS. Not taken
 into the flow in this release: the change goes into the partition's pins
 (flow/txbf_partition/pins.tcl), so it rebuilds both levels.
+
+(63) The strict antenna check (tests/antenna/run.sh) on T28's merged GDS
+(the top with its four partitions, 145 million shapes; 48 minutes at 4
+threads). It edits the kit's antenna deck at run time so that a level's
+ratio counts as zero only where the net holds a diode at that level;
+sign-off's antenna check reads the partitions through their abstracts.
+Twelve gate shapes of four top-level cells read over the rule's 200, the
+worst 200.39 (``_09181_``, an or4_1; ``u_event_table.entry_length[39]``;
+the repeater ``wire20319`` in the bottom strip; the hold buffer
+``hold23088``), none over the check's limit of 220, and no item of any
+other rule: PASS. The judge (tests/antenna/judge.py) was seen to fail on a
+copy of the report with one ratio raised to 250.5, on one with an item
+renamed to the contact rule, on a truncated report and on a missing one.

@@ -45,6 +45,11 @@ step tm2_partition env CHECK_GDS=build/txbf_partition/results/6_final.gds \
 step tm2_top env CHECK_GDS=build/txbf_top/results/6_final.gds \
   klayout -b -r tests/layout/tm2_spacing.py
 
+# Antenna ratios of the merged top GDS, partitions included, by the strict
+# reading of the kit's deck (about 50 minutes at 4 threads)
+step antenna_top env ANTENNA_GDS=build/txbf_top/results/6_final.gds ANTENNA_CELL=txbf_top \
+  ANTENNA_BUILD=build/antenna/top bash tests/antenna/run.sh
+
 # Scan shift through every chain
 step scan_partition env SCAN_LEVEL=partition \
   SCAN_NETLIST=build/txbf_partition/results/6_final.v bash tests/scan/run.sh
