@@ -18,9 +18,11 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-gds=${ANTENNA_GDS:?set ANTENNA_GDS to a GDS file}
+gds=$(realpath -e "${ANTENNA_GDS:?set ANTENNA_GDS to a GDS file}") \
+  || { echo "antenna: $ANTENNA_GDS is missing" >&2; exit 1; }
 cell=${ANTENNA_CELL:?set ANTENNA_CELL to the top cell}
-build=${ANTENNA_BUILD:-$root/build/antenna}
+# The deck opens its report relative to the GDS's folder: keep paths absolute
+build=$(realpath -m "${ANTENNA_BUILD:-$root/build/antenna}")
 threads=${ANTENNA_THREADS:-4}
 limit=${ANTENNA_RATIO_LIMIT:-220}
 decks=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -50,4 +52,8 @@ echo "antenna: $gds, cell $cell, $threads threads"
 klayout -b -r "$deck" -rd input="$gds" -rd topcell="$cell" -rd report="$report" \
   -rd threads="$threads" > "$build/klayout.log" 2>&1 \
   || { tail -20 "$build/klayout.log"; echo "antenna: the deck failed" >&2; exit 1; }
+# klayout can end with status 0 after an error in the deck
+if grep -q "^ERROR" "$build/klayout.log"; then
+  grep "^ERROR" "$build/klayout.log"; echo "antenna: the deck reported an error" >&2; exit 1
+fi
 python3 "$root/tests/antenna/judge.py" "$report" "$limit"
