@@ -609,10 +609,13 @@ Metal4 shape and its via to the Metal3 pin are not in the GDS. Not taken
 into the flow in this release: the change goes into the partition's pins
 (flow/txbf_partition/pins.tcl), so it rebuilds both levels.
 
-(63) The strict antenna reading on T28's merged GDS (the top with its four
-partitions, 145 million shapes; 48 minutes at 4 threads), run by hand with
-the deck edit and klayout command that tests/antenna/run.sh now holds, and
-judged by tests/antenna/judge.py. The edit the kit's antenna deck at run time so that a level's
+(63) The strict antenna check (tests/antenna/run.sh) on T28's merged GDS
+(the top with its four partitions, 145 million shapes; 49 minutes at 4
+threads). Its first run wrote no report, since the deck opens the report
+path relative to the GDS's folder, and the check failed on the missing
+report; the script now passes absolute paths, and the second run is the
+one below. A run by hand of the same deck before it gave the same items.
+The edit the kit's antenna deck at run time so that a level's
 ratio counts as zero only where the net holds a diode at that level;
 sign-off's antenna check reads the partitions through their abstracts.
 Twelve gate shapes of four top-level cells read over the rule's 200, the
