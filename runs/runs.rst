@@ -115,6 +115,11 @@ T27     top            route        not read  not read   not read  301        0 
 T27     top            ECO          +0.224    0          +0.021    301        0         sign-off run (60)
 T28     top            ECO          +0.22     0          +0.02     301        0         sign-off run (61)
 PA1     top            global route -0.583    -9.93      -0.439    59         not run   trial, pin layers (62)
+R20     partition      ECO          +0.24     0          +0.08     0          0         R19 rebuilt (64)
+T29     top            clock tree   -0.014    -0.01      -0.007    not run    not run   clean run (64)
+T29     top            global route -1.974    -15.15     -0.433    301        not run
+T29     top            route        not read  not read   not read  301        0         report rewritten by ECO
+T29     top            ECO          +0.266    0          +0.021    301        0         sign-off: setup -0.056 (64)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -625,3 +630,49 @@ the repeater ``wire20319`` in the bottom strip; the hold buffer
 other rule: PASS. The judge (tests/antenna/judge.py) was seen to fail on a
 copy of the report with one ratio raised to 250.5, on one with an item
 renamed to the contact rule, on a truncated report and on a missing one.
+
+(64) Run C1: ``make signoff`` in one invocation on a clean clone of commit
+``bb2097b``, with an empty build folder, 282 minutes (the partition's
+flow, views and sign-off 110 minutes, the top's flow and ECO 105, the top's
+sign-off 38). It ended 15 of 17 steps passed. The partition (R20) came out
+as R19 bit for bit: the same 6_final.odb, the same LEF and Liberty views
+(its GDS differs only in the date stamps); its sign-off ended ``SIGNOFF
+PASS txbf_partition: 28 passed``, with the lock comparison not applicable
+because the clone had no lock folder beside it (run alone afterwards: it
+passes), and the same 20 figures as R19 in runs/signoff.csv. The top (T29)
+gave T27's synthesis and placement bit for bit and the same clock-tree and
+global-route logs to the last digit, but its clock-tree database differed
+in the order of instances, and the detailed route took another course from
+track assignment on (15,312 vertical wires against 15,314). The cause is
+in flow/txbf_top/stage_clocks.tcl: ``lsort -unique`` on odb handles sorts
+them by their address text, so the strip stages' old leaf buffers were
+removed in an order that varies from run to run. The ECO (43 minutes) put
+in 5 antenna buffers over three rounds, with no net over the ratio after
+them; the flow's report after it read +0.266 ns and +0.021 ns. The top's
+sign-off run, recorded in runs/signoff.csv, ended ``SIGNOFF FAIL txbf_top
+(not signed off): 29 passed; failed: slack``: setup -0.056 ns at the slow
+corner in ``func`` and ``txoff``, ``u_mbist.state[1]`` into
+``u_lane1.d_sum[9]``, 2 of 4,917 endpoints, 0.103 ns in all (T28 read the
+same path into ``d_sum[7]`` at +0.086 ns). Every other check passed: hold
++0.0102 ns, VSS 0.958%, VDD 1.149%, VDD_TX 1.051%, port skew 0.284 ns,
+clock-pin slew 86.9 ps, no antenna net, DRC and LVS clean, mutants 29 of 30
+and 19 of 20. The ECO's own session had put a buf_4 on the 67 fF out of
+``u_mbist.state[1]`` and read the path at +0.297 ns: the nets that it
+changes are timed by placement estimates, and the path's chain of buf_1
+fanout buffers (0.23 to 0.44 ns each on 12 to 84 fF) was left at size 1.
+Flat timing failed on the same two endpoints (-0.056 ns); the other own
+checks passed: the floorplan gate, channels, TopMetal2 spacing at both
+levels, scan shift of 4 and 20 chains, isolation, clamps, the clock trees
+and the IR figures. The strict antenna check (tests/antenna/run.sh, not
+part of ``make signoff`` at that commit) on T29's GDS passed: 10 gate
+shapes over 200, worst 200.39.
+
+(65) Trial T29e: a second ECO pass on T29's ECO result, timed by sign-off's
+own extraction of it (the first pass's settings, ``ECO_INPUT=6_1_fill.odb``,
+in a copy of the build folder). Its repair read the worst path at -0.050
+ns into ``u_lane1.d_sum[9]``, within 6 ps of sign-off, and sizing 10 cells
+up took it to +0.154 ns in its session; it then put 14 buffers on long
+wires of x1 gates. The first start of the trial broke in its antenna rounds
+(``missing close-bracket`` at a line of flow/txbf_top/eco.tcl) because
+that script was edited while the run was reading it; it decided nothing
+after the sizing, and was started again on a fresh copy.
