@@ -371,13 +371,15 @@ faster on others (runs/flat_vs_view.rst), so time across the boundary flat
 Sign-off
 --------
 
-Both levels are signed off: the partition by its run R19 (``SIGNOFF PASS
-txbf_partition: 29 passed``) and the top by its run T28 (``SIGNOFF PASS
-txbf_top: 30 passed``), each built by the committed flow, and ``signoff
-run --release`` passes at both. The pending list is empty. The top's
-narrowest margins on T28 are setup from ``u_mbist.state[1]`` into lane 1
-at the slow corner (0.086 ns) and hold inside the AHB-Lite slave at the
-fast corner (0.0095 ns); the
+The partition is signed off by its run R19 (``SIGNOFF PASS
+txbf_partition: 29 passed``), and a clean rebuild gives the same database.
+The top was signed off once, by its run T28 (``SIGNOFF PASS txbf_top: 30
+passed``, and ``signoff run --release`` passes), but a clean rebuild by the
+committed flow (T29) misses setup by 0.056 ns at the slow corner, from
+``u_mbist.state[1]`` into ``u_lane1.d_sum[9]``: take the views from T28's
+database, and time that path again on any other build. The top's narrowest
+margins on T28 are setup on that path (0.086 ns) and hold inside the
+AHB-Lite slave at the fast corner (0.0095 ns); the
 static drops at the peak workload are VDD 1.15%, VSS 0.96% and VDD_TX 1.05%
 against the top's 1.2% share (*Floorplan and power*). The IR check reads the
 bottom arm's VDD_TX straps as joined to their spine only at their far end,

@@ -676,3 +676,12 @@ wires of x1 gates. The first start of the trial broke in its antenna rounds
 (``missing close-bracket`` at a line of flow/txbf_top/eco.tcl) because
 that script was edited while the run was reading it; it decided nothing
 after the sizing, and was started again on a fresh copy.
+
+(66) The top's clock-tree stage with the leaf buffers taken in the order of
+their names (flow/txbf_top/stage_clocks.tcl; the ECO's removal of wires in
+flow/txbf_top/eco.tcl likewise), run twice from T29's placement in two
+scratch folders, one after the other at 8 threads: both gave the same
+4_cts.odb bit for bit, and the same log as T27's and T29's tree in every
+figure. Before the change, T27's and T29's tree databases differed in the
+order of instances (record 64). Not run further: the routing and ECO
+stages were not run on it.

@@ -530,7 +530,10 @@ proc route_until_clean {route_args} {
       set net [[ord::get_db_block] findNet $name]
       if {$net ne "NULL"} { lappend nets $net }
     }
-    foreach net [lsort -unique $nets] {
+    set named {}
+    foreach net $nets { dict set named [$net getName] $net }
+    foreach name [lsort [dict keys $named]] {
+      set net [dict get $named $name]
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental

@@ -14,6 +14,17 @@
 
 proc plain_name {inst} { return [string map {\\ {}} [$inst getName]] }
 
+# Distinct instances in the order of their names. A plain lsort of odb
+# handles sorts by their address text, which varies from run to run: the
+# old leaf buffers were then removed in another order, and instances made
+# after them took other places in the block's lists (T29's tree matched
+# T27's in every figure, but its detailed route took another course).
+proc by_name {insts} {
+  set named {}
+  foreach inst $insts { dict set named [$inst getName] $inst }
+  return [lmap name [lsort [dict keys $named]] { dict get $named $name }]
+}
+
 proc stage_registers {part} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -93,7 +104,7 @@ proc build_stage_clocks {master} {
       if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} { lappend old [[$net getFirstOutput] getInst] }
       $clock disconnect
     }
-    set pruned [prune_clock_buffers [lsort -unique $old]]
+    set pruned [prune_clock_buffers [by_name $old]]
 
     # Order the registers along the strip and cut them into leaves of eight
     set xs {}

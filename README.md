@@ -12,19 +12,26 @@ switched rail VDD_TX, each with four sequence SRAMs.
 
 ![Routed top T28, drawn from its GDS with the partitions' and SRAMs' own GDS](runs/txbf_top_route.png)
 
-Both levels are signed off. The partition: run R19, built by the committed
-flow, ends `SIGNOFF PASS txbf_partition: 29 passed`, and `signoff run
---release` passes (30 checks). The top: run T28, built by the committed flow
-on R19 (stages of commit `631f578` from synthesis, as run T27; ECO of commit
-`a58e895`), ends `SIGNOFF PASS txbf_top: 30 passed` in its full sign-off
-run, recorded in runs/signoff.csv, and `signoff run --release` passes as
-well (31 checks). The signoff/pending list is empty. The project's own
-checks pass on T28 too: scan shift of all 20 chains, isolation, the clamp
-table, channels, TopMetal2 spacing, the clock trees of both levels, and
-flat timing across the hierarchy.
+The partition is signed off and rebuilds exactly: run R19 ends `SIGNOFF
+PASS txbf_partition: 29 passed` and `signoff run --release` passes (30
+checks), and a clean rebuild in one run (R20) gave the same database bit
+for bit and passed again. The top is **not** reproducibly signed off. Run
+T28 (stages of commit `631f578`, ECO of commit `a58e895`, on R19) ended
+`SIGNOFF PASS txbf_top: 30 passed`, and its release run passed (31
+checks); but one `make signoff` from a clean checkout of commit `bb2097b`
+(run C1, 282 minutes) rebuilt the top as T29, whose sign-off run, recorded
+in runs/signoff.csv, ends `SIGNOFF FAIL txbf_top: 29 passed; failed:
+slack`: setup misses by 0.056 ns on two endpoints at the slow corner
+(`u_mbist.state[1]` into `u_lane1.d_sum[9]`), and flat timing misses the
+same. Every other check of that run passed. Two causes are known
+(runs/runs.rst, record 64): the top's clock-tree stage removed buffers in
+an order that varied from run to run, so T29's detailed route differs from
+T28's; and the ECO times the nets that it reroutes by placement estimates,
+so it read that path at +0.297 ns. The first is fixed in the committed
+flow; the second is open (*What is closed and what is open*).
 
-This pass closed the top's last items, each at its cause (runs/runs.rst,
-trials IR2, IR3 and T26c, runs T27 and T28):
+The pass before closed the top's last items on T28, each at its cause
+(runs/runs.rst, trials IR2, IR3 and T26c, runs T27 and T28):
 
 - Setup from `hsel` into the AHB-Lite read data (-0.082 ns on T26): the
   read multiplexer's x1 gates (a221oi, nand4, o21ai come in no larger size)
@@ -56,7 +63,10 @@ freeze*); no RTL change was made since.
 Release 1.0 is the block at the tag `v1.0`, with the
 top's run T28 and the partition's run R19, both built by the committed flow
 and signed off with `signoff run --release` (31 checks at the top, 30 at the
-partition), the pending list empty. Chip integration rebuilds its views
+partition), the pending list empty. The clean rebuild since (run C1) showed
+that the top's flow does not give T28 again: its T29 misses setup by 0.056
+ns. The release's views come from T28's database as built; a rebuild from
+the tag does not reproduce it. Chip integration rebuilds its views
 with `make handoff-all` from those databases (GDS, LEF, Liberty at three
 corners for the partition, netlists with and without supply ports, SPEF by
 corner, SDC by mode, UPF); none is stored here. *Integration notes* tell how
@@ -67,11 +77,14 @@ holds the IR record of the peak workload.
 
 Figures from sign-off name its run; the others are the flow's own reports or
 the project's own checks. R19 is the partition as the committed flow builds
-it (ECO of commit `c0f40a4`). T28 is the top as the committed flow builds it
-(stages of commit `631f578`, ECO of commit `a58e895`, on R19); its sign-off
-run, its release run and the own checks were made on that database. Figures that rest on the
-kit's SRAM views, or on a partition's power as a given figure, are
-estimates, as sign-off notes.
+it (ECO of commit `c0f40a4`); R20, its clean rebuild in run C1, is the same
+database. T29 is the top as one `make signoff` from a clean checkout of
+commit `bb2097b` built it (run C1), and its figures stand first where they
+differ from T28's, the top's last signed-off database (stages of commit
+`631f578`, ECO of commit `a58e895`, on R19), whose sign-off run, release run
+and own checks are in runs/runs.rst (record 61) and in runs/signoff.csv at
+commit `a219063`. Figures that rest on the kit's SRAM views, or on a
+partition's power as a given figure, are estimates, as sign-off notes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -95,28 +108,28 @@ estimates, as sign-off notes.
 | Partition clock tree, slow corner | | `tx_clk` registers 1.93 ns mean after the pin, 1.74 to 2.42 ns | `tests/clock/run.sh`, R19 |
 | Partition scan chains | 4 on `tx_clk` | 1,235, 1,235, 1,235, 1,233 flops, all shift | `tests/scan/run.sh`, R19 |
 | Partition view against flat timing | never optimistic | within 5 ps in `func` and `txoff` (T23); 7 ps optimistic at one hold check (T22); 2 to 70 ps pessimistic in `func` (T15m) | `tests/flat/run.sh`, T23, T22, T15m, runs/flat_vs_view.rst |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks; `--release` passes, 31 checks | `signoff run`, T28 (T27: the same, 30 checks, before the last ECO change) |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants, T28 |
-| Top line and branch coverage | 90% | 98.9% of lines, 99.0% of branches | signoff coverage, T28 |
-| Top global route | no overflow | 301 left at the bottom arm's symbol pins, cleared by the detailed router | T27 (T28 is T27's route with another ECO) |
-| Top detailed route | no marker | 0 after the route stage and after the ECO | signoff routing, T28 |
-| Top setup, slow corner | slack not negative | +0.086 ns (`func`, `txoff`: `u_mbist.state[1]` into lane 1), +0.455 ns (`shift`); T26: -0.082 ns from `hsel` | signoff slack, T28 |
-| Top hold, fast corner | slack not negative | +0.0095 ns in every mode (inside the AHB-Lite slave); T26: -0.0005 ns from `haddr[3]` | signoff slack, T28 |
-| Top slew and capacitance | Liberty's | met at every corner and mode | signoff electrical, T28 |
-| Top clock-pin slew | 150 ps at typical | 86.7 ps | signoff clocks, T28 |
-| Top port skew | registers on port paths within 0.5 ns of the mean | 0.287 ns at worst (P3's stage `control_q` at the slow corner); 0.895 ns on T23 | signoff clocks, T28 |
-| Top power, replay window | | 367.91 mW at typical, each partition at the 81.02 mW of its own run (estimate) | signoff power, T28 |
-| Top static IR drop, replay window | 1.2% in the top | VDD 1.149% (13.8 mV); VSS 0.956% (11.5 mV; 1.21% on T26); VDD_TX 1.051% (12.6 mV) in the bottom arm as the check reads it (1.76% on T26), 0.38% (4.5 mV) in the left arm | signoff ir, T28 |
-| Top antennas | none over the ratio | none (1 on T26, 4 on T23) | signoff antenna, T28 |
-| Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels, T28 |
-| Top DRC, the kit's main rules | clean | clean | signoff drc, T28 |
-| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels (5.22 um at the top) | `tests/layout/tm2_spacing.py`, T28 and R19 |
-| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh`, T28 |
-| Top clock tree, slow corner | | `tx_clk` registers 4.54 to 6.17 ns, mean 5.11 ns; partition pins 2.79 to 3.53 ns | `tests/clock/run.sh`, T28 |
-| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off (seen to fail with one clamp tied off, T23) | `tests/isolation/run.sh`, T28 |
-| Clamp table against the layout | every clamp in its strip beside its partition | passes: no cell ahead of any clamp, every symbol clamp within its edge | `tests/clamps/run.sh`, T28 |
-| Flat timing across the hierarchy | slack not negative | passes: setup +0.086 ns (`func`, `txoff`), +0.455 ns (`shift`), hold +0.010 ns, as by the views; T27 missed `tx_sym[450]` by 23 ps and T26 by 7 ps besides sign-off's items | `tests/flat/run.sh`, T28, T27, T26 |
-| Top utilization and channels | | passes (7.3% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl`, T28 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on T29, 29 passed, failed: slack; T28: SIGNOFF PASS, 30 checks, and `--release` passes, 31 checks | `signoff run`, T29 (run C1), T28 |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants, T29 and T28 |
+| Top line and branch coverage | 90% | 98.9% of lines, 99.0% of branches | signoff coverage, T29 and T28 |
+| Top global route | no overflow | 301 left at the bottom arm's symbol pins, cleared by the detailed router; 59 in trial PA1, with a Metal4 shape on each symbol pin | T27 and T29 (the same global route), PA1 |
+| Top detailed route | no marker | 0 after the route stage and after the ECO | signoff routing, T29 and T28 |
+| Top setup, slow corner | slack not negative | **-0.056 ns** on T29 (`func`, `txoff`: `u_mbist.state[1]` into `u_lane1.d_sum[9]`, 2 endpoints), +0.439 ns (`shift`); T28: +0.086 ns on the same path; T26: -0.082 ns from `hsel` | signoff slack, T29, T28 |
+| Top hold, fast corner | slack not negative | +0.0102 ns in every mode on T29, +0.0095 ns on T28 (inside the AHB-Lite slave); T26: -0.0005 ns from `haddr[3]` | signoff slack, T29, T28 |
+| Top slew and capacitance | Liberty's | met at every corner and mode | signoff electrical, T29 and T28 |
+| Top clock-pin slew | 150 ps at typical | 86.9 ps (T28: 86.7 ps) | signoff clocks, T29, T28 |
+| Top port skew | registers on port paths within 0.5 ns of the mean | 0.284 ns at worst on T29 (P3's stage `control_q` at the slow corner), 0.287 ns on T28; 0.895 ns on T23 | signoff clocks, T29, T28 |
+| Top power, replay window | | 367.92 mW at typical on T29 (367.91 on T28), each partition at the 81.02 mW of its own run (estimate) | signoff power, T29, T28 |
+| Top static IR drop, replay window | 1.2% in the top | VDD 1.149% (13.8 mV); VSS 0.958% (11.5 mV) on T29, 0.956% on T28 (1.21% on T26); VDD_TX 1.051% (12.6 mV) in the bottom arm as the check reads it (1.76% on T26), 0.38% (4.5 mV) in the left arm | signoff ir, T29, T28 |
+| Top antennas | none over the ratio | none (1 on T26, 4 on T23) | signoff antenna, T29 and T28 |
+| Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels, T29 and T28 |
+| Top DRC, the kit's main rules | clean | clean | signoff drc, T29 and T28 |
+| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels (5.22 um at the top) | `tests/layout/tm2_spacing.py`, T29 and T28 and R19 |
+| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh`, T29 and T28 |
+| Top clock tree, slow corner | | `tx_clk` registers 4.54 to 6.18 ns, mean 5.11 ns, on T29 and T28; partition pins 2.74 to 3.54 ns on T29 (2.79 to 3.53 on T28) | `tests/clock/run.sh`, T29, T28 |
+| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off (seen to fail with one clamp tied off, T23) | `tests/isolation/run.sh`, T29 and T28 |
+| Clamp table against the layout | every clamp in its strip beside its partition | passes: no cell ahead of any clamp, every symbol clamp within its edge | `tests/clamps/run.sh`, T29 and T28 |
+| Flat timing across the hierarchy | slack not negative | **fails** on T29: setup -0.056 ns on the two endpoints that sign-off names; passes on T28: setup +0.086 ns (`func`, `txoff`), +0.455 ns (`shift`), hold +0.010 ns, as by the views; T27 missed `tx_sym[450]` by 23 ps and T26 by 7 ps besides sign-off's items | `tests/flat/run.sh`, T29, T28, T27, T26 |
+| Top utilization and channels | | passes (7.3% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl`, T29 and T28 |
 
 The runs are listed in runs/runs.rst, with records of the partition's
 sign-off (runs/txbf_partition_signoff.rst), the top's clock tree, routing,
@@ -137,7 +150,14 @@ Closed:
 - The partition, RTL to GDS by the committed flow with its ECO and views,
   signed off: `SIGNOFF PASS txbf_partition: 29 passed` (R19), and
   `signoff run --release` passes too (30 checks).
-- The top, RTL to GDS by the committed flow with its ECO, signed off:
+- One `make signoff` from a clean checkout (run C1, commit `bb2097b`, 282
+  minutes) rebuilt both levels to GDS with their ECOs and ran every own
+  check: 15 of 17 steps passed; the top's sign-off and flat timing failed
+  on setup (below, *Open*). The partition's rebuild R20 is R19 bit for bit.
+- The partition is also rebuilt bit for bit by that run and passes its
+  sign-off again (`SIGNOFF PASS txbf_partition: 28 passed`, the lock
+  comparison not applicable in the clone and passing alone).
+- The top, RTL to GDS by the committed flow with its ECO, signed off once:
   `SIGNOFF PASS txbf_top: 30 passed` (T28), and `signoff run --release`
   passes too (31 checks). T27, the same stages with the ECO before its last
   change, had also ended `SIGNOFF PASS txbf_top: 30 passed`, and its release
@@ -172,7 +192,13 @@ Closed:
   workload of the specification (81.02 mW a partition, R19); every rail
   meets the 24-mV limit at 1.25 times that power (*Floorplan and power*).
 - `make handoff` writes every hand-off view of a level from its final
-  database; run on R19 and on T28.
+  database; run on R19 and on T28. Its SPEF files are now sign-off's own
+  extraction of each corner (capacitance scaled 1.12, 1 and 0.88), in place
+  of three equal files from the one-corner RCX rules.
+- The strict antenna check of the merged top GDS (tests/antenna/run.sh,
+  the kit's deck read so that a diode counts only on its own level) passes
+  on T28 and T29: worst ratio 200.39 against a check limit of 220 and the
+  rule's 200, on four top-level cells; `make signoff` now runs it.
 
 Open:
 
@@ -182,16 +208,26 @@ Open:
   straps; the second straps were drawn so that the figure as read meets the
   limit. The cause in the check is not changed.
 - The top's global route leaves about 300 overflows at the bottom arm's
-  symbol pins, which the detailed router clears; the pin access of the
-  rotated partitions was not changed. The partition's `tx_clk` pin has no
+  symbol pins, which the detailed router clears. The cause is found (trial
+  PA1, record 62): the R90 partitions' symbol pins face north with only a
+  Metal3 shape, so the global router opens their way out on the wrong
+  axis; a Metal4 shape on each pin took the count to 59 in the trial. The
+  change goes into the partition's pins and was not built. The partition's `tx_clk` pin has no
   row beside it (design review row 35).
-- The margins are thin: setup +0.086 ns and hold +0.0095 ns at the top
-  (T28), which the flow reads within about 0.1 ns of sign-off.
-- `make signoff` has not been run in one go from a clean checkout on the
-  final commit: the partition's stages are those of R19, and T28 was built
-  in two invocations of the committed flow (synthesis to the ECO at commit
-  `631f578`, then the ECO stage alone at `a58e895`), each signed off as
-  recorded.
+- **The top's clean rebuild is not signed off.** T29 (run C1) misses setup
+  by 0.056 ns at the slow corner on two endpoints, `u_mbist.state[1]` into
+  `u_lane1.d_sum[9]`, in sign-off (`SIGNOFF FAIL txbf_top: 29 passed;
+  failed: slack`, runs/signoff.csv) and in flat timing; T28 read that path
+  at +0.086 ns. The ECO timed it at +0.297 ns, because it times the nets
+  that it reroutes by placement estimates; the flow's report after it read
+  +0.266 ns, against sign-off's -0.056. Hold is +0.0102 ns.
+- The top's flow was not repeatable: the clock-tree stage removed the
+  strip stages' old leaf buffers in an order taken from odb handles'
+  address text, so T29's detailed route differs from T28's after identical
+  placement, tree figures and global route (record 64). The order is now
+  taken from instance names (flow/txbf_top/stage_clocks.tcl, and the ECO's
+  wire removal in flow/txbf_top/eco.tcl); the top has not been rebuilt
+  end to end with that change.
 
 ## Running
 
