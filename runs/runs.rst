@@ -120,6 +120,7 @@ T29     top            clock tree   -0.014    -0.01      -0.007    not run    no
 T29     top            global route -1.974    -15.15     -0.433    301        not run
 T29     top            route        not read  not read   not read  301        0         report rewritten by ECO
 T29     top            ECO          +0.266    0          +0.021    301        0         sign-off: setup -0.056 (64)
+T29e    top            second ECO   not read  not read   +0.010 s  301        not run   trial, setup -0.018 s (65)
 ======= ============== ============ ========= ========== ========= ========== ========= ====================
 
 (1) A trial global route of P5's database outside the flow, all of it in the
@@ -675,7 +676,15 @@ up took it to +0.154 ns in its session; it then put 14 buffers on long
 wires of x1 gates. The first start of the trial broke in its antenna rounds
 (``missing close-bracket`` at a line of flow/txbf_top/eco.tcl) because
 that script was edited while the run was reading it; it decided nothing
-after the sizing, and was started again on a fresh copy.
+after the sizing, and was started again on a fresh copy. The second start
+did the same sizing and wire buffers, one antenna buffer (no net over the
+ratio after it) and the GDS. Sign-off's parasitics, slack and antenna
+checks alone on it: the ``d_sum`` paths met, but setup missed by 0.018 ns
+from ``hwdata[12]`` into ``u_ahb_slave.hrdata[12]`` (1 endpoint, ``func``
+and ``txoff``); hold +0.0102 ns; no antenna net. The pass's new wire
+buffers are again timed by placement estimates, so a second pass that
+adds cells moves the miss rather than removing it; a pass that only sizes,
+which keeps every net, was not tried. Not taken into the flow.
 
 (66) The top's clock-tree stage with the leaf buffers taken in the order of
 their names (flow/txbf_top/stage_clocks.tcl; the ECO's removal of wires in

@@ -220,7 +220,11 @@ Open:
   failed: slack`, runs/signoff.csv) and in flat timing; T28 read that path
   at +0.086 ns. The ECO timed it at +0.297 ns, because it times the nets
   that it reroutes by placement estimates; the flow's report after it read
-  +0.266 ns, against sign-off's -0.056. Hold is +0.0102 ns.
+  +0.266 ns, against sign-off's -0.056. Hold is +0.0102 ns. A second ECO
+  pass timed by sign-off's extraction of the first (trial T29e, record 65)
+  sized that path to a pass but added wire buffers timed by estimates, and
+  sign-off then read -0.018 ns from `hwdata[12]` into `hrdata[12]`; a
+  second pass that only sizes was not tried.
 - The top's flow was not repeatable: the clock-tree stage removed the
   strip stages' old leaf buffers in an order taken from odb handles'
   address text, so T29's detailed route differs from T28's after identical
