@@ -153,9 +153,9 @@ Closed:
 - One `make signoff` from a clean checkout (run C1, commit `bb2097b`, 282
   minutes) rebuilt both levels to GDS with their ECOs and ran every own
   check: 15 of 17 steps passed; the top's sign-off and flat timing failed
-  on setup (below, *Open*). The partition's rebuild R20 is R19 bit for bit.
-- The partition is also rebuilt bit for bit by that run and passes its
-  sign-off again (`SIGNOFF PASS txbf_partition: 28 passed`, the lock
+  on setup (below, *Open*).
+- The partition is rebuilt bit for bit by that run (R20 is R19) and passes
+  its sign-off again (`SIGNOFF PASS txbf_partition: 28 passed`, the lock
   comparison not applicable in the clone and passing alone).
 - The top, RTL to GDS by the committed flow with its ECO, signed off once:
   `SIGNOFF PASS txbf_top: 30 passed` (T28), and `signoff run --release`
@@ -202,18 +202,6 @@ Closed:
 
 Open:
 
-- The IR check models the bottom arm's VDD_TX straps as joined to their
-  spine only through their far end (runs/txbf_top_ir.rst). Its 1.05% there
-  passes, and is pessimistic against the left arm's 0.38% on half as many
-  straps; the second straps were drawn so that the figure as read meets the
-  limit. The cause in the check is not changed.
-- The top's global route leaves about 300 overflows at the bottom arm's
-  symbol pins, which the detailed router clears. The cause is found (trial
-  PA1, record 62): the R90 partitions' symbol pins face north with only a
-  Metal3 shape, so the global router opens their way out on the wrong
-  axis; a Metal4 shape on each pin took the count to 59 in the trial. The
-  change goes into the partition's pins and was not built. The partition's `tx_clk` pin has no
-  row beside it (design review row 35).
 - **The top's clean rebuild is not signed off.** T29 (run C1) misses setup
   by 0.056 ns at the slow corner on two endpoints, `u_mbist.state[1]` into
   `u_lane1.d_sum[9]`, in sign-off (`SIGNOFF FAIL txbf_top: 29 passed;
@@ -225,6 +213,18 @@ Open:
   sized that path to a pass but added wire buffers timed by estimates, and
   sign-off then read -0.018 ns from `hwdata[12]` into `hrdata[12]`; a
   second pass that only sizes was not tried.
+- The IR check models the bottom arm's VDD_TX straps as joined to their
+  spine only through their far end (runs/txbf_top_ir.rst). Its 1.05% there
+  passes, and is pessimistic against the left arm's 0.38% on half as many
+  straps; the second straps were drawn so that the figure as read meets the
+  limit. The cause in the check is not changed.
+- The top's global route leaves about 300 overflows at the bottom arm's
+  symbol pins, which the detailed router clears. The cause is found (trial
+  PA1, record 62): the R90 partitions' symbol pins face north with only a
+  Metal3 shape, so the global router opens their way out on the wrong
+  axis; a Metal4 shape on each pin took the count to 59 in the trial. The
+  change goes into the partition's pins and was not built. The
+  partition's `tx_clk` pin has no row beside it (design review row 35).
 - The top's flow was not repeatable: the clock-tree stage removed the
   strip stages' old leaf buffers in an order taken from odb handles'
   address text, so T29's detailed route differs from T28's after identical
