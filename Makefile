@@ -41,7 +41,7 @@ FINAL_INPUTS    = $(STAMPS)/route.stamp flow/$(BLOCK)/route.mk \
 ECO_SCRIPT     ?= flow/common/eco.tcl
 ECO_INPUTS      = $(STAMPS)/final.stamp $(ECO_SCRIPT) \
   $(wildcard flow/$(BLOCK)/eco.mk flow/$(BLOCK)/eco_constraints.tcl flow/$(BLOCK)/sram_routing.tcl flow/$(BLOCK)/fences.tcl)
-VIEWS_INPUTS    = $(STAMPS)/eco.stamp $(STAMPS)/view_parasitics.stamp flow/$(BLOCK)/views.tcl $(SDC_FILES)
+VIEWS_INPUTS    = $(STAMPS)/$(ECO_LAST).stamp $(STAMPS)/view_parasitics.stamp flow/$(BLOCK)/views.tcl $(SDC_FILES)
 
 -include flow/$(BLOCK)/eco.mk
 
@@ -51,6 +51,7 @@ help:
 	@echo "make synth | floorplan | place | cts   run the flow of BLOCK ($(BLOCK)) up to that stage"
 	@echo "make grt | route | final             global route, detailed route, fill and GDS"
 	@echo "make eco                         repair on the routed wires, reroute, final report and GDS"
+	@echo "make layout                      the final layout: eco, and the second ECO pass where the block has one"
 	@echo "make views                       abstract and Liberty for the top, from the final database"
 	@echo "make handoff                     GDS, LEF, Liberty, netlists, SPEF, SDC and UPF of BLOCK in BUILD/handoff"
 	@echo "make handoff-all                 the hand-off views of both levels"
@@ -101,8 +102,12 @@ final: route
 # Repair what the routed wires show, reroute the changed nets, fill, and
 # write the final database, report and GDS again
 eco: final $(ECO_PARASITICS)
-	$(STAGE) $(STAMPS)/eco.stamp $(ECO_INPUTS) -- \
-	  env ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	$(STAGE) $(STAMPS)/eco.stamp $(ECO_INPUTS) -- $(MAKE) --no-print-directory eco-steps
+
+# The first pass's result is kept for a second pass (7_eco1*.odb)
+.PHONY: eco-steps
+eco-steps:
+	env ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(if $(ECO_HOLD_MEND),ECO_HOLD_MEND=$(ECO_HOLD_MEND)) \
 	  ECO_CONSTRAINTS=$(ECO_CONSTRAINTS) $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(ECO_SPEF_DIR)) \
@@ -113,26 +118,44 @@ eco: final $(ECO_PARASITICS)
 	  $(if $(ECO_ANTENNA_BUFFER_ROUNDS),ECO_ANTENNA_BUFFER_ROUNDS=$(ECO_ANTENNA_BUFFER_ROUNDS)) \
 	  $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_eco \
 	  do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/7_eco1_fill.odb
+	cp $(RESULTS)/6_final.odb $(RESULTS)/7_eco1_final.odb
 
-# A second ECO pass on the first one's result, on sign-off's extraction of
-# it, for the paths from the ports (flow/txbf_top/eco.mk, ECO_PORT_MARGIN).
-# A trial; make signoff and the hand-off views stop at eco, because the
-# trial on T26 (T26b) left setup worse than the first pass alone.
+# A second ECO pass on the first one's result, timed by sign-off's
+# extraction of it (flow/txbf_top/eco.mk, ECO_SECOND_PASS). It sizes and
+# repairs hold only, so that every net it times keeps its extracted wires:
+# the first pass times the nets that it changes or routes again by
+# estimates, and read T29's worst path 0.35 ns better than sign-off.
 ECO2_SPEF_DIR = $(BUILD)/eco2_parasitics
 .PHONY: eco2 eco2-parasitics
+# The extraction must be of the first pass's final database
 eco2-parasitics: eco
 	$(STAGE) $(STAMPS)/eco2_parasitics.stamp $(STAMPS)/eco.stamp signoff/$(BLOCK).toml -- \
-	  signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --only parasitics \
+	  $(MAKE) --no-print-directory eco2-parasitics-steps
+.PHONY: eco2-parasitics-steps
+eco2-parasitics-steps:
+	@cmp -s $(RESULTS)/6_final.odb $(RESULTS)/7_eco1_final.odb || \
+	  { echo "eco2: 6_final.odb is not the first pass's result; run make eco again"; exit 1; }
+	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --only parasitics \
 	  --out $(ECO2_SPEF_DIR) -j 8
 eco2: eco2-parasitics
 	$(STAGE) $(STAMPS)/eco2.stamp $(STAMPS)/eco2_parasitics.stamp $(ECO_INPUTS) -- \
-	  env ECO_INPUT=6_1_fill.odb ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_PORT_REPAIR=$(ECO_PORT_REPAIR) \
+	  env ECO_INPUT=7_eco1_fill.odb ECO_KEEP_DIODES=1 \
+	  $(if $(ECO2_PORT_MARGIN),ECO_PORT_MARGIN=$(ECO2_PORT_MARGIN)) \
+	  ECO_PORT_REPAIR=sizing ECO_SETUP_REPAIR=sizing \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(if $(ECO_PORT_HOLD_MARGIN),ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN)) \
+	  $(if $(ECO_ANTENNA_BUFFER_ROUNDS),ECO_ANTENNA_BUFFER_ROUNDS=$(ECO_ANTENNA_BUFFER_ROUNDS)) \
 	  ECO_CONSTRAINTS=$(ECO_CONSTRAINTS) ECO_SPEF_DIR=$(ECO2_SPEF_DIR) \
-	  $(if $(ECO_SETUP_REPAIR),ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR)) \
 	  $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_eco2 \
 	  do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# The last ECO pass of the block, which the views, the hand-off and
+# sign-off take
+ECO_LAST = $(if $(ECO_SECOND_PASS),eco2,eco)
+.PHONY: layout
+layout: $(ECO_LAST)
 
 # Sign-off's extraction of the routed database, for an ECO that times the
 # wires as sign-off does
@@ -144,15 +167,15 @@ eco-parasitics: final
 
 # Views for the top, one corner a session
 VIEW_CORNERS ?= slow typ fast
-views: eco view-parasitics
+views: $(ECO_LAST) view-parasitics
 	$(STAGE) $(STAMPS)/views.stamp $(VIEWS_INPUTS) -- $(MAKE) --no-print-directory views-steps
 
 # Sign-off's extraction of each corner, which the views read. The flow's own
 # extraction has one corner, and sign-off's capacitance is 12% above it at
 # the slow corner and 12% below at the fast one.
 .PHONY: view-parasitics
-view-parasitics: eco
-	$(STAGE) $(STAMPS)/view_parasitics.stamp $(STAMPS)/eco.stamp signoff/$(BLOCK).toml -- \
+view-parasitics: $(ECO_LAST)
+	$(STAGE) $(STAMPS)/view_parasitics.stamp $(STAMPS)/$(ECO_LAST).stamp signoff/$(BLOCK).toml -- \
 	  signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --only parasitics \
 	  --out $(BUILD)/view_parasitics -j 4
 

@@ -1,24 +1,28 @@
 #!/bin/bash
 # Full build and sign-off of both levels
+# Steps that do not depend on each other run side by side: the partition's
+# sign-off and checks beside the top's flow (8 threads beside 6), and the
+# top's strict antenna check (4) beside its sign-off (10).
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 start=$SECONDS
-results=()
-failed=0
+steps=build/signoff_steps
+rm -rf "$steps"
+mkdir -p "$steps"
+order=()
 
-# Run one step, keep its log, and go on after a failure
+# Run one step, keep its log and its result, and go on after a failure
 step() {
   local name=$1
   shift
-  local log=build/signoff_steps/$name.log
-  mkdir -p build/signoff_steps
-  echo "signoff: $name"
+  local log=$steps/$name.log
+  order+=("$name")
+  echo "signoff: $name ($(( (SECONDS - start) / 60 )) min)"
   if "$@" > "$log" 2>&1; then
-    results+=("PASS  $name")
+    echo "PASS  $name" > "$steps/$name.result"
   else
-    results+=("FAIL  $name (build/signoff_steps/$name.log)")
-    failed=$((failed + 1))
+    echo "FAIL  $name ($log)" > "$steps/$name.result"
   fi
   tail -n 3 "$log"
 }
@@ -27,32 +31,42 @@ step() {
 step model python3 model/txbf_model.py --check
 step xcheck env XCHECK_BUILD=build/xcheck/signoff bash tests/xcheck/run.sh
 
-# Partition: layout, views, sign-off
+# Partition: layout and views; then its sign-off and own layout checks
+# in the background, beside the top's flow
 step partition_flow make BLOCK=txbf_partition views
-step partition_signoff signoff run signoff/txbf_partition.toml --record --out build/signoff/txbf_partition
-step partition_floorplan env CHECK_DB=build/txbf_partition/results/6_final.odb \
-  openroad -threads 4 -no_init -no_splash -exit tests/check_floorplan.tcl
+partition_checks() {
+  step partition_signoff signoff run signoff/txbf_partition.toml --record \
+    --out build/signoff/txbf_partition -j 6
+  step partition_floorplan env CHECK_DB=build/txbf_partition/results/6_final.odb \
+    openroad -threads 2 -no_init -no_splash -exit tests/check_floorplan.tcl
+  step tm2_partition env CHECK_GDS=build/txbf_partition/results/6_final.gds \
+    klayout -b -r tests/layout/tm2_spacing.py
+  step scan_partition env SCAN_LEVEL=partition \
+    SCAN_NETLIST=build/txbf_partition/results/6_final.v bash tests/scan/run.sh
+}
+partition_checks > "$steps/partition_checks.out" 2>&1 &
+partition_job=$!
 
-# Top: layout, sign-off
-step top_flow make BLOCK=txbf_top eco
-step top_signoff signoff run signoff/txbf_top.toml --record --out build/signoff/txbf_top
+# Top: layout, with both ECO passes
+step top_flow make BLOCK=txbf_top layout
+
+# Antenna ratios of the merged top GDS, partitions included, by the strict
+# reading of the kit's deck (about 50 minutes at 4 threads), in the
+# background beside the top's sign-off
+step_antenna() {
+  step antenna_top env ANTENNA_GDS=build/txbf_top/results/6_final.gds ANTENNA_CELL=txbf_top \
+    ANTENNA_BUILD=build/antenna/top bash tests/antenna/run.sh
+}
+step_antenna > "$steps/antenna_checks.out" 2>&1 &
+antenna_job=$!
+
+step top_signoff signoff run signoff/txbf_top.toml --record --out build/signoff/txbf_top -j 10
 step top_channels env CHECK_DB=build/txbf_top/results/6_final.odb \
   openroad -threads 4 -no_init -no_splash -exit tests/layout/top_channels.tcl
-
-# TopMetal2 spacing of wide lines, both levels
-step tm2_partition env CHECK_GDS=build/txbf_partition/results/6_final.gds \
-  klayout -b -r tests/layout/tm2_spacing.py
 step tm2_top env CHECK_GDS=build/txbf_top/results/6_final.gds \
   klayout -b -r tests/layout/tm2_spacing.py
 
-# Antenna ratios of the merged top GDS, partitions included, by the strict
-# reading of the kit's deck (about 50 minutes at 4 threads)
-step antenna_top env ANTENNA_GDS=build/txbf_top/results/6_final.gds ANTENNA_CELL=txbf_top \
-  ANTENNA_BUILD=build/antenna/top bash tests/antenna/run.sh
-
 # Scan shift through every chain
-step scan_partition env SCAN_LEVEL=partition \
-  SCAN_NETLIST=build/txbf_partition/results/6_final.v bash tests/scan/run.sh
 step scan_top env SCAN_LEVEL=top SCAN_NETLIST=build/txbf_top/results/6_final.v \
   SCAN_PARTITION_NETLIST=build/txbf_partition/results/6_final.v bash tests/scan/run.sh
 
@@ -63,6 +77,11 @@ step isolation env ISOLATION_NETLIST=build/txbf_top/results/6_final.v \
 # Clamp table against the routed top
 step clamps env CLAMP_DB=build/txbf_top/results/6_final.odb CLAMP_BUILD=build/clamps/final \
   bash tests/clamps/run.sh
+
+# The partition's sign-off, which flat timing reads, must have finished
+wait $partition_job
+cat "$steps/partition_checks.out"
+order=(partition_signoff partition_floorplan tm2_partition scan_partition "${order[@]}")
 
 # Flat timing across the hierarchy, every mode, slow and fast
 # Sign-off's netlists keep the antenna diodes that its SPEF lists
@@ -76,8 +95,20 @@ step flat_timing env FLAT_TOP_NETLIST=build/signoff/txbf_top/layout/final.v \
 step clock_trees bash tests/clock/run.sh
 step ir_figures python3 tests/ir_figures.py build/signoff/txbf_partition build/signoff/txbf_top
 
-# Summary
+# Summary, once the antenna check has finished
+wait $antenna_job
+cat "$steps/antenna_checks.out"
+order+=(antenna_top)
 echo
-printf '%s\n' "${results[@]}"
-echo "signoff: $((${#results[@]} - failed)) passed, $failed failed, $(( (SECONDS - start) / 60 )) min"
+failed=0
+for name in "${order[@]}"; do
+  if [ -f "$steps/$name.result" ]; then
+    cat "$steps/$name.result"
+    grep -q '^PASS' "$steps/$name.result" || failed=$((failed + 1))
+  else
+    echo "FAIL  $name (no result)"
+    failed=$((failed + 1))
+  fi
+done
+echo "signoff: $((${#order[@]} - failed)) passed, $failed failed, $(( (SECONDS - start) / 60 )) min"
 [ "$failed" -eq 0 ]

@@ -29,11 +29,17 @@ ECO_PORT_HOLD_MARGIN = 0.10
 ECO_ANTENNA_BUFFER_ROUNDS = 3
 # Route only the nets that the repair changed (flow/txbf_top/eco.tcl)
 ECO_SCRIPT       = flow/txbf_top/eco.tcl
-# The second pass (make eco2, a trial that make signoff does not run:
-# on T26 it read -0.160 ns on the flow's extraction against +0.167 ns after
-# the first pass) repairs the paths from the ports again with
-# this margin, for the register that sign-off counts their budgets from at
-# each corner alone (flow/txbf_top/eco.tcl)
-ECO_PORT_MARGIN  = 0.10
-# and repairs their setup with buffering as well as sizing
-ECO_PORT_REPAIR  = full
+# A second pass (make eco2), which make layout, the views and sign-off
+# take: on sign-off's extraction of the first pass's result it sizes cells
+# and repairs hold, with no new wire buffers. The first pass had read T29's
+# worst path, u_mbist.state[1] into u_lane1.d_sum[9], at +0.297 ns and
+# sign-off at -0.056 ns; on that extraction a second pass (trial T29e) read
+# it at -0.050 ns and sizing took it to +0.154 ns, while the 14 wire buffers
+# that the trial also put in, timed by estimates, made a new miss of
+# 0.018 ns from hwdata[12]. A trial that repaired the port paths with
+# buffers in a second pass (T26b) had also left setup worse.
+ECO_SECOND_PASS   = yes
+ECO2_SETUP_MARGIN = 0.15
+# and the paths from the ports, by sizing, for the register that sign-off
+# counts their budgets from at each corner alone (flow/txbf_top/eco.tcl)
+ECO2_PORT_MARGIN  = 0.10

@@ -87,9 +87,13 @@ utl::info FLW 937 "supply mend: removed $removed_cuts TopVia2 cuts over via arra
 # A diode on a partition output net, which clamps.tcl holds, is taken off
 # with the hold lifted (ODB-0372 on T25's route stage diode at
 # g_clamp[3].u_clamps.sym_in[97]).
+# A second pass (ECO_KEEP_DIODES) keeps the first pass's diodes, which its
+# antenna rounds placed and legalised: removing them would route their nets
+# again, timed by the extraction of wires that are then gone.
 set diode_nets {}
+set remove_diodes [expr {![info exists ::env(ECO_KEEP_DIODES)]}]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match "ANTENNA_*" [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+  if {$remove_diodes && [string match "ANTENNA_*" [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
     set net [[$inst findITerm A] getNet]
     set held 0
     if {$net ne "NULL"} {
@@ -102,7 +106,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set diode_nets [lsort -unique $diode_nets]
-utl::info FLW 939 "removed the route stage's diodes from [llength $diode_nets] nets"
+utl::info FLW 939 "removed the earlier diodes from [llength $diode_nets] nets"
 
 # Time the routed wires as the final report extracts them
 proc extract_wires {name} {
