@@ -371,23 +371,23 @@ faster on others (runs/flat_vs_view.rst), so time across the boundary flat
 Sign-off
 --------
 
-The partition is signed off by its run R19 (``SIGNOFF PASS
-txbf_partition: 29 passed``), and a clean rebuild gives the same database.
-The top was signed off once, by its run T28 (``SIGNOFF PASS txbf_top: 30
-passed``, and ``signoff run --release`` passes), but a clean rebuild by the
-committed flow (T29) misses setup by 0.056 ns at the slow corner, from
-``u_mbist.state[1]`` into ``u_lane1.d_sum[9]``: take the views from T28's
-database, and time that path again on any other build. The top's narrowest
-margins on T28 are setup on that path (0.086 ns) and hold inside the
-AHB-Lite slave at the fast corner (0.0095 ns); the
-static drops at the peak workload are VDD 1.15%, VSS 0.96% and VDD_TX 1.05%
-against the top's 1.2% share (*Floorplan and power*). The IR check reads the
-bottom arm's VDD_TX straps as joined to their spine only at their far end,
-so its 1.05% there is pessimistic: the left arm, read as joined where its
-straps meet the spine, gives 0.38% with half as many straps.
+Both levels are signed off as one ``make signoff`` from a clean checkout
+builds them: the partition's run R21 (``SIGNOFF PASS txbf_partition: 29
+passed``, the same database as R19) and the top's run T31 (``SIGNOFF PASS
+txbf_top: 30 passed``), and ``signoff run --release`` passes on both. A
+rebuild by the same commit gives the same databases, so take the views
+from a build of the committed flow (``make handoff-all``). The top's
+narrowest margins on T31 are setup at the slow corner from
+``u_bridge.command_wdata[21]`` into ``u_event_table.entry_lane0_t[88]``
+(0.133 ns) and hold at the fast corner inside the register file (0.051 ns);
+the static drops at the peak workload are VDD 1.15%, VSS 0.96% and VDD_TX
+1.05% against the top's 1.2% share (*Floorplan and power*). The IR check
+reads the bottom arm's VDD_TX straps as joined to their spine only at their
+far end, so its 1.05% there is pessimistic: the left arm, read as joined
+where its straps meet the spine, gives 0.38% with half as many straps.
 
-Flat timing across the hierarchy on T28 (``tests/flat/run.sh``) passes in
-every mode at both corners. Flat timing counts the port budgets from the
+Flat timing across the hierarchy on T31 (``tests/flat/run.sh``) passes in
+every mode at both corners (setup 0.133 ns, hold 0.051 ns). Flat timing counts the port budgets from the
 register nearest the mean arrival of every ``tx_clk`` register, the
 partitions' included, and so from another register than sign-off, which
 sees only the top's: on T26 and T27 that made ``tx_sym[450]`` miss by 7 and

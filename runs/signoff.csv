@@ -26,16 +26,16 @@ txbf_top,bench_gap_cycles,0
 txbf_top,bench_replay_end_ns,1.26757e+06
 txbf_top,bench_replay_start_ns,1.24375e+06
 txbf_top,bench_symbol_rate,4
-txbf_top,cell_area_um2,342074
+txbf_top,cell_area_um2,342551
 txbf_top,core_area_um2,1.79396e+07
 txbf_top,die_area_um2,1.79559e+07
-txbf_top,excepted_endpoints,3962
+txbf_top,excepted_endpoints,3960
 txbf_top,exceptions,19
-txbf_top,hold_slack_ns,0.010214
+txbf_top,hold_slack_ns,0.050621
 txbf_top,max_delays_ns,7
 txbf_top,period_ns,7.14286
-txbf_top,power_mw,367.921
-txbf_top,setup_slack_ns,-0.056176
+txbf_top,power_mw,367.899
+txbf_top,setup_slack_ns,0.132533
 txbf_top,synth_cells,10150
-txbf_top,timed_endpoints,19861
-txbf_top,wire_length_um,3.40299e+06
+txbf_top,timed_endpoints,19860
+txbf_top,wire_length_um,3.40257e+06
