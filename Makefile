@@ -34,7 +34,7 @@ PLACE_INPUTS    = $(STAMPS)/floorplan.stamp flow/$(BLOCK)/place.mk \
 CTS_INPUTS      = $(STAMPS)/place.stamp flow/$(BLOCK)/cts.mk \
   $(wildcard flow/$(BLOCK)/cts_setup.tcl flow/$(BLOCK)/cts.tcl flow/$(BLOCK)/report.tcl) \
   $(if $(filter txbf_top,$(BLOCK)),flow/txbf_top/clamp_nets.tcl flow/txbf_top/repair.tcl flow/txbf_top/fences.tcl flow/txbf_top/stage_clocks.tcl)
-GRT_INPUTS      = $(STAMPS)/cts.stamp flow/$(BLOCK)/route.mk $(wildcard flow/$(BLOCK)/route.tcl flow/$(BLOCK)/grt.tcl flow/$(BLOCK)/sram_routing.tcl flow/$(BLOCK)/fences.tcl)
+GRT_INPUTS      = $(STAMPS)/cts.stamp flow/$(BLOCK)/route.mk $(wildcard flow/$(BLOCK)/route.tcl flow/$(BLOCK)/grt.tcl flow/$(BLOCK)/pin_gcells.tcl flow/$(BLOCK)/sram_routing.tcl flow/$(BLOCK)/fences.tcl)
 ROUTE_INPUTS    = $(STAMPS)/grt.stamp flow/$(BLOCK)/route.mk $(wildcard flow/$(BLOCK)/antennas.tcl flow/$(BLOCK)/sram_routing.tcl)
 FINAL_INPUTS    = $(STAMPS)/route.stamp flow/$(BLOCK)/route.mk \
   $(if $(filter txbf_top,$(BLOCK)),$(PARTITION_GDS))

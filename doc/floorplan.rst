@@ -243,6 +243,38 @@ port with ``hclk`` and ``hresetn`` (93), the trigger (3), ``tx_clk``,
 taken after the three supply taps on that edge. The arms' tips and the
 corner's left edge carry no signal pins.
 
+Partition pins and the top's gcells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's global router works on gcells of 7.2 um (15 Metal2 tracks of
+0.48 um) counted from the die's origin, and joins each pin to the gcell that
+holds its shape (the access points that the detailed router finds on it). A
+gcell that lies wholly inside a partition has no capacity on any layer, since
+the partition's obstruction covers it. The partitions' symbol edges stand at
+x = 2,088.32 um (P0, P1) and y = 2,088.32 um (P2, P3), 0.32 um past the
+gcell line at 2,088.0 um (290 gcells). A symbol pin 0.8 um deep, as the
+control pins are, lies mostly in the gcells under the partition: in the left
+arm the router still leaves them along Metal3, which runs across the edge,
+but in the bottom arm, turned R90, Metal3 runs along the edge and those
+gcells have no way out; T27 to T31 kept 301 overflows there, cleared only by
+the detailed router (runs/runs.rst, records 62 and 68).
+
+The symbol pins are therefore 0.30 um deep and 0.50 um along the edge
+(0.15 um2, over Metal3's minimum area of 0.144 um2), so that each lies wholly
+in the gcell across the partition's edge, which lies mostly outside the
+partition, in the top's routing capacity. The top's global-route stage fails if any partition pin lies
+in a gcell wholly inside its partition (flow/txbf_top/pin_gcells.tcl); it
+fails on T31's global route with the 0.8-um symbol pins (512 of 1,068 pins).
+A trial on T30's clock-tree database, whose partition abstract was given a
+0.30-um shape at the edge of each symbol pin beside its 0.8-um one (the
+trial could not remove the old shape), gave 18 overflows against 301: 12
+horizontal, by one or two tracks, in the strip above the bottom arm (x =
+2,916 to 2,995 um and 3,823 to 3,866 um, y = 2,088 to 2,131 um), and 6 in
+gcells without capacity at x = 2,916 to 2,930 um, three of them in the row
+under P2's edge, where the trial's old shapes remained. Moving a partition,
+or the die's origin, across its symbol edge by other than a multiple of
+7.2 um changes the 0.32-um offset, and the check then tells.
+
 Partition port budgets
 ----------------------
 
