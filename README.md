@@ -103,7 +103,7 @@ power as a given figure, are estimates, as sign-off notes.
 | Top port skew | registers on port paths within 0.5 ns of the mean | 0.296 ns at worst (P3's stage `control_q` at the slow corner); 0.895 ns on T23 | signoff clocks, T31 |
 | Top power, replay window | | 367.90 mW at typical, each partition at the 81.02 mW of its own run (estimate) | signoff power, T31 |
 | Top static IR drop, replay window | 1.2% in the top | VDD 1.147% (13.8 mV); VSS 0.956% (11.5 mV) (1.21% on T26); VDD_TX 1.051% (12.6 mV) in the bottom arm as the check reads it (1.76% on T26), 0.38% (4.5 mV) in the left arm | signoff ir, T31 |
-| Top antennas | none over the ratio | none (1 on T26, 4 on T23); the strict check of the merged GDS: worst ratio ANT_WORST against its limit of 220 | signoff antenna and `tests/antenna/run.sh`, T31 |
+| Top antennas | none over the ratio | none (1 on T26, 4 on T23); the strict check of the merged GDS: worst ratio 200.23 against its limit of 220 (run C2, record 69) | signoff antenna and `tests/antenna/run.sh`, T31 |
 | Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels, T31 |
 | Top DRC, the kit's main rules | clean | clean | signoff drc, T31 |
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels (5.22 um at the top) | `tests/layout/tm2_spacing.py`, T31 and R21 |
