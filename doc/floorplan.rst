@@ -270,8 +270,9 @@ A trial on T30's clock-tree database, whose partition abstract was given a
 trial could not remove the old shape), gave 18 overflows against 301: 12
 horizontal, by one or two tracks, in the strip above the bottom arm (x =
 2,916 to 2,995 um and 3,823 to 3,866 um, y = 2,088 to 2,131 um), and 6 in
-gcells without capacity at x = 2,916 to 2,930 um, three of them in the row
-under P2's edge, where the trial's old shapes remained. Moving a partition,
+gcells without capacity at x = 2,916 to 2,930 um, three in the row under
+P2's edge, where the trial's old shapes remained, and three at the edge of
+the notch's obstruction. Moving a partition,
 or the die's origin, across its symbol edge by other than a multiple of
 7.2 um changes the 0.32-um offset, and the check then tells.
 
