@@ -260,21 +260,33 @@ gcells have no way out; T27 to T31 kept 301 overflows there, cleared only by
 the detailed router (runs/runs.rst, records 62 and 68).
 
 The symbol pins are therefore 0.30 um deep and 0.50 um along the edge
-(0.15 um2, over Metal3's minimum area of 0.144 um2), so that each lies wholly
-in the gcell across the partition's edge, which lies mostly outside the
-partition, in the top's routing capacity. The top's global-route stage fails if any partition pin lies
-in a gcell wholly inside its partition (flow/txbf_top/pin_gcells.tcl); it
-fails on T31's global route with the 0.8-um symbol pins (512 of 1,068 pins).
+(0.15 um2, over Metal3's minimum area of 0.144 um2), so that each lies
+wholly in the gcell across the partition's edge, which lies mostly outside
+the partition, in the top's routing capacity. The top's global-route stage
+fails if any partition pin lies in a gcell wholly inside its partition
+(flow/txbf_top/pin_gcells.tcl); it fails on T31's global route with the
+0.8-um symbol pins (512 of 1,068 pins). Moving a partition, or the die's
+origin, across its symbol edge by other than a multiple of 7.2 um changes
+the 0.32-um offset, and the check then tells.
+
 A trial on T30's clock-tree database, whose partition abstract was given a
 0.30-um shape at the edge of each symbol pin beside its 0.8-um one (the
-trial could not remove the old shape), gave 18 overflows against 301: 12
-horizontal, by one or two tracks, in the strip above the bottom arm (x =
-2,916 to 2,995 um and 3,823 to 3,866 um, y = 2,088 to 2,131 um), and 6 in
-gcells without capacity at x = 2,916 to 2,930 um, three in the row under
-P2's edge, where the trial's old shapes remained, and three at the edge of
-the notch's obstruction. Moving a partition,
-or the die's origin, across its symbol edge by other than a multiple of
-7.2 um changes the 0.32-um offset, and the check then tells.
+trial could not remove the old shape), gave 18 overflows against 301, none
+at the pins but three under P2's edge, where the old shapes remained. The
+rest lay along the inner strip above the bottom arm, where the symbol
+clamps stood up to 508 um along the edge from their pins (T31): the flow
+had left them where the placer put them, drawn together by their isolation
+enable, so that the symbol nets ran along the strip's first row to them and
+back to their ``tx_sym`` ports, level with the pins. The flow now moves each
+symbol clamp level with its pin, as the strip's description above has it,
+and the clamp check holds every clamp within its strip's width along the
+edge from its pin. With the clamps also moved level with their pins in
+the trial's database, global route ended without overflow, with 3.4% less
+wire (3.655 m against 3.785 m; trial PA3b). Run through the flow's
+placement and tree stages with the old pins (trial PA3c), the move left
+the worst setup after the tree at -0.008 ns (T30: -0.014 ns), the
+isolation enable's fanout built again for the spread clamps (run record
+70).
 
 Partition port budgets
 ----------------------

@@ -2,34 +2,41 @@
 
 source flow/txbf_top/floorplan.tcl
 
-# Move each control clamp into the outer strip, level with the partition pin
-# that drives it. The clamps are not fenced, because global placement
-# diverged in fences this small (GPL-0305). Detailed placement then
-# legalizes them within the strip. The symbol clamps stay where the placer
-# puts them in the inner strip, toward the tx_sym ports: moved level with
-# their pins, the tx_sym paths missed by 1.3 ns after the tree (T16).
+# Move each control clamp into the outer strip, and each symbol clamp into
+# the inner strip, level with the partition pin that drives it. The clamps
+# are not fenced, because global placement diverged in fences this small
+# (GPL-0305). Detailed placement then legalizes them within the strip.
+# Left where the placer put them, the symbol clamps stood up to 445 um
+# along the strip from their pins, drawn together by their isolation
+# enable, and the symbol nets' runs along the strip's first row overflowed
+# it in global route (T30, run record 70).
 set block [ord::get_db_block]
 set strip_centre [database_units [expr {$::outer_strip / 2.0}]]
-set moved 0
+set symbol_strip_centre [database_units [expr {$::outer_strip + $::partition_width + ($::half - $::outer_strip - $::partition_width) / 2.0}]]
+array set moved {control 0 fail 0 symbol 0}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^g_clamp\[([0-3])\]\.u_clamps\.u_(control|fail)\.} $name -> part]} { continue }
+  if {![regexp {^g_clamp\[([0-3])\]\.u_clamps\.u_(control|fail|symbol)\.} $name -> part kind]} { continue }
   set partition [$block findInst u_part$part]
   set net [[$inst findITerm A] getNet]
+  set centre [expr {$kind eq "symbol" ? $symbol_strip_centre : $strip_centre}]
   foreach iterm [$net getITerms] {
     if {[$iterm getInst] ne $partition} { continue }
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[$partition getOrient] eq "R0"} {
-      $inst setLocation $strip_centre $pin_y
+      $inst setLocation $centre $pin_y
     } else {
-      $inst setLocation $pin_x $strip_centre
+      $inst setLocation $pin_x $centre
     }
-    incr moved
+    incr moved($kind)
   }
 }
-utl::info FLW 962 "moved $moved control clamps beside their partition pins"
+utl::info FLW 962 "moved $moved(control) control, $moved(fail) status and $moved(symbol) symbol clamps beside their partition pins"
+if {$moved(symbol) != 4 * 128} {
+  utl::error FLW 959 "moved $moved(symbol) symbol clamps beside their pins, expected [expr {4 * 128}]"
+}
 
 # Bring back into the inner strip each symbol clamp that the placer left
 # beyond it or past the ends of its partition's edge. T15m had clamps up to

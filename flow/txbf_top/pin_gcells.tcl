@@ -69,6 +69,6 @@ proc check_pin_gcells {} {
   if {[llength $inside] > 0} {
     error "pin_gcells: [llength $inside] of $checked partition pins lie in gcells wholly inside their partition, such as [lrange $inside 0 4]"
   }
-  utl::info FLW 930 "pin_gcells: none of $checked partition pins lies in a gcell wholly inside its partition"
+  utl::info FLW 958 "pin_gcells: none of $checked partition pins lies in a gcell wholly inside its partition"
 }
 check_pin_gcells

@@ -464,10 +464,10 @@ dict for {part pins} $clamps {
       fail placement "u_part$part/$pin: $instance lies [format %.2f $across] um across the edge from its pin, beyond the $strip strip's $width um"
     }
 
-    # Control clamps lie level with their pins; a symbol clamp may lie
-    # anywhere along its own partition's inner strip
-    if {$strip eq "outer" && $along > $width} {
-      fail placement "u_part$part/$pin: $instance lies [format %.2f $along] um along the edge from its pin, beyond the outer strip's $width um"
+    # Every clamp lies level with its pin, within its strip's width along
+    # the edge, as Floorplan and power places them
+    if {$along > $width} {
+      fail placement "u_part$part/$pin: $instance lies [format %.2f $along] um along the edge from its pin, beyond the $strip strip's $width um"
     }
     if {$strip eq "inner" && !$beside} {
       fail placement "u_part$part/$pin: $instance lies beyond the ends of u_part$part's edge"
