@@ -140,8 +140,84 @@ global_route -end_incremental
 global_connect
 
 # Route the block again
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
+# The router's rounds stop after ECO_ROUTE_ITERATIONS; markers left then are
+# mended below. R19's ECO routed clean in its fifth round, and the one of
+# commit b35181f's partition kept 4 markers from its fifth round to its 64th
+# (2 hours), two pairs of nets whose pins at two abutting cells no route
+# could reach apart.
+set route_report $::env(REPORTS_DIR)/7_eco_drc.rpt
+set route_args [list -output_drc $route_report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
 detailed_route {*}$route_args
+
+# Read the router's markers from its report, each box in database units
+proc route_markers {report} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    } elseif {[regexp {bbox} $line]} {
+      error "eco: unparsed marker line in $report: $line"
+    }
+  }
+  close $stream
+  return $boxes
+}
+
+# Mend the markers that routing leaves: pad each standard cell within 1 um
+# of a marker by one site on either side, legalise those cells alone, and
+# route the nets whose pins moved
+proc mend_route_markers {report route_args} {
+  set block [ord::get_db_block]
+  set reach [expr {[$block getDbUnitsPerMicron] * 1}]
+  for {set round 1} {$round <= 3} {incr round} {
+    set markers [route_markers $report]
+    if {[llength $markers] == 0} { return }
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+      set box [$inst getBBox]
+      foreach marker $markers {
+        lassign $marker x0 y0 x1 y1
+        if {[$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach
+            && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
+          lappend cells $inst
+          break
+        }
+      }
+    }
+    utl::info FLW 947 "route mend, round $round: [llength $markers] markers, [llength $cells] cells padded at them"
+    if {[llength $cells] == 0} { return }
+    set before [net_pins]
+    global_route -start_incremental
+    set others {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend others $inst
+      }
+    }
+    set names [lmap inst $cells {$inst getName}]
+    set_placement_padding -instances [get_cells $names] -left 1 -right 1
+    detailed_placement
+    set_placement_padding -instances [get_cells $names] -left 0 -right 0
+    foreach inst $others { $inst setPlacementStatus PLACED }
+    set moved 0
+    dict for {name members} [net_pins] {
+      if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      incr moved
+    }
+    utl::info FLW 948 "route mend, round $round: $moved nets to route again"
+    global_route -end_incremental
+    detailed_route {*}$route_args
+  }
+  set left [llength [route_markers $report]]
+  if {$left > 0} { utl::warn FLW 949 "route mend: $left markers left after three rounds" }
+}
+mend_route_markers $route_report $route_args
 
 # Repair antennas, legalise the diodes, and route what they moved
 set before [net_pins]
@@ -156,6 +232,7 @@ if {[repair_antennas]} {
   }
   utl::info FLW 992 "$moved nets changed by antenna repair"
   detailed_route {*}$route_args
+  mend_route_markers $route_report $route_args
 }
 
 # Fill again
