@@ -198,10 +198,11 @@ proc mend_route_markers {report route_args} {
         lappend others $inst
       }
     }
-    set names [lmap inst $cells {$inst getName}]
-    set_placement_padding -instances [get_cells $names] -left 1 -right 1
+    # Padding by odb handle: set_placement_padding -instances looks the
+    # cells up by name and misses escaped names such as bank registers'
+    foreach inst $cells { dpl::set_padding_inst $inst 1 1 }
     detailed_placement
-    set_placement_padding -instances [get_cells $names] -left 0 -right 0
+    foreach inst $cells { dpl::set_padding_inst $inst 0 0 }
     foreach inst $others { $inst setPlacementStatus PLACED }
     set moved 0
     dict for {name members} [net_pins] {
