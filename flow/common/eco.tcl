@@ -149,7 +149,8 @@ set route_report $::env(REPORTS_DIR)/7_eco_drc.rpt
 set route_args [list -output_drc $route_report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
 detailed_route {*}$route_args
 
-# Read the router's markers from its report, each box in database units
+# Read the router's markers from its report, each box in database units,
+# and the nets that they name
 proc route_markers {report} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set boxes {}
@@ -164,10 +165,25 @@ proc route_markers {report} {
   close $stream
   return $boxes
 }
+proc marker_nets {report} {
+  set names {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] { lappend names $name }
+  }
+  close $stream
+  return [lsort -unique $names]
+}
 
-# Mend the markers that routing leaves: pad each standard cell within 1 um
-# of a marker by one site on either side, legalise those cells alone, and
-# route the nets whose pins moved
+# Mend the markers that routing leaves: shift each standard cell within 1 um
+# of a marker by two sites, pad it by one on either side, legalise those
+# cells alone, and
+# route again, from new guides, the nets whose pins moved and the nets that
+# the markers name. The router's own rounds keep each net in its guide: the
+# 4 markers of commit b35181f's partition lay where a bank register's scan
+# enable pin met a net from a long-wire buffer, whose guide crossed the
+# register, and padding the register alone changed nothing.
 proc mend_route_markers {report route_args} {
   set block [ord::get_db_block]
   set reach [expr {[$block getDbUnitsPerMicron] * 1}]
@@ -187,7 +203,7 @@ proc mend_route_markers {report route_args} {
         }
       }
     }
-    utl::info FLW 947 "route mend, round $round: [llength $markers] markers, [llength $cells] cells padded at them"
+    utl::info FLW 947 "route mend, round $round: [llength $markers] markers, [llength $cells] cells moved at them"
     if {[llength $cells] == 0} { return }
     set before [net_pins]
     global_route -start_incremental
@@ -198,9 +214,18 @@ proc mend_route_markers {report route_args} {
         lappend others $inst
       }
     }
-    # Padding by odb handle: set_placement_padding -instances looks the
-    # cells up by name and misses escaped names such as bank registers'
-    foreach inst $cells { dpl::set_padding_inst $inst 1 1 }
+    # Shift each cell two sites, alternately right and left, so that its
+    # pins leave the tracks where the markers lie, and legalise it padded
+    # (by odb handle: set_placement_padding -instances looks the cells up by
+    # name and misses escaped names such as the bank registers')
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set side 1
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $side * 2 * $site}] $y
+      set side [expr {-$side}]
+      dpl::set_padding_inst $inst 1 1
+    }
     detailed_placement
     foreach inst $cells { dpl::set_padding_inst $inst 0 0 }
     foreach inst $others { $inst setPlacementStatus PLACED }
@@ -211,7 +236,21 @@ proc mend_route_markers {report route_args} {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
       incr moved
     }
-    utl::info FLW 948 "route mend, round $round: $moved nets to route again"
+    # A net that the markers name gets a new guide: joining one of its pins
+    # again marks it for the incremental global route
+    set named 0
+    foreach name [marker_nets $report] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "eco: marker net $name not in the block" }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr named
+    }
+    utl::info FLW 948 "route mend, round $round: $moved nets with moved pins and $named nets named by the markers to route again"
     global_route -end_incremental
     detailed_route {*}$route_args
   }
