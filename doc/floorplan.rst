@@ -286,7 +286,10 @@ wire (3.655 m against 3.785 m; trial PA3b). Run through the flow's
 placement and tree stages with the old pins (trial PA3c), the move left
 the worst setup after the tree at -0.008 ns (T30: -0.014 ns), the
 isolation enable's fanout built again for the spread clamps (run record
-70).
+70). The top of the flow with both changes, built on an abstract of the
+partition with the shallow pins (trial T32t, run record 71), routed
+globally with no overflow and in detail with no marker, in half the
+detailed-routing time and with 6.4% less wire than T30.
 
 Partition port budgets
 ----------------------

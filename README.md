@@ -12,8 +12,23 @@ switched rail VDD_TX, each with four sequence SRAMs.
 
 ![Routed top T31, drawn from its GDS with the partitions' and SRAMs' own GDS](runs/txbf_top_route.png)
 
-Both levels are signed off from a clean checkout. One `make signoff` in one
-invocation on a clean clone of commit `a8f20cc`, with an empty build folder
+**State of the flow at the head of main.** The signed-off databases are
+those of commit `a8f20cc` (run C2, below). The commits since, from
+`b35181f` to `8bb0e5f`, change the flow to clear the top's global-route
+overflow at its cause: the partition's symbol pins are 0.30 um deep so that
+the top's global router reaches them from its own gcells, and the top's
+placement moves each symbol clamp level with its pin, as the floorplan has
+it. With both, the top routed globally with no overflow and in detail with
+no marker (trial T32t, on an abstract of the new partition; records 70 and
+71). But the flow at the head has not been through sign-off: in its clean
+run (C3) the partition's ECO left 4 route markers at two bank registers'
+scan-enable pins, which the ECO's new route mend did not clear, so the
+head's partition would fail sign-off's routing and DRC checks, and its top
+was not built. Until a run of the head passes, R21 and T31 of commit
+`a8f20cc` are the signed-off block.
+
+Both levels are signed off from a clean checkout at commit `a8f20cc`. One
+`make signoff` in one invocation on a clean clone of commit `a8f20cc`, with an empty build folder
 (run C2, 259 minutes), rebuilt the partition (R21) and the top (T31) to GDS
 with their ECOs and passed every step: `SIGNOFF PASS txbf_partition: 29
 passed` and `SIGNOFF PASS txbf_top: 30 passed`, both recorded in
@@ -94,7 +109,7 @@ power as a given figure, are estimates, as sign-off notes.
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, and `--release` passes (record 69); T29: SIGNOFF FAIL on slack | `signoff run`, T31 (run C2), T29 (run C1) |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants, T31 |
 | Top line and branch coverage | 90% | 98.9% of lines, 99.0% of branches | signoff coverage, T31 |
-| Top global route | no overflow | **301** left at the bottom arm's symbol pins, cleared by the detailed router; 59 in trial PA1, with a Metal4 shape on each symbol pin | T31 (the global route of T27 to T31), PA1 |
+| Top global route | no overflow | **301** on T31, at the bottom arm's symbol pins, cleared by the detailed router; **0** on trial T32t of the head's flow (0.30-um symbol pins, symbol clamps level with their pins), which then routed in detail with no marker in 16.7 minutes (T31: 32.7) and 6.4% less wire; not signed off | T31 (the global route of T27 to T31); T32t at `8bb0e5f` (records 70, 71) |
 | Top detailed route | no marker | 0 after the route stage and after both ECO passes | signoff routing, T31 |
 | Top setup, slow corner | slack not negative | +0.133 ns (`func`, `txoff`: `u_bridge.command_wdata[21]` into `u_event_table.entry_lane0_t[88]`), +0.464 ns (`shift`); T29: -0.056 ns | signoff slack, T31, T29 |
 | Top hold, fast corner | slack not negative | +0.0506 ns in every mode (`u_register_file.steer[89]`); T29: +0.0102 ns | signoff slack, T31, T29 |
@@ -130,8 +145,8 @@ the register on those outputs that was considered is not needed.
 
 Closed:
 
-- Both levels, RTL to GDS by the committed flow from a clean checkout in
-  one `make signoff` (run C2, commit `a8f20cc`, 259 minutes), signed off:
+- Both levels, RTL to GDS by the flow of commit `a8f20cc` from a clean
+  checkout in one `make signoff` (run C2, 259 minutes), signed off:
   `SIGNOFF PASS txbf_partition: 29 passed` (R21) and `SIGNOFF PASS
   txbf_top: 30 passed` (T31), recorded in runs/signoff.csv, and
   `signoff run --release` passes on both (record 69). Every own step of
@@ -183,16 +198,26 @@ Closed:
 
 Open:
 
-- The top's global route leaves 301 overflows at the bottom arm's symbol
-  pins, which the detailed router clears (T27 to T31). The cause is found
-  (trial PA1, record 62): the R90 partitions' symbol pins face north with
-  only a Metal3 shape, so the global router opens their way out on the
-  wrong axis; a Metal4 shape on each pin took the count to 59 in the
-  trial. A first try at drawing that shape in the partition (trial PA2,
-  record 68) joined it to the pin by special wiring, which took the
-  symbol nets out of global routing, and the partition's flow stopped; a
-  way that keeps the nets routed is described there and not tried. The
-  partition's `tx_clk` pin has no row beside it (design review row 35).
+- The head of main is not signed off (see the start of this file). The
+  top's global-route overflow (301 on T31, at the bottom arm's symbol pins)
+  had two causes, both found and changed in the flow: symbol pins 0.8 um
+  deep, which lay in gcells wholly under the R90 partitions' obstruction
+  (record 70: trials PA1 to PA3 after PA1 of record 62 and PA2 of record
+  68; the top's global route now fails on any partition pin in such a
+  gcell), and symbol clamps left up to 508 um along the strip from their
+  pins, whose nets then ran along it (record 70; the clamp check holds them
+  within the strip's width again and fails on T31). Trial T32t of the
+  head's top routed with no overflow and no marker, but on a partition
+  abstract taken before the partition's ECO (record 71).
+- The partition ECO of the head's flow leaves 4 route markers (Metal2 and
+  Via1 short and spacing) at the scan-enable pins of two bank 2 registers
+  (run C3, record 71). The ECO routes the whole block again from its guides;
+  R19's ECO routed clean. Its new mend (cap the router at 20 rounds, then
+  move the cells at the markers two sites, pad them, and route their nets
+  and the markers' nets again) left the same markers in three trials, and
+  the cause is not found: the nets that the report names have no wire at
+  the markers in the written database.
+- The partition's `tx_clk` pin has no row beside it (design review row 35).
 - The IR check models the bottom arm's VDD_TX straps as joined to their
   spine only through their far end (runs/txbf_top_ir.rst). Its 1.051%
   there passes, and is pessimistic against the left arm's 0.38% on half as
