@@ -79,6 +79,11 @@ foreach line [split [read [open $report]] "\n"] {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL" || ![string match "sg13g2_buf_1" [[$inst getMaster] getName]]} continue
   replace_cell $name sg13g2_buf_4
+  # Free the wider cell for legalisation: it is locked with the unchanged
+  # cells, and in commit b35181f's partition two such buffers, left where
+  # they were, overlapped the bank registers beside them, whose scan-enable
+  # pins then shorted to the buffers' inputs in every round of routing
+  $inst setPlacementStatus PLACED
   incr sized
 }
 utl::info FLW 993 "sized up $sized buffers near their capacitance limit"
