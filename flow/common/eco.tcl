@@ -48,12 +48,14 @@ proc net_pins {} {
   return $pins
 }
 
-# Keep every unchanged cell where it is
+# Keep every unchanged cell where it is, and note its master
 set unchanged {}
+set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst
+    dict set masters $inst [[$inst getMaster] getName]
   }
 }
 
@@ -79,11 +81,6 @@ foreach line [split [read [open $report]] "\n"] {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL" || ![string match "sg13g2_buf_1" [[$inst getMaster] getName]]} continue
   replace_cell $name sg13g2_buf_4
-  # Free the wider cell for legalisation: it is locked with the unchanged
-  # cells, and in commit b35181f's partition two such buffers, left where
-  # they were, overlapped the bank registers beside them, whose scan-enable
-  # pins then shorted to the buffers' inputs in every round of routing
-  $inst setPlacementStatus PLACED
   incr sized
 }
 utl::info FLW 993 "sized up $sized buffers near their capacitance limit"
@@ -124,6 +121,19 @@ utl::info FLW 995 "put a delay cell ahead of $mended endpoints under the hold ma
 
 
 # Legalise the new and resized cells, then free the rest again
+# A resized cell stays locked with the unchanged ones, so legalisation left
+# it where its larger master overlapped its neighbours: in commit b35181f's
+# partition two buffers sized to x4 overlapped the bank registers beside
+# them, whose scan-enable pins then shorted to the buffers' inputs in every
+# round of routing (run C3). The top's ECO frees them the same way (T14).
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED"} continue
+  if {![dict exists $masters $inst] || [dict get $masters $inst] eq [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus PLACED
+  incr resized
+}
+utl::info FLW 990 "$resized resized cells to legalise"
 detailed_placement
 foreach inst $unchanged {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
