@@ -156,10 +156,9 @@ global_connect
 
 # Route the block again
 # The router's rounds stop after ECO_ROUTE_ITERATIONS; markers left then are
-# mended below. R19's ECO routed clean in its fifth round, and the one of
-# commit b35181f's partition kept 4 markers from its fifth round to its 64th
-# (2 hours), two pairs of nets whose pins at two abutting cells no route
-# could reach apart.
+# mended below. R19's ECO routed clean in its fifth round; the one of commit
+# b35181f's partition kept 4 markers from its fifth round to its 64th (2
+# hours), where two resized buffers overlapped the cells beside them.
 set route_report $::env(REPORTS_DIR)/7_eco_drc.rpt
 set route_args [list -output_drc $route_report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
 detailed_route {*}$route_args
@@ -193,12 +192,11 @@ proc marker_nets {report} {
 
 # Mend the markers that routing leaves: shift each standard cell within 1 um
 # of a marker by two sites, pad it by one on either side, legalise those
-# cells alone, and
-# route again, from new guides, the nets whose pins moved and the nets that
-# the markers name. The router's own rounds keep each net in its guide: the
-# 4 markers of commit b35181f's partition lay where a bank register's scan
-# enable pin met a net from a long-wire buffer, whose guide crossed the
-# register, and padding the register alone changed nothing.
+# cells alone, and route again, from new guides, the nets whose pins moved
+# and the nets that the markers name. It has cleared no case yet: the 4
+# markers of commit b35181f's partition, which it left, came from two
+# resized buffers overlapping their neighbours, which legalisation now
+# frees (above).
 proc mend_route_markers {report route_args} {
   set block [ord::get_db_block]
   set reach [expr {[$block getDbUnitsPerMicron] * 1}]
