@@ -41,6 +41,55 @@ foreach inst [$block getInsts] {
   utl::info FLW 952 "[$inst getName] clocked from [$net getName], [dict get $leaves $leaf] read registers on $leaf"
 }
 
+# Move each register off a net of the tree's upper levels onto the leaf
+# net below it whose buffer lies nearest, where that leaf has room under the
+# fanout limit of 8. The tree builder hung a bank 3 read register of R22
+# (run C3) straight on a level-7 net beside four leaf buffers and the
+# SRAM's clock pins, 570 um from its driver: 183 ps of clock-pin slew at
+# the typical corner, against 150. The SRAMs' clock pins stay where the
+# step above hung them.
+set rehung 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]]} continue
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match "clkbuf_leaf_*" [$load getName]]} {
+      lappend leaves $load
+    } elseif {![[$load getMaster] isBlock] && ![string match "clk*" [$load getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $leaves] == 0} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      set leaf_net [[$leaf findITerm X] getNet]
+      set sinks 0
+      foreach other [$leaf_net getITerms] { if {[$other isInputSignal]} { incr sinks } }
+      if {$sinks >= 8} continue
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 919 "[[$iterm getInst] getName] stays on [$net getName]: no leaf below it has room"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr rehung
+  }
+}
+utl::info FLW 922 "moved $rehung registers from upper tree nets to leaf nets"
+
 # Pull leaf buffers back to their registers
 # The tree builder puts some leaf buffers over a bank, and legalisation then
 # moved them past the bank's far edge, up to 240 um from their registers,
