@@ -13,19 +13,22 @@ switched rail VDD_TX, each with four sequence SRAMs.
 ![Routed top T31, drawn from its GDS with the partitions' and SRAMs' own GDS](runs/txbf_top_route.png)
 
 **State of the flow at the head of main.** The signed-off databases are
-those of commit `a8f20cc` (run C2, below). The commits since, from
-`b35181f` to `8bb0e5f`, change the flow to clear the top's global-route
-overflow at its cause: the partition's symbol pins are 0.30 um deep so that
-the top's global router reaches them from its own gcells, and the top's
-placement moves each symbol clamp level with its pin, as the floorplan has
-it. With both, the top routed globally with no overflow and in detail with
-no marker (trial T32t, on an abstract of the new partition; records 70 and
-71). But the flow at the head has not been through sign-off: in its clean
-run (C3) the partition's ECO left 4 route markers at two bank registers'
-scan-enable pins, which the ECO's new route mend did not clear, so the
-head's partition would fail sign-off's routing and DRC checks, and its top
-was not built. Until a run of the head passes, R21 and T31 of commit
-`a8f20cc` are the signed-off block.
+those of commit `a8f20cc` (run C2, below). The commits since change the
+flow to clear the top's global-route overflow at its cause: the partition's
+symbol pins are 0.30 um deep so that the top's global router reaches them
+from its own gcells, and the top's placement moves each symbol clamp level
+with its pin, as the floorplan has it. With both, the top routed globally
+with no overflow and in detail with no marker (trial T32t, on an abstract of
+the new partition; records 70 and 71). The head has not been through
+sign-off. Its clean run C3 found two faults in the partition's flow, both
+mended since: the ECO left resized buffers locked where they overlapped
+their neighbours (4 route markers; commit `464767e` frees them), and the
+tree builder hung 3 registers on upper tree nets (183 ps of clock-pin slew
+at one, against 150; commit `63f38d2` moves them to leaf nets). R22, the
+partition with the first mend, ends `SIGNOFF FAIL txbf_partition: 29
+passed; failed: clocks` on that one pin. The head's top was not built past
+trial T32t. Until a run of the head passes, R21 and T31 of commit `a8f20cc`
+are the signed-off block.
 
 Both levels are signed off from a clean checkout at commit `a8f20cc`. One
 `make signoff` in one invocation on a clean clone of commit `a8f20cc`, with an empty build folder
@@ -95,7 +98,7 @@ power as a given figure, are estimates, as sign-off notes.
 | Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage, R19 |
 | Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff mutants, R19 |
 | No control output unknown after reset | none | none | `tests/xcheck/run.sh`, CI at `45f9a8e` |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run`, R19 |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (R19, R21); R22 of the head's flow before `63f38d2`: SIGNOFF FAIL, clock-pin slew 183.32 ps at one register (record 71) | `signoff run`, R19; R22 at `464767e` |
 | Partition setup, slow corner | slack not negative | +0.070 ns (`shift`), +0.136 ns (`func`) | signoff slack, R19 |
 | Partition hold, fast corner | slack not negative | +0.067 ns (`shift`), +0.084 ns (`func`) | signoff slack, R19 |
 | Partition slew, capacitance, clock slew | Liberty's, 150 ps at typical | met, clock-pin slew 67 ps | signoff electrical and clocks, R19 |
@@ -202,21 +205,23 @@ Open:
   top's global-route overflow (301 on T31, at the bottom arm's symbol pins)
   had two causes, both found and changed in the flow: symbol pins 0.8 um
   deep, which lay in gcells wholly under the R90 partitions' obstruction
-  (record 70: trials PA1 to PA3 after PA1 of record 62 and PA2 of record
+  (record 70: trials PA3 to PA3c after PA1 of record 62 and PA2 of record
   68; the top's global route now fails on any partition pin in such a
   gcell), and symbol clamps left up to 508 um along the strip from their
   pins, whose nets then ran along it (record 70; the clamp check holds them
   within the strip's width again and fails on T31). Trial T32t of the
   head's top routed with no overflow and no marker, but on a partition
-  abstract taken before the partition's ECO (record 71).
-- The partition ECO of the head's flow leaves 4 route markers (Metal2 and
-  Via1 short and spacing) at the scan-enable pins of two bank 2 registers
-  (run C3, record 71). The ECO routes the whole block again from its guides;
-  R19's ECO routed clean. Its new mend (cap the router at 20 rounds, then
-  move the cells at the markers two sites, pad them, and route their nets
-  and the markers' nets again) left the same markers in three trials, and
-  the cause is not found: the nets that the report names have no wire at
-  the markers in the written database.
+  abstract taken before the partition's ECO (record 71). A full `make
+  signoff` of the head has not been run.
+- R22 (the head's partition before commit `63f38d2`) fails sign-off's
+  clock check at one register pin (183.32 ps against 150 at the typical
+  corner), which the tree builder had hung on an upper tree net; the tree
+  stage of `63f38d2` moves such registers to leaf nets (none left when run
+  again on R22's placement), and the partition with it has not been
+  through sign-off. The ECO's new route mend (cap the router at 20 rounds,
+  then move and pad the cells at any markers left and route their nets
+  again) has cleared no case: it did not clear R22's first 4 markers, whose
+  cause was the locked resized buffers.
 - The partition's `tx_clk` pin has no row beside it (design review row 35).
 - The IR check models the bottom arm's VDD_TX straps as joined to their
   spine only through their far end (runs/txbf_top_ir.rst). Its 1.051%
