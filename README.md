@@ -25,7 +25,7 @@ mended since: the ECO left resized buffers locked where they overlapped
 their neighbours (4 route markers; commit `464767e` frees them), and the
 tree builder hung 3 registers on upper tree nets (183 ps of clock-pin slew
 at one, against 150; commit `63f38d2` moves them to leaf nets). R22, the
-partition with the first mend, ends `SIGNOFF FAIL txbf_partition: 29
+partition with the first mend, ends `SIGNOFF FAIL txbf_partition (not signed off): 29
 passed; failed: clocks` on that one pin. The head's top was not built past
 trial T32t. Until a run of the head passes, R21 and T31 of commit `a8f20cc`
 are the signed-off block.
