@@ -26,8 +26,10 @@ their neighbours (4 route markers; commit `464767e` frees them), and the
 tree builder hung 3 registers on upper tree nets (183 ps of clock-pin slew
 at one, against 150; commit `63f38d2` moves them to leaf nets). R22, the
 partition with the first mend, ends `SIGNOFF FAIL txbf_partition (not signed off): 29
-passed; failed: clocks` on that one pin. The head's top was not built past
-trial T32t. Until a run of the head passes, R21 and T31 of commit `a8f20cc`
+passed; failed: clocks` on that one pin. R23, the partition of commit
+`63f38d2` built from its tree stage on, routed and passed its ECO with no
+route marker and no register on an upper tree net, but has not been through
+sign-off. The head's top was not built past trial T32t. Until a run of the head passes, R21 and T31 of commit `a8f20cc`
 are the signed-off block.
 
 Both levels are signed off from a clean checkout at commit `a8f20cc`. One
@@ -217,8 +219,8 @@ Open:
   clock check at one register pin (183.32 ps against 150 at the typical
   corner), which the tree builder had hung on an upper tree net; the tree
   stage of `63f38d2` moves such registers to leaf nets (none left when run
-  again on R22's placement), and the partition with it has not been
-  through sign-off. The ECO's new route mend (cap the router at 20 rounds,
+  again on R22's placement); R23, the partition built with it, routed
+  clean through its ECO (record 71) and has not been through sign-off. The ECO's new route mend (cap the router at 20 rounds,
   then move and pad the cells at any markers left and route their nets
   again) has cleared no case: it did not clear R22's first 4 markers, whose
   cause was the locked resized buffers.
