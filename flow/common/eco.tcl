@@ -85,6 +85,71 @@ foreach line [split [read [open $report]] "\n"] {
 }
 utl::info FLW 993 "sized up $sized buffers near their capacitance limit"
 
+# Size up the driver of each macro input pin whose slew on the extracted
+# wires lies within ECO_SLEW_MARGIN of the macros' tightest Liberty limit.
+# repair_design above finds no such pin: in R23 bank 1's A_MEN, at the far
+# end of 420 um of wire along its SRAM from a sg13g2_buf_2, read 0.588 ns on
+# this extraction (limit 0.5952, margin limit 0.476) and 0.655 ns at
+# sign-off's slow corner; as sg13g2_buf_4 it reads 0.350 ns there.
+proc macro_slew_limit {} {
+  set limit {}
+  foreach lib [split $::env(ADDITIONAL_LIBS)] {
+    if {$lib eq ""} continue
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    foreach {-> value} [regexp -all -inline {\smax_transition\s*:\s*"?([0-9.]+)"?\s*;} $text] {
+      if {$limit eq "" || $value < $limit} { set limit $value }
+    }
+  }
+  if {$limit eq ""} { error "eco: no max_transition in the macros' Liberty ($::env(ADDITIONAL_LIBS))" }
+  return $limit
+}
+set macro_limit [expr {[macro_slew_limit] * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set next_size {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+               sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4
+               sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    lappend macro_pins $iterm
+  }
+}
+set slew_sized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  set stuck {}
+  foreach iterm $macro_pins {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin [string map {\\ {}} $name]]
+    if {$pin eq "NULL" || $pin eq ""} { error "eco: macro pin $name not found in timing" }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $macro_limit} continue
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver ne "" && [dict exists $next_size [[$driver getMaster] getName]]} {
+      dict set drivers [$driver getName] [dict get $next_size [[$driver getMaster] getName]]
+    } else {
+      lappend stuck "$name ([format %.3f $slew] ns)"
+    }
+  }
+  if {[llength $stuck]} {
+    utl::warn FLW 986 "macro pins near their slew limit with no driver to size: [join $stuck {, }]"
+  }
+  if {[dict size $drivers] == 0} break
+  dict for {name master} $drivers {
+    utl::info FLW 988 "round $round: $name to $master"
+    replace_cell $name $master
+    incr slew_sized
+  }
+}
+utl::info FLW 987 "sized up $slew_sized drivers of [llength $macro_pins] macro input pins near their slew limit (margin limit [format %.4f $macro_limit] ns)"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
