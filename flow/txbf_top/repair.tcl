@@ -41,6 +41,11 @@ repair_timing -hold -hold_margin 0.02
 detailed_placement
 estimate_parasitics -placement
 
+# Split the nets that repair left over their fanout limit
+# (flow/txbf_top/fanout_split.tcl), ahead of the legalisation below
+source $::env(BLOCK_FLOW)/fanout_split.tcl
+split_fanout
+
 # Take any buffer from ahead of the clamps and hold their nets again
 source $::env(BLOCK_FLOW)/clamp_nets.tcl
 restore_clamp_nets
