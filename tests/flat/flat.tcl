@@ -229,6 +229,15 @@ if {$estimate} {
 # through it, so the slack is read from the paths. A path that starts or
 # ends at a port of the top with a port budget is counted from the budget
 # reference, whose latency is taken out so that both sessions compare.
+# OpenSTA times the reference pin with the path's own side: its late arrival
+# on a setup path and its early one on a hold path, at inputs and outputs
+# alike (read in the path reports of run C6's top: trig_fire launches at
+# 5.182 ns for setup and 4.689 ns for hold, and scan_out[4] is required at
+# 5.182 ns for setup and 4.689 ns for hold). Before this was mended
+# the outputs' latencies were taken out the other way round, early for setup
+# and late for hold, which moved each output's figure by the spread between
+# the two, different in each session (C6: 0.493 ns flat, 0.514 ns by the
+# views), and read u_part1's scan_out 14 ps optimistic by the views.
 proc port_slack {direction check pins} {
   set side [expr {$check eq "setup" ? "max" : "min"}]
   set select [expr {$direction eq "in" && $::view ne "flat" ? "-to" : "-through"}]
@@ -241,7 +250,7 @@ proc port_slack {direction check pins} {
     } elseif {[$start is_top_level_port]} {
       set value [expr {$check eq "setup" ? $value + $::reference_late : $value - $::reference_early}]
     } elseif {[$finish is_top_level_port]} {
-      set value [expr {$check eq "setup" ? $value - $::reference_early : $value + $::reference_late}]
+      set value [expr {$check eq "setup" ? $value - $::reference_late : $value + $::reference_early}]
     }
     set slack [worse $slack $value]
   }
