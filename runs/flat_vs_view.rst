@@ -179,3 +179,22 @@ slow and fast corners, and no check of ``func`` or ``txoff`` finds the view
 more than 5 ps optimistic. ``shift`` is again compared with the ``func``
 view and not judged; there the view reads ``u_part1``'s ``rst_n`` up to
 0.178 ns better than flat, since the view holds ``test_mode`` at 0.
+
+T33 and T34 on R25 and R26
+--------------------------
+
+On T33 (run C6, with R25 inside it) the check failed on one figure: by the
+views ``u_part1``'s ``scan_out`` read 14 ps better than flat for hold at the
+slow corner (7.741 ns flat). The fault was in the check. A path that ends
+at a top port with a port budget counts from the budget reference register,
+and the check takes that register's latency out, since the flat and the
+view sessions choose different registers (T33: 4.689 ns early and 5.182 ns
+late flat, 4.887 and 5.401 ns by the views). OpenSTA times the reference
+with the path's own side: in T33's path reports ``scan_out[4]`` is required
+at the reference's 5.182 ns for setup and 4.689 ns for hold, and
+``trig_fire`` launches at the same two. The check took an output's latency
+out early for setup and late for hold, so each output's figure moved by
+the reference's spread, which differs between the sessions by 21 ps. With
+the sides mended (commit ``6da2b5a``) T33's check passes, the ``scan_out``
+figures by the views 7 to 27 ps pessimistic; set to a tolerance of
+-0.010 ns it fails, as it should.
