@@ -63,8 +63,10 @@ partition's run R19, signed off with `signoff run --release` (31 checks at
 the top, 30 at the partition), the pending list empty. A rebuild from that
 tag does not give T28 again (run C1). The committed flow now rebuilds both
 levels exactly (run C2), and the release bars were run on its databases
-(R21 and T31, record 69), not on those of run C7 (R26 and T34); no new
-release is tagged. Chip integration
+(R21 and T31, record 69), and again on those of run C7: `signoff run
+--release` gives `SIGNOFF PASS txbf_partition: 30 passed` on R26 and
+`SIGNOFF PASS txbf_top: 31 passed` on T34 (record 72); no new release is
+tagged. Chip integration
 rebuilds its views with `make handoff-all` from the databases of `make
 signoff` (GDS, LEF, Liberty at three corners for the partition, netlists
 with and without supply ports, SPEF by corner, SDC by mode, UPF); none is
@@ -199,8 +201,8 @@ Closed:
 
 Open:
 
-- `signoff run --release` was not run on R26 and T34, and no release
-  after 1.0 is tagged.
+- No release after 1.0 is tagged, though the release bars pass on R26
+  and T34, and `make handoff` was not run on them.
 - The partition's setup margin at the slow corner is +0.0115 ns, on the
   port path from `mem_wdata[27]` into bank 3's host port register, which
   counts from the port budget (R21: +0.136 ns on another path). Flat timing
