@@ -378,7 +378,15 @@ was measured here on the layouts against each row.
        lengths, the longest budget wire of 3,897 um) still hold the plan's
        figures.
      - medium
-     - *Sizes as built* holds the built figures; the tables that derive the
-       plan are not derived again. The corridor's 48 um gives 100 Metal2 and
-       100 Metal4 tracks against at most about 220 crossing nets.
-     - partition global route (no overflow, runs R9 to R13)
+     - The floorplan document now gives each of these tables from the built
+       layouts of run C7 (partition R26, top T34, commit ``6da2b5a``): the
+       bank column's spaces and bands, the pins' spans and pitches, the
+       outline and region tables, the grid's lengths in the IR estimate
+       worked at R26's measured current, and the port budgets' longest wire,
+       4,288 um from the fire register to P0's pin. *Partition core* keeps
+       the plan's derivation from the estimate. The corridor's 48 um gives
+       100 Metal2 and 100 Metal4 tracks against at most about 220 crossing
+       nets.
+     - partition global route (no overflow, runs R9 to R13 and R26); run
+       C7's sign-off and flat timing of the port paths (the outputs into the
+       corner at +0.250 ns at worst)

@@ -35,31 +35,34 @@ synthesized cell area in place of the estimate.
 Sizes as built
 --------------
 
-The tables below derive the sizes from the plan's estimate. The first full
-passes replaced the estimate with placed figures, and the flow now uses
-these sizes:
+The first full passes replaced the plan's estimate with placed figures, and
+the flow now uses the sizes below. They are read from the partition R26 and
+the top T34 of run C7 (commit ``6da2b5a``), as are the tables of the bank
+column, the top outline, the pins, the port budgets' wires and the grid's
+lengths below. The section *Partition core* keeps the plan's derivation from
+the estimate, which is how you size the core again.
 
 =============================================== ==========================================
-Item                                            As built
+Item                                            As built (R26, T34)
 =============================================== ==========================================
-Partition standard cells at placement           about 28,000 cells (``PREFETCH_DEPTH`` 3)
+Partition standard cells, final                 29,596 cells, 590,829 um2 (``PREFETCH_DEPTH`` 3)
 Partition core                                  1,988.16 x 1,001.70 um (4,142 sites, 265 rows)
 Partition die, with 10.08 and 11.34 um margins  2,008.32 x 1,024.38 um
-Partition utilization, final placement          48.4% (run R9)
-Bank column                                     x = 58.08 to 842.56 um, 48 um corridor left of it
+Partition utilization, final placement          48.4%
+Bank column                                     x = 58.50 to 842.98 um, 48.42 um from the core's left edge
 Pin channels between the banks of a pair        120.96 um (32 rows)
 Space above bank 0 and below bank 3             70.22 um
 Gap between the pairs                           144.22 um
-Channel array                                   x = 852.56 to 1,998.24 um (1,145.68 um)
-Control pins, three groups on the left edge     pitch 2.25 to 2.98 um
-TopMetal1 supply straps                         10 um wide, in pairs at 75.6 um, clear of the banks' left edge
+Channel array                                   x = 852.98 to 1,998.24 um (1,145.26 um)
+Control pins, three groups on the left edge     pitch 2.10 to 3.36 um
+TopMetal1 supply straps                         10 um wide, VDD and VSS alternating every 37.8 um
 Top n                                           2,118.72 um (die 4,237.44 um square)
 Plain channels                                  39.90 um (whole Metal3 tracks under 40 um)
 Strips                                          S 80 um, C 30.40 um
 =============================================== ==========================================
 
 The core keeps each arm about square: for a die of width w and height h the
-left arm needs 50 + w + 30 um across and 2h + 39.90 um up. The first
+left arm needs S + w + 30 um across and 2h + 39.90 um up. The first
 outline was solved from the placed area of the revised RTL at 47.5%, and the
 clock tree and its repair then raised utilization to 50.1% (partition run
 R7). The core grew by 4.7%, six rows in height and twice that in width to
@@ -103,78 +106,92 @@ Bank column
 
 The four banks form a column at the left of the partition (its control side),
 in two pairs. Bank 0 is placed unmirrored over bank 1 mirrored about x, so
-both pin edges face the 120-um channel between them, and banks 2 and 3 repeat
-the pattern. The channel array fills the 1,055 um to the right of the column,
-and quad q's four channels take the band of the array level with bank q.
+both pin edges face the 120.96-um channel between them, and banks 2 and 3
+repeat the pattern. The channel array fills the 1,145.26 um to the right of
+the column, and quad q's four channels take the band of the array level with
+bank q.
 
-The column stands 48 um from the core's left edge. Nothing is placed in that
-corridor or in the gap between the two pairs, because the banks block Metal1
-to Metal4 and Metal5 runs across them. The corridor carries the vertical
+The column stands 48.42 um from the core's left edge. Nothing is placed in
+that corridor or in the gap between the two pairs, because the banks block
+Metal1 to Metal4 and Metal5 runs across them. The corridor carries the vertical
 wires between the pin channels and the control pins, which the first global
 routes could not fit over the banks.
 
-============================================== ==========
-Item                                           Value
-============================================== ==========
-Column height, 4 x 118.78 + 2 x 120            715.1 um
-Band height, 940 / 4                           235 um
-Channel centres (band boundaries)              y = 235, 705
-Space above bank 0 and below bank 3            56.2 um
-Space between the pairs                        112.4 um
-============================================== ==========
+The figures below are R26's, in the partition's own frame (origin at the
+die's lower left corner, core from y = 11.34 to 1,013.04 um). The core's
+height is the column plus equal spaces above and below it.
 
-Each channel is centred on the boundary between the bands of its two banks,
-so each bank's read word turns right into its own band with no crossing. A
-channel holds the bank interface registers of its pair: 282 falling-edge
-input registers per macro (functional and BIST ports) and 64 read registers
-at the pins, 692 scan flip-flops in all. At 63.5 um2 each that is about
-44,000 um2 (estimate) in a channel of 120 x 784.5 = 94,100 um2, or 47% before
-the address and data multiplexers, which can spill into the open right end of
-the channel. A narrower channel would push the pin registers away from the
+================================================= =====================================
+Item                                              Value
+================================================= =====================================
+Column, 4 x 118.78 + 2 x 120.96 + 144.22          861.26 um, y = 81.56 to 942.82
+Space above bank 0 and below bank 3               (1,001.70 - 861.26) / 2 = 70.22 um
+Band height, 1,001.70 / 4                         250.43 um
+Band boundaries                                   y = 261.77, 512.19, 762.62
+Pin channel centres, banks 2 and 3, banks 0 and 1 y = 260.82, 763.56
+Gap between the pairs, centre                     144.22 um, y = 512.19
+================================================= =====================================
+
+Each channel is centred within 1 um of the boundary between the bands of its
+two banks, and the gap on the middle boundary, so each bank's read word
+turns right into its own band with no crossing. A channel holds the bank
+interface registers of its pair: 282 falling-edge input registers per macro
+(functional and BIST ports) and 64 read registers at the pins, 692 scan
+flip-flops in all. At 63.5 um2 each that is about 44,000 um2 (estimate) in a
+channel of 120.96 x 784.48 = 94,900 um2, or 46% before the address and data
+multiplexers, which can spill into the open right end of the channel. A narrower channel would push the pin registers away from the
 pins, and ``A_DOUT`` must go straight into a register beside them.
 
 Top outline
 -----------
 
-================================================ ==========
-Item                                             Value
-================================================ ==========
-Outer strip S (outer edge of each arm)           50 um
-Inner strip C (inner edge of each arm)           30 um
-Plain channel between the partitions of an arm   40 um
-Arm width, n = S + d + C                         1,920 um
-Arm height, n = 2l + 40                          1,920 um
-Bounding box, 2n x 2n                            3,840 um
-Block area, 3n^2                                 11.06 mm2
-Notch and corner, n x n each                     3.69 mm2
-================================================ ==========
+The outline follows from the partition's die (d = 2,008.32 um, l =
+1,024.38 um) and the strips. The arm's width sets n, rounded up to a whole
+site, and the height left over lies between the corner and the nearer
+partition of each arm.
 
-The plain channel takes the 40 um that the requirements allow, and the
-partition height follows from it. The channel holds only fill and the
-crossing of the supply spines, and its width keeps the two partitions' edge
-shapes apart with room for fill.
+================================================ ===================================
+Item                                             Value (T34)
+================================================ ===================================
+Outer strip S (outer edge of each arm)           80 um
+Inner strip C (inner edge of each arm)           30.40 um
+Plain channel between the partitions of an arm   39.90 um
+Arm width, n = S + d + C                         80 + 2,008.32 + 30.40 = 2,118.72 um
+Arm height, 30 + 2l + 39.90 + 0.06               2,118.72 um
+Bounding box, 2n x 2n                            4,237.44 um
+Block area, 3n^2                                 13.47 mm2
+Notch and corner, n x n each                     4.49 mm2
+================================================ ===================================
 
-======================= ================ ================
-Region                  x (um)           y (um)
-======================= ================ ================
-Corner                  0 to 1,920       0 to 1,920
-S strip, left arm       0 to 50          1,920 to 3,840
-P1 (R0)                 50 to 1,890      1,920 to 2,860
-Channel P0 to P1        50 to 1,890      2,860 to 2,900
-P0 (R0)                 50 to 1,890      2,900 to 3,840
-C strip, left arm       1,890 to 1,920   1,920 to 3,840
-S strip, bottom arm     1,920 to 3,840   0 to 50
-P2 (R90)                1,920 to 2,860   50 to 1,890
-Channel P2 to P3        2,860 to 2,900   50 to 1,890
-P3 (R90)                2,900 to 3,840   50 to 1,890
-C strip, bottom arm     1,920 to 3,840   1,890 to 1,920
-Notch                   1,920 to 3,840   1,920 to 3,840
-======================= ================ ================
+C is what is left of n after S and d, and 0.06 um remains at each arm's tip
+beyond P0 and P3. The plain channel is the whole Metal3 tracks under the
+40 um that the requirements allow. It holds only fill and the crossing of the
+supply spines, and its width keeps the two partitions' edge shapes apart with
+room for fill.
 
-The corner holds about 13,000 cells (estimate) and 186,400 um2 of profile
-SRAM, so it is sized by the outline and mostly holds filler. Lane 0 and
-profile SRAM 0 sit toward the left strip, lane 1 and SRAM 1 toward the bottom
-strip. No top signal is routed over a partition.
+======================= ==================== ====================
+Region                  x (um)               y (um)
+======================= ==================== ====================
+Corner                  0 to 2,118.72        0 to 2,118.72
+S strip, left arm       0 to 80              2,118.72 to 4,237.44
+Rows, corner to P1      80 to 2,088.32       2,118.72 to 2,148.72
+P1 (R0)                 80 to 2,088.32       2,148.72 to 3,173.10
+Channel P0 to P1        80 to 2,088.32       3,173.10 to 3,213.00
+P0 (R0)                 80 to 2,088.32       3,213.00 to 4,237.38
+C strip, left arm       2,088.32 to 2,118.72 2,118.72 to 4,237.44
+S strip, bottom arm     2,118.72 to 4,237.44 0 to 80
+Rows, corner to P2      2,118.72 to 2,148.72 80 to 2,088.32
+P2 (R90)                2,148.72 to 3,173.10 80 to 2,088.32
+Channel P2 to P3        3,173.10 to 3,213.00 80 to 2,088.32
+P3 (R90)                3,213.00 to 4,237.38 80 to 2,088.32
+C strip, bottom arm     2,118.72 to 4,237.44 2,088.32 to 2,118.72
+Notch                   2,118.72 to 4,237.44 2,118.72 to 4,237.44
+======================= ==================== ====================
+
+The corner holds 14,430 of the top's 17,350 logic cells (T34, without
+fill, decoupling, tap and antenna cells; the rest lie in the strips) and both profile
+SRAMs (186,400 um2), so it is sized by the outline and mostly holds filler. Lane 0 and profile SRAM 0 sit toward the left strip, lane 1 and
+SRAM 1 toward the bottom strip. No top signal is routed over a partition.
 
 Strips
 ~~~~~~
@@ -222,26 +239,41 @@ Signal pins of the partition are on Metal3. In P2 and P3 that layer runs
 across the top's preferred direction at the pins, so the top reaches them
 through a via from Metal4. The pitch below leaves room for it.
 
-================================ ====== ======= ========= =========
-Edge                             Pins   Length  Pitch     Layer
-================================ ====== ======= ========= =========
-Partition, control (own left)    139    940 um  6.8 um    Metal3
-Partition, symbols (own right)   128    940 um  7.3 um    Metal3
-Top, inner vertical (x = n)      256    1,920   7.3 um    Metal3
-Top, inner horizontal (y = n)    256    1,920   7.3 um    Metal4
-Top, corner bottom edge          142    1,920   12.7 um   Metal4
-================================ ====== ======= ========= =========
+The pins below are R26's and T34's. Each pitch is a whole number of the
+lower layers' tracks, 0.42 um along a vertical edge and 0.48 um along a
+horizontal one.
+
+=============================== ==== ======================================= ============================ ======
+Edge                            Pins Span (um)                               Pitch (um)                   Layer
+=============================== ==== ======================================= ============================ ======
+Partition, control (own left)   139  y = 203.3 to 318.4, 443.5 to 580.9 and  2.10 to 3.36                 Metal3
+                                     706.4 to 820.7, facing the pin
+                                     channels and the gap
+Partition, symbols (own right)  128  y = 15.1 to 1,009.3                     7.56 and 7.98                Metal3
+Top, inner vertical (x = n)     256  y = 2,163.8 to 4,222.3                  7.56 and 7.98, 70.14 across  Metal3
+                                                                             the plain channel
+Top, inner horizontal (y = n)   256  x = 2,163.8 to 4,222.1                  7.20 to 8.16, 70.08 across   Metal4
+                                                                             the plain channel
+Top, corner bottom edge         142  x = 99.8 to 1,194.2                     6.72 and 7.20, 60.5 and 61.0 Metal4
+                                                                             across two taps
+=============================== ==== ======================================= ============================ ======
 
 The partition's control edge carries 94 inputs (``tx_clk`` and ``rst_n``
-among them) and 45 outputs, and its top and bottom edges carry none. Each
-``tx_sym`` pin of the top is placed level with the partition pin that drives
-it, so the 256 pins of an arm lie within the two partitions' spans at their
-pitch. Metal3 and Metal4 have a pitch of 0.42 and 0.48 um, so every edge uses
-less than a tenth of its tracks. The corner's bottom edge carries the AHB-Lite
-port with ``hclk`` and ``hresetn`` (93), the trigger (3), ``tx_clk``,
-``tx_rst_n``, the power manager pair and the test ports (46). The pitch is
-taken after the three supply taps on that edge. The arms' tips and the
-corner's left edge carry no signal pins.
+among them) and 45 outputs, and its top and bottom edges carry none. The
+control pins stand in three groups level with the openings of the bank
+column: the outputs, BIST and scan pins (52) face the channel of banks 2
+and 3, the memory port inputs with ``tx_clk`` and ``rst_n`` (47) the gap
+between the pairs, and the arm and fire inputs (40) the channel of banks 0
+and 1. Each ``tx_sym`` pin of the top is placed level with the partition
+pin that drives it, so the 256 pins of an arm lie within the two partitions'
+spans at their pitch, with one step across the plain channel.
+At their closest the control groups use one track in five, and every other
+edge fewer than one in fourteen. The corner's bottom edge carries the
+AHB-Lite port with ``hclk`` and ``hresetn`` (93), the trigger (3),
+``tx_clk``, ``tx_rst_n``, the power manager pair and the test ports (46).
+The pins step round the VDD tap at x = 529.7 um and the VSS tap at
+1,059.4 um, and the third tap, VDD at 1,589.0 um, lies past the last pin.
+The arms' tips and the corner's left edge carry no signal pins.
 
 Partition pins and the top's gcells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,15 +326,31 @@ detailed-routing time and with 6.4% less wire than T30.
 Partition port budgets
 ----------------------
 
-Arm, fire, memory and BIST signals cross from the corner to a partition in one
-cycle (edges as numbered in *Batfish-TXBF transmit beamformer*, section Cycle
+Arm, fire and BIST signals cross from the corner to a partition in one cycle
+(edges as numbered in *Batfish-TXBF transmit beamformer*, section Cycle
 numbering). Fire is launched at E1 and sampled by the partition at E2, and an
 arm beat is launched from the lane output at E5 and taken by the partition's
-input register at E6. The longest wire runs from the middle of the corner to
-the middle of P0's or P3's control edge, (960 - 50) + (3,370 - 960) = 3,320 um
-Manhattan. The budgets assume 0.5 ns/mm for a buffered wire on Metal2 to
-Metal5 at the slow corner (estimate, repeaters about every 0.5 mm) and take
-the clock at the partition's ``tx_clk`` pin as their reference.
+input register at E6. The memory port inputs are registered once more in
+the partition's strip stage, within 110 um of their pins, but the arm, fire
+and BIST inputs and every control output run between the partition's control
+edge and registers in the corner. Measured on T34 between register and pin,
+Manhattan, the longest of these wires are:
+
+==================================================== ========== ===========
+Path                                                 Partition  Wire (um)
+==================================================== ========== ===========
+``u_sequencer.fire`` to ``fire``                     P0         4,288
+``u_lane1.arm_chan`` to ``arm_chan``                 P3         4,203
+``u_mbist.partition_start`` to ``bist_start``        P0         3,724
+``underrun`` to ``u_bridge.event_result``            P3         4,299
+``mem_ack`` to ``u_access.mem_req``                  P0         4,153
+``mem_rdata`` to ``u_access.command_rdata``          P0         4,090
+==================================================== ========== ===========
+
+The budgets below take 4.3 mm as the longest wire. They assume 0.5 ns/mm for
+a buffered wire on Metal2 to Metal5 at the slow corner (estimate, repeaters
+about every 0.5 mm) and take the clock at the partition's ``tx_clk`` pin as
+their reference.
 
 ========================================================== ========= =========
 Partition port                                             Max (ns)  Min (ns)
@@ -318,19 +366,22 @@ Inputs, at the slow corner:
 Item                                                            ns
 =============================================================== =======
 Clock to output of the top's launch register                    0.5
-Wire, 3.3 mm at 0.5 ns/mm (estimate)                            1.65
-Arrival at the partition pin                                    2.15
+Wire, 4.3 mm at 0.5 ns/mm (estimate)                            2.15
+Arrival at the partition pin                                    2.65
 Input budget                                                    4.0
-Margin for detour, OCV and skew to the partition clock pin      1.85
+Margin for detour, OCV and skew to the partition clock pin      1.35
 Left inside the partition, 7.14 - 0.2 - 4.0                     2.94
 =============================================================== =======
 
 The split favours the top, whose wire is the less certain figure. The top's
-path still fits at 1.0 ns/mm, twice the assumption, while the partition needs
-only a buffer and a register setup behind its pin. The minimum of 0.2 ns is
-the earliest arrival the partition must hold against. The top meets it without
-delay cells, because its fastest register has about 0.15 ns of clock to output
-at the fast corner and the wire out of the corner adds to that.
+path still fits at 0.8 ns/mm, over one and a half times the assumption, while
+the partition needs only a buffer and a register setup behind its pin. The
+minimum of 0.2 ns is the earliest arrival the partition must hold against.
+Flat timing of T34 across the hierarchy (run C7) finds every arm, fire,
+memory and BIST input path at +2.58 ns or more at the slow corner (``rst_n``,
+a recovery check from the power sequencer, at +0.55 ns), the fire path into
+P0 at +3.03 ns, and the partition inputs' hold at the fast corner at
++0.303 ns or more, the least on ``mem_wdata`` from P0's strip stage.
 
 Control outputs leave through a clamp in the outer strip and the same wire:
 
@@ -338,12 +389,17 @@ Control outputs leave through a clamp in the outer strip and the same wire:
 Item                                                            ns
 =============================================================== =======
 Clamp at the partition pin                                      0.3
-Wire, 3.3 mm (estimate)                                         1.65
+Wire, 4.3 mm (estimate)                                         2.15
 Setup of the top's capture register                             0.3
-Top path                                                        2.25
+Top path                                                        2.75
 Output budget                                                   4.0
 Left inside the partition for clock to pin, 7.14 - 0.2 - 4.0    2.94
 =============================================================== =======
+
+The outputs into the corner are the narrowest paths across the boundary.
+Flat timing of T34 reads ``u_part0``'s ``mem_ack`` into
+``u_access.command_done`` at +0.250 ns at the slow corner, and the other
+outputs at +0.257 ns or more (``u_part0``'s ``underrun``).
 
 Symbols have no register in the top. The path runs from the partition's
 output register through the clamp and output buffer in the inner strip to
@@ -393,8 +449,8 @@ registers spread over 1 mm, so the sum carried 1.2 ns of wire and missed by
 0.52 ns.
 
 Each SRAM faces the corner. SRAM 0 lies along the corner's upper edge,
-x = 60.0 to 844.5 um and y = 1,992.1 to 2,110.8 um, with its pins down;
-SRAM 1 along its lower edge, x = 1,314.2 to 2,098.7 um and y = 90.7 to
+x = 60.4 to 844.9 um and y = 1,992.1 to 2,110.8 um (T34), with its pins
+down; SRAM 1 along its lower edge, x = 1,314.7 to 2,099.1 um and y = 90.7 to
 209.5 um, with its pins up and the outer strip's rows, which carry the
 bottom arm's rails through the corner, below it. Up to T21 each SRAM's
 pins faced its arm, so the lane's band lay between the SRAM and the arm,
@@ -483,7 +539,7 @@ Strip stage register to a partition input      within 0.5 ns of the partitions' 
                                                budget counts from their mean arrival
 Partition output to a corner register          no earlier than the partitions' registers: the
 (``mem_ack``, ``mem_rdata``, ``busy``)         output budget leaves 7.14 - 4.0 - 0.2 - 0.45 = 2.5 ns
-                                               for up to 3.5 mm of wire and the corner's logic, and
+                                               for up to 4.3 mm of wire and the corner's logic, and
                                                an earlier capture clock takes from that
 Corner register to a strip stage register      a full cycle over up to 3.5 mm; about 1 ns of skew
                                                either way is affordable
@@ -580,7 +636,10 @@ Total at the workload's power                        1.6     19.2
 
 The load is estimated at 35 to 45 mW per partition, and the grid is sized
 from the upper end, 45 mW / 1.2 V = 38 mA (estimate). Of this, the SRAM reads
-are about 14 mW and the flip-flops' clock pins 16 to 23 mW.
+are about 14 mW and the flip-flops' clock pins 16 to 23 mW. Sign-off's power
+check of R26 reads 80.97 mW in the replay window (67.5 mA), of which the
+SRAMs take 11.53 mW and the clock network 31.95 mW, and the grid's figures
+below are worked at that current.
 
 Taps
 ~~~~
@@ -588,7 +647,7 @@ Taps
 The chip feeds 14 TopMetal2 taps, each a 40-um pin, on the outer long edges.
 Fractions count along each edge from the origin, and along a partition's
 edge from the partition's own origin as placed (n = 2,118.72 um, P1 from
-y = 2,148.78 um, P0 from y = 3,213.06 um, and P2, P3 at the same x). The
+y = 2,148.72 um, P0 from y = 3,213.00 um, and P2, P3 at the same x). The
 flow computes every tap from the placed partitions (flow/txbf_top/straps.tcl).
 
 ========== ============================================ ===================
@@ -675,16 +734,34 @@ is R x (L/W) x I x f^2 / 2, where f is the fraction of the line beyond the
 feed. The spine's tap sits at 40%, so f = 0.6. A strap fed at one end has
 f = 1 and carries 1/N of the current.
 
-=============================================== =================================== ====
-Part (per partition, 38 mA, estimate)           Arithmetic                          mV
-=============================================== =================================== ====
-VSS spine, TopMetal1, 28 um                     0.021 x (940/28) x 38 mA x 0.18     4.8
-VDD_TX spine, TopMetal2, 16 um (left arm)       0.0145 x (940/16) x 38 mA x 0.18    5.8
-Straps, TopMetal2, 12 per net, 10 um, 1,840 um  0.0145 x (1,840/120) x 38 mA x 0.5  4.2
-Tap stubs and via arrays                                                            0.5
-Worst net, total                                                                    10.5
-Top budget                                                                          14.4
-=============================================== =================================== ====
+The lengths below are T34's, and the current is R26's power in the
+workload's replay window, 80.97 mW, which is 67.5 mA at 1.2 V. The spines
+run along the partition's 1,024.38-um edge, the VSS straps from 34 um and
+the VDD_TX straps from 9 um to the partition's inner edge at 2,088.32 um,
+and each VSS tap feeds its stub through 40 TopVia2 cuts of 2.2 ohm.
+
+=============================================== ======================================= ====
+Part (per partition, left arm, 67.5 mA)         Arithmetic                              mV
+=============================================== ======================================= ====
+VSS spine, TopMetal1, 28 um                     0.021 x (1,024/28) x 67.5 mA x 0.18     9.3
+VDD_TX spine, TopMetal2, 16 um                  0.0145 x (1,024/16) x 67.5 mA x 0.18    11.3
+VSS straps, TopMetal2, 12, 10 um, 2,054 um      0.0145 x (2,054/120) x 67.5 mA x 0.5    8.4
+VDD_TX straps, TopMetal2, 13, 10 um, 2,079 um   0.0145 x (2,079/130) x 67.5 mA x 0.5    7.8
+VSS tap's TopVia2 cuts                          (2.2/40) x 67.5 mA                      3.7
+VSS, total                                                                              21.4
+VDD_TX, total                                                                           19.1
+Top budget                                                                              14.4
+=============================================== ======================================= ====
+
+The sums are upper bounds, and both lie over the budget. They treat the
+spine and the straps as the only path, while the partition's own TopMetal1
+straps (26 VDD and 27 VSS, 10 um each) run parallel to the spine across
+every top strap of their net and are joined to it at each crossing, so that
+they carry part of the current. Sign-off's IR check of T34 reads 11.1 mV on
+VSS at its worst point (in the corner, and 10.6 mV at a partition pin) and
+4.5 mV on VDD_TX in the left arm. Its 12.6 mV on VDD_TX in the bottom arm,
+with 25 straps a partition on a 20-um spine, comes from the way the check
+joins those straps to the spine (runs/txbf_top_ir.rst).
 
 The sign-off IR check models a merged supply shape as slices, joins each node
 to its nearest unjoined neighbour, and joins two slices that share an edge
@@ -718,17 +795,18 @@ leaves Metal5 to the read fan-out beside the banks.
 ====================== ====================================================================
 Layer                  Straps
 ====================== ====================================================================
-TopMetal1              10 um, a pair every 75.6 um (24 per net), 27.8 um within a pair
+TopMetal1              10 um, VDD and VSS alternating every 37.8 um (26 VDD and 27 VSS)
 Metal5, over each SRAM 4 um, a pair every 24 um, so that the periphery pins (``VDD!``)
                        and the array pins (``VDDARRAY!``) are crossed in either orientation
 Metal1                 0.44-um rails on every row
 ====================== ====================================================================
 
 The TopMetal1 width is set by the kit's TM1.c, which asks for 25% density: 2 x
-10/75.6 = 26.5%. The drop inside the partition is small, because the top feeds
-every TopMetal1 strap at a crossing every 117.5 um. The figures below assume
-twice the average current density, 44 nA/um2 (estimate), and the LEF's 20 ohm
-per Via1 to Via4 cut and 4 ohm per TopVia1 cut.
+10/75.6 = 26.5% (R26's straps cover 26.6% of the die). The drop inside the
+partition is small, because the top feeds every TopMetal1 strap at a crossing
+at least every 78.3 um. The figures below assume twice the average current
+density, 44 nA/um2 (estimate), and the LEF's 20 ohm per Via1 to Via4 cut and
+4 ohm per TopVia1 cut.
 
 ======================================================== ====
 Part                                                     mV
@@ -741,5 +819,7 @@ Total                                                    0.4
 Partition budget                                         4.8
 ======================================================== ====
 
-So the partition's straps are set by density, via landing and routing rather
-than by the drop.
+Sign-off's IR check of R26 reads 1.91 mV on VDD and 1.77 mV on VSS at the
+replay power, both at clock buffers, within the 4.8-mV budget. So the
+partition's straps are set by density, via landing and routing rather than by
+the drop.

@@ -198,3 +198,32 @@ the reference's spread, which differs between the sessions by 21 ps. With
 the sides mended (commit ``6da2b5a``) T33's check passes, the ``scan_out``
 figures by the views 7 to 27 ps pessimistic; set to a tolerance of
 -0.010 ns it fails, as it should.
+
+On T34 (run C7, with R26 inside it, at commit ``6da2b5a``) the check passes
+in every mode. In ``func`` the view is pessimistic at every timed port of
+all four partitions, at both corners, by 3 to 53 ps, so it is never
+optimistic there (``scan_en`` and ``test_mode`` are held constant). The view's excess over flat timing, over every port and partition
+(the symbol and scan rows counted from the budget register, as above):
+
+=================== ============= ============== ==============
+Corner              Check         Inputs (ps)    Outputs (ps)
+=================== ============= ============== ==============
+``slow_1p08V_125C`` setup         -33 to -6      -53 to -22
+``slow_1p08V_125C`` hold          -43 to -13     -27 to -3
+``fast_1p32V_m40C`` setup         -32 to -6      -29 to -10
+``fast_1p32V_m40C`` hold          -33 to -8      -27 to -6
+=================== ============= ============== ==============
+
+The narrowest paths across the boundary at the slow corner in ``func``,
+flat, are ``u_part0``'s ``mem_ack`` into ``u_access.command_done`` at
++0.250 ns (32 ps less by the view), the power sequencer into ``u_part0``'s
+reset synchronizer at +0.550 ns (recovery), and ``u_part2``'s
+``arm_chan`` at +2.579 ns, the least of the other inputs.
+
+``shift`` is compared with the ``func`` view and not judged. There the
+view reads ``rst_n``'s recovery at the slow corner 15 to 25 ps better than
+flat in all four partitions, and 4.14 ns worse at the fast corner; every
+other ``shift`` figure is pessimistic. In ``txoff`` the partitions are
+unpowered and no path crosses their boundary. The figures are from C7's
+flat timing step (``tests/flat/run.sh``, extracted parasitics at both
+levels).
