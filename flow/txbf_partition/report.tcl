@@ -5,7 +5,7 @@ foreach corner $::env(CORNERS) {
   foreach check {max min} {
     set wns [sta::worst_slack -corner $corner -$check]
     set tns [sta::total_negative_slack -corner $corner -$check]
-    utl::info FLW 953 [format "%s corner, %s: worst slack %.3f ns, total %.3f ns" \
+    utl::info FLW 1015 [format "%s corner, %s: worst slack %.3f ns, total %.3f ns" \
       $corner [expr {$check eq "max" ? "setup" : "hold"}] $wns $tns]
   }
 }

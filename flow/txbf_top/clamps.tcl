@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
   }
   incr returned
 }
-utl::info FLW 970 "returned $returned symbol clamps to their inner strip"
+utl::info FLW 1023 "returned $returned symbol clamps to their inner strip"
 
 # Find the partition pin that a net reaches, or an empty string
 proc partition_pin_on {net partition} {

@@ -265,7 +265,7 @@ while {$balance_buffers < 16} {
   incr balance_buffers
   estimate_parasitics -placement
 }
-utl::info FLW 924 [format "put %d buffers ahead of the register tree: partition registers %.3f ns, top registers %.3f ns" \
+utl::info FLW 1001 [format "put %d buffers ahead of the register tree: partition registers %.3f ns, top registers %.3f ns" \
   $balance_buffers [partition_register_arrival $inside] [mean_clock_arrival tx_clk slow]]
 detailed_placement
 

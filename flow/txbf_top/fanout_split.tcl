@@ -105,8 +105,8 @@ proc split_fanout {} {
     estimate_parasitics -placement
   }
   set left [dict size [fanout_violators]]
-  utl::info FLW 985 "fanout split: $made buffers on $nets nets over their fanout limit, $left left"
+  utl::info FLW 1030 "fanout split: $made buffers on $nets nets over their fanout limit, $left left"
   if {$left > 0} {
-    utl::warn FLW 984 "fanout split: $left nets still over their fanout limit"
+    utl::warn FLW 1029 "fanout split: $left nets still over their fanout limit"
   }
 }

@@ -111,5 +111,5 @@ foreach net {VDD VSS VDD_TX} {
     odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer TopMetal2] {*}$tap
     $pin setPlacementStatus FIRM
   }
-  utl::info FLW 979 "$net: [llength $taps] tap pins"
+  utl::info FLW 1028 "$net: [llength $taps] tap pins"
 }

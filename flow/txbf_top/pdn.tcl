@@ -24,9 +24,9 @@ foreach iterm [$transmit_supply getITerms] {
   lappend on_transmit [[$iterm getInst] getName]
 }
 if {[lsort $on_transmit] ne {u_part0 u_part1 u_part2 u_part3}} {
-  utl::error FLW 970 "VDD_TX reaches [lsort -unique $on_transmit]"
+  utl::error FLW 1024 "VDD_TX reaches [lsort -unique $on_transmit]"
 }
-utl::info FLW 971 "VDD_TX reaches only [lsort $on_transmit]"
+utl::info FLW 1025 "VDD_TX reaches only [lsort $on_transmit]"
 
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_TX
 
@@ -79,11 +79,11 @@ proc clear_of_regular_lines {centre} {
     }
     if {$clear} { return [expr {$centre + $step}] }
   }
-  utl::error FLW 986 "no clear place for a corner line near $centre um"
+  utl::error FLW 1031 "no clear place for a corner line near $centre um"
 }
 foreach fraction {0.25 0.5 0.75} net {VDD VSS VDD} {
   set centre [clear_of_regular_lines [expr {$fraction * $::half}]]
-  utl::info FLW 987 [format "corner %s line at %.2f um (tap centre %.2f um)" $net $centre [expr {$fraction * $::half}]]
+  utl::info FLW 1032 [format "corner %s line at %.2f um (tap centre %.2f um)" $net $centre [expr {$fraction * $::half}]]
   add_pdn_stripe -grid top -layer TopMetal1 -width 10.0 -offset [expr {$centre - 5.0}] -number_of_straps 1 -pitch $::side -nets $net
   add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -offset [expr {$centre - 5.0}] -number_of_straps 1 -pitch $::side -nets $net
 }

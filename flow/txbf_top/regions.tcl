@@ -89,7 +89,7 @@ proc fence {name box patterns} {
   set cone [own_cone [$group getInsts]]
   foreach inst $cone { $group addInst $inst }
   set count [expr {$count + [llength $cone]}]
-  utl::info FLW 961 "$name: $count cells in ([format %.1f $lx] [format %.1f $ly] [format %.1f $ux] [format %.1f $uy])"
+  utl::info FLW 1022 "$name: $count cells in ([format %.1f $lx] [format %.1f $ly] [format %.1f $ux] [format %.1f $uy])"
 }
 
 # Clock pin along the control edge

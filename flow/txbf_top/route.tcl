@@ -37,7 +37,7 @@ foreach part {0 1 2 3} {
     $net setDoNotTouch $held
   }
 }
-utl::info FLW 988 "placed $count partition boundary diodes"
+utl::info FLW 1033 "placed $count partition boundary diodes"
 
 # Legalise the diodes and join their supply pins
 global_connect

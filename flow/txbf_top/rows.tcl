@@ -94,4 +94,4 @@ foreach row [$block getRows] {
   if {[microns [$box yMin]] > $strip_low && [microns [$box yMax]] < $strip_high} { continue }
   incr strip_cut [cut_row_span $row [database_units $::half] [database_units $::side]]
 }
-utl::info FLW 947 "cut $strip_cut rows of the bottom outer strip outside its fed band"
+utl::info FLW 1008 "cut $strip_cut rows of the bottom outer strip outside its fed band"

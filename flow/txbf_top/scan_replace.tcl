@@ -10,4 +10,4 @@ set scan_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst findITerm SCE] ne "NULL"} { incr scan_count }
 }
-utl::info FLW 900 "scan flops: $scan_count"
+utl::info FLW 1000 "scan flops: $scan_count"

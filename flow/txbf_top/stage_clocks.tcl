@@ -43,7 +43,7 @@ proc clock_gate_of {part} {
       return $inst
     }
   }
-  utl::error FLW 930 "no clock gate for partition $part"
+  utl::error FLW 1002 "no clock gate for partition $part"
 }
 
 proc centre {insts} {
@@ -251,7 +251,7 @@ proc chains_match {branches} {
           incr changed -1
         }
       }
-      utl::info FLW 936 [format "%s, pass %d: %.3f ns against %.3f ns, %+d delay buffers" $label $pass $arrival $target $changed]
+      utl::info FLW 1004 [format "%s, pass %d: %.3f ns against %.3f ns, %+d delay buffers" $label $pass $arrival $target $changed]
       incr changes
     }
     if {$changes == 0} break
@@ -260,7 +260,7 @@ proc chains_match {branches} {
   estimate_parasitics -placement
   foreach branch $branches {
     lassign $branch root prefix delay_master layout target_script arrival_script label
-    utl::info FLW 937 [format "%s: %.3f ns against %.3f ns after legalisation, %d delay buffers" \
+    utl::info FLW 1005 [format "%s: %.3f ns against %.3f ns after legalisation, %d delay buffers" \
       $label [uplevel #0 $arrival_script] [uplevel #0 $target_script] [llength [chain_buffers $prefix]]]
   }
 }
@@ -305,7 +305,7 @@ proc symbol_register {part} {
       return $inst
     }
   }
-  utl::error FLW 931 "partition $part: no symbol isolation register"
+  utl::error FLW 1003 "partition $part: no symbol isolation register"
 }
 proc build_symbol_clocks {register_root} {
   set block [ord::get_db_block]
@@ -376,7 +376,7 @@ proc build_symbol_clocks {register_root} {
     $root setLocation $root_x $root_y
     $root setPlacementStatus PLACED
     dict set ::symbol_roots $part $root
-    utl::info FLW 938 "partition $part: [plain_name $register] on its own branch, $count repeaters from the register tree's root; $pruned old tree buffers removed"
+    utl::info FLW 1006 "partition $part: [plain_name $register] on its own branch, $count repeaters from the register tree's root; $pruned old tree buffers removed"
   }
 }
 proc symbol_arrival {part} {

@@ -138,7 +138,7 @@ dict for {name placement} $::partitions {
     lappend ::tap_stubs [list [expr {$ground_low - $stub_reach}] $stub_edge [expr {$ground_high + $stub_reach}] [lindex $::vss_spine 0]]
   }
 }
-utl::info FLW 972 "drew $straps partition straps"
+utl::info FLW 1026 "drew $straps partition straps"
 
 # Spine of each arm, over both partitions and the channel between them
 set left_low [lindex [dict get $::partitions u_part1] 1]
@@ -172,4 +172,4 @@ foreach fraction {0.25 0.5 0.75} net {VDD VSS VDD} {
   add_tap $net [list 0 $low $tap_depth $high]
   add_tap $net [list $low 0 $high $tap_depth]
 }
-utl::info FLW 973 "taps: [llength [[$block findBTerm VDD] getBPins]] VDD, [llength [[$block findBTerm VSS] getBPins]] VSS, [llength [[$block findBTerm VDD_TX] getBPins]] VDD_TX"
+utl::info FLW 1027 "taps: [llength [[$block findBTerm VDD] getBPins]] VDD, [llength [[$block findBTerm VSS] getBPins]] VSS, [llength [[$block findBTerm VDD_TX] getBPins]] VDD_TX"

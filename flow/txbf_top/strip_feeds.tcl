@@ -42,7 +42,7 @@ foreach wire [[$block findNet VSS] getSWires] {
     }
   }
 }
-utl::info FLW 953 "VSS spines: $spine_cuts TopVia2 cuts to the straps"
+utl::info FLW 1017 "VSS spines: $spine_cuts TopVia2 cuts to the straps"
 
 # Bottom strip VDD line, TopMetal1, between the last row and the partitions
 # The line keeps the kit's 1.64 um from the TopVia1 pads of the stacks on
@@ -68,7 +68,7 @@ foreach wire [[$block findNet VDD] getSWires] {
   }
 }
 if {$corner_strap eq {}} {
-  utl::error FLW 950 "no corner TopMetal2 VDD strap ends beside the bottom arm"
+  utl::error FLW 1010 "no corner TopMetal2 VDD strap ends beside the bottom arm"
 }
 lassign $corner_strap strap_end strap_low strap_high
 set hook_low [expr {$line_start}]
@@ -131,7 +131,7 @@ proc reference_stack {net_name} {
     }
     if {[dict size $stack] == 5} { return $stack }
   }
-  utl::error FLW 951 "no complete via stack under a 10-um $net_name line"
+  utl::error FLW 1012 "no complete via stack under a 10-um $net_name line"
 }
 
 # Rail centres of one net in the rows that run the width of the die, those
@@ -198,7 +198,7 @@ foreach net {VSS VDD_TX} {
     }
   }
 }
-utl::info FLW 952 "bottom outer strip: $straps straps, $stacks via stacks"
+utl::info FLW 1014 "bottom outer strip: $straps straps, $stacks via stacks"
 
 # Inner strip of the bottom arm: a VSS strap under each VSS partition strap's
 # end, across the strip's rows up to the strip's VSS line on TopMetal2. The
@@ -231,7 +231,7 @@ foreach wire [[$block findNet VSS] getSWires] {
     incr inner_straps
   }
 }
-utl::info FLW 954 "bottom inner strip: $inner_straps VSS straps, $inner_stacks via stacks"
+utl::info FLW 1018 "bottom inner strip: $inner_straps VSS straps, $inner_stacks via stacks"
 
 # Inner strip of the left arm: each VSS partition strap runs on past the
 # partition's symbol edge, over the strip's VDD line, onto the strip's VSS
@@ -251,7 +251,7 @@ foreach wire [[$block findNet VSS] getSWires] {
   }
 }
 if {$inner_line eq {}} {
-  utl::error FLW 955 "no TopMetal1 VSS line in the left arm's inner strip"
+  utl::error FLW 1019 "no TopMetal1 VSS line in the left arm's inner strip"
 }
 lassign $inner_line line_left line_right
 set joined 0
@@ -279,6 +279,6 @@ foreach extension $extensions {
   incr joined
 }
 if {$joined == 0} {
-  utl::error FLW 956 "no VSS partition strap of the left arm to join to its inner strip"
+  utl::error FLW 1020 "no VSS partition strap of the left arm to join to its inner strip"
 }
-utl::info FLW 957 "left inner strip: $joined VSS straps joined to its VSS line at ($line_left, $line_right) um, $joint_cuts TopVia2 cuts"
+utl::info FLW 1021 "left inner strip: $joined VSS straps joined to its VSS line at ($line_left, $line_right) um, $joint_cuts TopVia2 cuts"
