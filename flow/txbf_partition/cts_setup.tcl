@@ -13,3 +13,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 951 "took $count SRAM clock pins off the clock net"
+

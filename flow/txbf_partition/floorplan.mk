@@ -8,4 +8,5 @@ export LOAD_ADDITIONAL_FILES = 0
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(BLOCK_FLOW)/clock_entry.tcl
 export PDN_TCL            = $(BLOCK_FLOW)/pdn.tcl

@@ -30,6 +30,10 @@ foreach centre [list [expr {$::core_ly + 0.75 * $::core_height}] [expr {$::core_
   lappend ::bank_rows [list $facing_down R0] [list $facing_up MX]
 }
 
+# Clock entry window at the tx_clk pin, one row of 28 sites: the entry
+# buffer (25 sites) and the pin's diode (3 sites)
+set ::clock_window_width 13.44
+
 # Keep-outs around each bank: a row on the pin edge, more elsewhere
 set ::bank_keepout_pins 3.78
 set ::bank_keepout_sides 10.0
