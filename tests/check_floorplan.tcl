@@ -19,6 +19,19 @@ proc pass {message} {
   puts "ok: $message"
 }
 
+# A spare cell has every input on a net that a tie cell drives
+proc spare_tied {inst} {
+  if {![string match spare_c* [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} { return 0 }
+  }
+  return 1
+}
+
 # Read the flow's settings for the floorplan
 proc setting {file name} {
   set handle [open $file]
@@ -259,8 +272,10 @@ foreach cell [all_registers -fall_clock tx_clk -cells] { dict set falling [sta::
 set on_tx_clk {}
 foreach cell [all_registers -clock tx_clk -cells] { dict set on_tx_clk [sta::sta_to_db_inst $cell] 1 }
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] ne "NULL"} { incr scan_flops }
+  if {[$inst findITerm SCE] eq "NULL"} continue
+  if {[spare_tied $inst]} { incr spare_flops } else { incr scan_flops }
 }
 set stitched {}
 set lengths {}
@@ -306,7 +321,7 @@ if {[llength $lengths] == $chain_count} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   if {$longest > (1.0 + $chain_spread) * $shortest} { fail "chain lengths $lengths differ by more than [expr {int(100 * $chain_spread)}]%" }
 }
-set unscanned [expr {[llength [all_registers -cells]] - [llength $banks] - $scan_flops}]
+set unscanned [expr {[llength [all_registers -cells]] - [llength $banks] - $scan_flops - $spare_flops}]
 if {$unscanned} { fail "$unscanned registers are not scan flops" }
 if {$failures == $before} { pass "scan chains: $lengths flops, falling-edge flops first, all on tx_clk" }
 

@@ -39,6 +39,8 @@ partition_checks() {
     --out build/signoff/txbf_partition -j 6
   step partition_floorplan env CHECK_DB=build/txbf_partition/results/6_final.odb \
     openroad -threads 2 -no_init -no_splash -exit tests/check_floorplan.tcl
+  step spares_partition env CHECK_DB=build/txbf_partition/results/6_final.odb SPARE_LEVEL=partition \
+    openroad -threads 2 -no_init -no_splash -exit tests/layout/spares.tcl
   step tm2_partition env CHECK_GDS=build/txbf_partition/results/6_final.gds \
     klayout -b -r tests/layout/tm2_spacing.py
   step scan_partition env SCAN_LEVEL=partition \
@@ -63,6 +65,8 @@ antenna_job=$!
 step top_signoff signoff run signoff/txbf_top.toml --record --out build/signoff/txbf_top -j 10
 step top_channels env CHECK_DB=build/txbf_top/results/6_final.odb \
   openroad -threads 4 -no_init -no_splash -exit tests/layout/top_channels.tcl
+step spares_top env CHECK_DB=build/txbf_top/results/6_final.odb SPARE_LEVEL=top \
+  openroad -threads 4 -no_init -no_splash -exit tests/layout/spares.tcl
 step tm2_top env CHECK_GDS=build/txbf_top/results/6_final.gds \
   klayout -b -r tests/layout/tm2_spacing.py
 
@@ -81,7 +85,7 @@ step clamps env CLAMP_DB=build/txbf_top/results/6_final.odb CLAMP_BUILD=build/cl
 # The partition's sign-off, which flat timing reads, must have finished
 wait $partition_job
 cat "$steps/partition_checks.out"
-order=(partition_signoff partition_floorplan tm2_partition scan_partition "${order[@]}")
+order=(partition_signoff partition_floorplan spares_partition tm2_partition scan_partition "${order[@]}")
 
 # Flat timing across the hierarchy, every mode, slow and fast
 # Sign-off's netlists keep the antenna diodes that its SPEF lists

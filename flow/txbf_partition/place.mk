@@ -10,3 +10,6 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(BLOCK_FLOW)/repair.tcl
 # and x1 gates on long nets broke both limits by up to 10% at sign-off.
 export SLEW_MARGIN          = 20
 export CAP_MARGIN           = 20
+# Every point of the logic region lies within this many um of a spare
+# cell cluster
+export SPARE_REACH          = 380

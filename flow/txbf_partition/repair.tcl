@@ -47,3 +47,8 @@ report_worst_slack -max
 
 # Join the supply pins of cells that repair added since the grid was built
 global_connect
+
+# Place the spare cell clusters (doc/floorplan.rst, Spare cells)
+source flow/common/spares.tcl
+proc spare_part {x y} { return logic }
+place_spares $::env(SPARE_REACH) 20 spare_part

@@ -23,3 +23,6 @@ export PRE_GLOBAL_PLACE_TCL   = $(BLOCK_FLOW)/fanout.tcl
 export POST_GLOBAL_PLACE_TCL  = $(BLOCK_FLOW)/clamps.tcl
 # New cells inside a fence join its group before each legalisation
 export PRE_DETAIL_PLACE_TCL   = $(BLOCK_FLOW)/fences.tcl
+# Every point of the corner and the strips lies within this many um of a
+# spare cell cluster
+export SPARE_REACH            = 780

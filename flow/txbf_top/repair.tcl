@@ -56,3 +56,32 @@ estimate_parasitics -placement
 global_connect
 report_worst_slack -max
 report_worst_slack -min
+
+# Place the spare cell clusters (doc/floorplan.rst, Spare cells)
+# The corner is the area below the left arm's partitions and left of the
+# bottom arm's. What lies beyond it is strip, so that each strip gets
+# clusters of its own.
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+
+# Give each top cluster four flops, enough for a flag and its two-stage
+# synchronizer between tx_clk and hclk
+dict set ::spare_mix sg13g2_sdfrbpq_1 4
+set partitions [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getName] ni {u_part0 u_part1 u_part2 u_part3}} continue
+  $inst getBBox
+}]
+set left_edge [tcl::mathfunc::min {*}[lmap box $partitions {$box xMin}]]
+set bottom_edge [tcl::mathfunc::min {*}[lmap box $partitions {$box yMin}]]
+set ::corner_ux [tcl::mathfunc::min {*}[lmap box $partitions {
+  if {[$box xMin] == $left_edge} continue
+  $box xMin
+}]]
+set ::corner_uy [tcl::mathfunc::min {*}[lmap box $partitions {
+  if {[$box yMin] == $bottom_edge} continue
+  $box yMin
+}]]
+proc spare_part {x y} {
+  expr {$x < $::corner_ux && $y < $::corner_uy ? "corner" : "strip"}
+}
+place_spares $::env(SPARE_REACH) 20 spare_part
