@@ -26,10 +26,10 @@ PARTITION_GDS   ?= build/txbf_partition/results/6_final.gds
 SYNTH_INPUTS    = $(BLOCK_SETTINGS) flow/$(BLOCK)/synth.mk $(RTL_FILES) $(SDC_FILES) \
   $(if $(filter txbf_top,$(BLOCK)),$(wildcard $(PARTITION_VIEWS)/*.lef $(PARTITION_VIEWS)/*.lib))
 FLOORPLAN_INPUTS = $(STAMPS)/synth.stamp flow/$(BLOCK)/floorplan.mk \
-  $(wildcard $(addprefix flow/$(BLOCK)/,floorplan.tcl die.tcl pins.tcl notch.tcl macros.tcl \
+  $(wildcard $(addprefix flow/$(BLOCK)/,floorplan.tcl die.tcl pins.tcl notch.tcl macros.tcl clock_entry.tcl \
   regions.tcl rows.tcl pdn.tcl straps.tcl strip_feeds.tcl taps.tcl joins.tcl links.tcl scan_replace.tcl layers.tcl)) \
   flow/common/tracks.tcl flow/common/layers.tcl flow/common/scan.tcl
-PLACE_INPUTS    = $(STAMPS)/floorplan.stamp flow/$(BLOCK)/place.mk \
+PLACE_INPUTS    = $(STAMPS)/floorplan.stamp flow/$(BLOCK)/place.mk flow/common/spares.tcl \
   $(wildcard $(addprefix flow/$(BLOCK)/,bank_registers.tcl sram_registers.tcl scan_stitch.tcl fanout.tcl clamps.tcl clamp_nets.tcl wires.tcl repair.tcl fanout_split.tcl fences.tcl)) flow/common/scan.tcl
 CTS_INPUTS      = $(STAMPS)/place.stamp flow/$(BLOCK)/cts.mk \
   $(wildcard flow/$(BLOCK)/cts_setup.tcl flow/$(BLOCK)/cts.tcl flow/$(BLOCK)/report.tcl) \
@@ -39,7 +39,7 @@ ROUTE_INPUTS    = $(STAMPS)/grt.stamp flow/$(BLOCK)/route.mk $(wildcard flow/$(B
 FINAL_INPUTS    = $(STAMPS)/route.stamp flow/$(BLOCK)/route.mk \
   $(if $(filter txbf_top,$(BLOCK)),$(PARTITION_GDS))
 ECO_SCRIPT     ?= flow/common/eco.tcl
-ECO_INPUTS      = $(STAMPS)/final.stamp $(ECO_SCRIPT) \
+ECO_INPUTS      = $(STAMPS)/final.stamp $(ECO_SCRIPT) flow/common/wire_check.tcl flow/common/extract_check.tcl flow/common/spef_opens.py \
   $(wildcard flow/$(BLOCK)/eco.mk flow/$(BLOCK)/eco_constraints.tcl flow/$(BLOCK)/sram_routing.tcl flow/$(BLOCK)/fences.tcl)
 VIEWS_INPUTS    = $(STAMPS)/$(ECO_LAST).stamp $(STAMPS)/view_parasitics.stamp flow/$(BLOCK)/views.tcl $(SDC_FILES)
 
@@ -282,6 +282,8 @@ check-constraints:
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) openroad -threads 8 -no_init -no_splash -exit tests/check_floorplan.tcl \
 	  2>&1 | tee $(BUILD)/check_floorplan.log
+	CHECK_DB=$(CHECK_DB) SPARE_LEVEL=partition openroad -threads 8 -no_init -no_splash -exit tests/layout/spares.tcl \
+	  2>&1 | tee $(BUILD)/check_spares.log
 
 # Draw the placed partition for the run record
 PICTURE ?= runs/$(BLOCK)_place.png

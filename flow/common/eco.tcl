@@ -220,122 +220,30 @@ global_route -end_incremental
 global_connect
 
 # Route the block again
-# The router's rounds stop after ECO_ROUTE_ITERATIONS; markers left then are
-# mended below. R19's ECO routed clean in its fifth round; the one of commit
-# b35181f's partition kept 4 markers from its fifth round to its 64th (2
-# hours), where two resized buffers overlapped the cells beside them.
+# The router's rounds stop after ECO_ROUTE_ITERATIONS. Markers left then
+# stand for sign-off's routing check to fail on; a step that moved the
+# cells at them and routed again cleared none of four planted markers in
+# three rounds (record 73), so there is none.
 set route_report $::env(REPORTS_DIR)/7_eco_drc.rpt
 set route_args [list -output_drc $route_report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
 detailed_route {*}$route_args
 
-# Read the router's markers from its report, each box in database units,
-# and the nets that they name
+# Count the router's markers from its report
 proc route_markers {report} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set boxes {}
+  set count 0
   set stream [open $report]
   while {[gets $stream line] >= 0} {
-    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    if {[regexp {^\s*bbox = \(} $line]} {
+      incr count
     } elseif {[regexp {bbox} $line]} {
       error "eco: unparsed marker line in $report: $line"
     }
   }
   close $stream
-  return $boxes
+  if {$count} { utl::warn FLW 949 "$count router markers left in $report" }
+  return $count
 }
-proc marker_nets {report} {
-  set names {}
-  set stream [open $report]
-  while {[gets $stream line] >= 0} {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] { lappend names $name }
-  }
-  close $stream
-  return [lsort -unique $names]
-}
-
-# Mend the markers that routing leaves: shift each standard cell within 1 um
-# of a marker by two sites, pad it by one on either side, legalise those
-# cells alone, and route again, from new guides, the nets whose pins moved
-# and the nets that the markers name. It has cleared no case yet: the 4
-# markers of commit b35181f's partition, which it left, came from two
-# resized buffers overlapping their neighbours, which legalisation now
-# frees (above).
-proc mend_route_markers {report route_args} {
-  set block [ord::get_db_block]
-  set reach [expr {[$block getDbUnitsPerMicron] * 1}]
-  for {set round 1} {$round <= 3} {incr round} {
-    set markers [route_markers $report]
-    if {[llength $markers] == 0} { return }
-    set cells {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-      set box [$inst getBBox]
-      foreach marker $markers {
-        lassign $marker x0 y0 x1 y1
-        if {[$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach
-            && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
-          lappend cells $inst
-          break
-        }
-      }
-    }
-    utl::info FLW 947 "route mend, round $round: [llength $markers] markers, [llength $cells] cells moved at them"
-    if {[llength $cells] == 0} { return }
-    set before [net_pins]
-    global_route -start_incremental
-    set others {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend others $inst
-      }
-    }
-    # Shift each cell two sites, alternately right and left, so that its
-    # pins leave the tracks where the markers lie, and legalise it padded
-    # (by odb handle: set_placement_padding -instances looks the cells up by
-    # name and misses escaped names such as the bank registers')
-    set site [[[lindex [$block getRows] 0] getSite] getWidth]
-    set side 1
-    foreach inst $cells {
-      lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + $side * 2 * $site}] $y
-      set side [expr {-$side}]
-      dpl::set_padding_inst $inst 1 1
-    }
-    detailed_placement
-    foreach inst $cells { dpl::set_padding_inst $inst 0 0 }
-    foreach inst $others { $inst setPlacementStatus PLACED }
-    set moved 0
-    dict for {name members} [net_pins] {
-      if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      incr moved
-    }
-    # A net that the markers name gets a new guide: joining one of its pins
-    # again marks it for the incremental global route
-    set named 0
-    foreach name [marker_nets $report] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { error "eco: marker net $name not in the block" }
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      incr named
-    }
-    utl::info FLW 948 "route mend, round $round: $moved nets with moved pins and $named nets named by the markers to route again"
-    global_route -end_incremental
-    detailed_route {*}$route_args
-  }
-  set left [llength [route_markers $report]]
-  if {$left > 0} { utl::warn FLW 949 "route mend: $left markers left after three rounds" }
-}
-mend_route_markers $route_report $route_args
+route_markers $route_report
 
 # Repair antennas, legalise the diodes, and route what they moved
 set before [net_pins]
@@ -350,8 +258,12 @@ if {[repair_antennas]} {
   }
   utl::info FLW 992 "$moved nets changed by antenna repair"
   detailed_route {*}$route_args
-  mend_route_markers $route_report $route_args
+  route_markers $route_report
 }
+
+# Route again the nets whose extracted wires fall apart
+source flow/common/wire_check.tcl
+mend_split_nets $route_args [list route_markers $route_report]
 
 # Fill again
 filler_placement $::env(FILL_CELLS)

@@ -8,5 +8,5 @@ ECO_HOLD_MARGIN  = 0.08
 # Endpoints that hold repair leaves under its margin get a delay cell
 ECO_HOLD_MEND    = 0.08
 ECO_CONSTRAINTS  = flow/txbf_partition/eco_constraints.tcl
-# Rounds of detailed routing before the ECO mends what markers are left
+# Rounds of detailed routing in the ECO
 ECO_ROUTE_ITERATIONS = 20

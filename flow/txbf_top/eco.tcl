@@ -133,7 +133,7 @@ set ::clock_tree_built 1
 source $::env(ECO_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 foreach name [array names ::clock_arrival::chosen] {
-  utl::info FLW 994 "port budgets count from [lindex [split $name ,] 1]"
+  utl::info FLW 1037 "port budgets count from [lindex [split $name ,] 1]"
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -382,7 +382,7 @@ foreach line [split [read [open $report]] "\n"] {
   replace_cell $name sg13g2_buf_4
   incr sized
 }
-utl::info FLW 993 "sized up $sized buffers near their capacitance limit"
+utl::info FLW 1036 "sized up $sized buffers near their capacitance limit"
 
 # Legalise the new and resized cells, a site apart from their neighbours,
 # then free the rest again. Resized cells were left locked, so legalisation
@@ -425,7 +425,7 @@ dict for {name members} [net_pins] {
     incr dropped
   }
 }
-utl::info FLW 991 "$dropped nets to route again"
+utl::info FLW 1034 "$dropped nets to route again"
 global_route -end_incremental
 global_connect
 # Stop the router after 12 iterations, report the markers left every four,
@@ -527,7 +527,7 @@ proc route_until_clean {route_args} {
     set report $::env(REPORTS_DIR)/7_eco_drc.rpt
     set names [marker_nets $report]
     if {$names eq {}} return
-    utl::info FLW 995 "round $round: routing again [llength $names] nets in markers: [join [lrange $names 0 9] { }]"
+    utl::info FLW 1038 "round $round: routing again [llength $names] nets in markers: [join [lrange $names 0 9] { }]"
     global_route -start_incremental
     set nets [move_marker_cells $report]
     foreach name $names {
@@ -575,7 +575,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr moved
   }
-  utl::info FLW 992 "antenna round $round: $moved nets changed"
+  utl::info FLW 1035 "antenna round $round: $moved nets changed"
   route_until_clean $route_args
 }
 
@@ -673,6 +673,10 @@ set stream [open $antenna_report]
 set over [regexp -all -line {^Net: } [read $stream]]
 close $stream
 utl::info FLW 911 "after the antenna rounds and $antenna_buffers antenna buffers: $over nets over the ratio ($antenna_report)"
+
+# Route again the nets whose extracted wires fall apart
+source flow/common/wire_check.tcl
+mend_split_nets $route_args list
 
 # Fill again
 filler_placement $::env(FILL_CELLS)
