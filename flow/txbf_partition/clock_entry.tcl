@@ -27,9 +27,11 @@ foreach row [$block getRows] {
 $entry setLocation [expr {round($::core_lx * $dbu)}] [expr {round($window_ly * $dbu)}]
 $entry setPlacementStatus FIRM
 
-# Put the pin's diode beside it, so that no other cell takes the window
+# Put the pin's diode beside it, so that no other cell takes the window.
+# It joins the pin with the other inputs' diodes before global routing
+# (route.tcl): on the clock net, the tree builder's latency balancer stops
+# at it with a crash.
 set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] input_diode_tx_clk]
-[$diode findITerm A] connect $clock
 $diode setOrient [$entry getOrient]
 $diode setLocation [expr {round($::core_lx * $dbu) + [[$entry getMaster] getWidth]}] [expr {round($window_ly * $dbu)}]
 $diode setPlacementStatus FIRM

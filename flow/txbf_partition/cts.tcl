@@ -118,6 +118,41 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 953 "moved $moved leaf buffers to their registers"
+
+# Give each SRAM's clock pins a buffer of their own beside the bank
+# The net that an SRAM hangs on can be a high level of the tree, driven from
+# far off: in R27 bank 2's clock pins sat on a level-7 net driven from the
+# bank's far end, 0.689 ns of slew at the slow corner against 0.5952. The
+# new buffer stands beside the pins as a sibling of that net's driver, on
+# the level above it, so the SRAM clock keeps its count of stages.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm A_CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_clock]
+  set net [odb::dbNet_create $block ${name}_clock_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  foreach pin {A_CLK A_BIST_CLK} {
+    [$inst findITerm $pin] disconnect
+    [$inst findITerm $pin] connect $net
+  }
+  set pin_box [$clock_pin getBBox]
+  set bank_box [$inst getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$inst getOrient] eq "R0"} {
+    set y [expr {[$bank_box yMin] - 3 * $row_height}]
+  } else {
+    set y [expr {[$bank_box yMax] + 2 * $row_height}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 1043 "[$inst getName] clocked by [$buffer getName] from [$parent getName]"
+}
 detailed_placement
 
 # Read the constraints again with the tree built, so that every port budget

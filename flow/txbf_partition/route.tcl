@@ -11,7 +11,12 @@ set count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
   set name [regsub -all {[][]} [$bterm getName] _]
-  if {[$block findInst input_diode_$name] ne "NULL"} continue
+  set inst [$block findInst input_diode_$name]
+  if {$inst ne "NULL"} {
+    [$inst findITerm A] connect [$bterm getNet]
+    incr count
+    continue
+  }
   set inst [odb::dbInst_create $block $diode input_diode_$name]
   set box [$bterm getBBox]
   set x [expr {max($core_lx, min([$box xMin], [[$block getCoreArea] xMax] - 2 * $dbu))}]
