@@ -262,6 +262,14 @@ proc spare_cluster {index x y} {
 proc place_spares {reach_um step_um key_proc} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+
+  # Place them once: the top's tree stage runs its placement repair again
+  foreach inst [$block getInsts] {
+    if {[string match "$::spare_prefix*" [$inst getName]]} {
+      utl::info FLW 1044 "spares: placed already"
+      return
+    }
+  }
   set reach [expr {round(($reach_um - $::spare_spread) * $dbu)}]
   set step [expr {round($step_um * $dbu)}]
 
