@@ -19,7 +19,21 @@ proc extract_wires {name} {
   write_spef $::env(RESULTS_DIR)/$name.spef
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
-extract_wires 7_eco_before
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+  # Time the routed wires by sign-off's own extraction of each corner, and
+  # estimate from the placement the nets that repair changes or creates.
+  # The flow's extraction is nominal at both corners, and sign-off reads
+  # 12% more capacitance at the slow one: R28's ECO saw a BIST compare path
+  # of x1 gates on long wires at +0.29 ns, and sign-off read it at
+  # -0.195 ns (run C8).
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set spef_dir $::env(ECO_SPEF_DIR)/parasitics
+  read_spef -reduce -corner slow $spef_dir/slow_1p08V_125C.spef
+  read_spef -reduce -corner fast $spef_dir/fast_1p32V_m40C.spef
+} else {
+  extract_wires 7_eco_before
+}
 
 # Read the block's constraints with the tree built
 set ::clock_tree_built 1

@@ -10,3 +10,7 @@ ECO_HOLD_MEND    = 0.08
 ECO_CONSTRAINTS  = flow/txbf_partition/eco_constraints.tcl
 # Rounds of detailed routing in the ECO
 ECO_ROUTE_ITERATIONS = 20
+# Sign-off's own extraction of the routed partition, by corner, times the
+# repair (flow/common/eco.tcl)
+ECO_SPEF_DIR     = $(BUILD)/eco_parasitics
+ECO_PARASITICS   = eco-parasitics
