@@ -167,6 +167,12 @@ utl::info FLW 987 "sized up $slew_sized drivers of [llength $macro_pins] macro i
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# Repair slew and capacitance again after timing repair, which can size a
+# gate down: in R29 an a21oi_2 on 450 um of wire round the bank column went
+# to a21oi_1 and read 2.743 ns of slew at sign-off's slow corner (limit
+# 2.507)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
 # Delay each endpoint that hold repair left within ECO_HOLD_MEND of a miss,
 # where setup has room for the delay cell. Repair leaves some endpoints
 # under its margin (RSZ-0064). A cell at the register pin changes only that
