@@ -576,7 +576,7 @@ def main():
     # Spare flops hold their scan enable low through a tie cell and belong
     # to no chain
     spares = [number for number in scan_flops if number not in on_chain
-              and design.instances[number][1].startswith("spare_c")
+              and re.match(r"(.*[./])?spare_c\d+_", design.instances[number][1])
               and values.get(design.instances[number][2].get("SCE")) == 0]
     stray = [number for number in scan_flops if number not in on_chain and number not in spares]
     print("trace: %d spare flops, scan enable tied low, on no chain" % len(spares), flush=True)
