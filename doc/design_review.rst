@@ -17,7 +17,10 @@ outer strips (50 to 80 um), measured on the placed top of run T10. Rows 33
 to 37 come from a review of the partition's bank corridor (row 18) by a
 reviewer who read only the requirements, the specification and the
 floorplan document and worked its numbers; the Covered by column gives what
-was measured here on the layouts against each row.
+was measured here on the layouts against each row. Rows 38 to 46 come from
+a review, made the same way, of the spare cells and the partition's clock
+entry (*Floorplan and power*, sections *Spare cells* and *Partition clock
+entry*), on the document's first version of both.
 
 .. list-table::
    :header-rows: 1
@@ -357,12 +360,15 @@ was measured here on the layouts against each row.
        row exists: its first buffer is 249 um or more away, so the pin
        carries an unbuffered wire (117 fF as seen from the top).
      - medium
-     - The top now drives each partition pin with a ``sg13g2_buf_16``
-       beside its clock gate (cts.tcl), in place of the gate's x1 output,
-       which gave the partition's root 0.85 ns of slew at the slow corner.
-       The wire inside the partition stays; moving the pin to a pin
-       channel is not done.
-     - open for the partition; the top's clock slew check
+     - The top drives each partition pin with a ``sg13g2_buf_16`` beside
+       its clock gate (cts.tcl), in place of the gate's x1 output, which
+       gave the partition's root 0.85 ns of slew at the slow corner. The
+       partition now has a one-row window in its keep-outs at the pin, and
+       a fixed ``sg13g2_buf_16`` there drives its whole tree
+       (*Partition clock entry*).
+     - closed by R28 (run C8): the pin shows 19.4 fF in the slow view
+       (R26: 142.4 fF), and the tree root's input slew is 0.087 ns (R26:
+       0.246 ns), read by ``flow/trials/clock_entry.tcl``
    * - 36
      - The utilization target has no single definition: counted over the
        core, R9 placed 48.4%, and over the area that can take cells (less
@@ -390,3 +396,83 @@ was measured here on the layouts against each row.
      - partition global route (no overflow, runs R9 to R13 and R26); run
        C7's sign-off and flat timing of the port paths (the outputs into the
        corner at +0.250 ns at worst)
+   * - 38
+     - The window at the ``tx_clk`` pin is open to placement before the
+       entry buffer is put in, at the tree stage. Its samples lie 158 um or
+       more from any other row, so the spare placement gives the window a
+       cluster of its own, 25 cells in a 30-by-15-um window, and input
+       buffers of the gap's pins can take it too.
+     - high
+     - The entry buffer is created and fixed in the floorplan stage, right
+       after the window is opened (flow/txbf_partition/clock_entry.tcl), the
+       window is one row of 32 sites (the buffer and the pin's diode), and
+       the spare sampler skips fixed cells.
+     - R28's placement (run C8): the window holds the entry buffer and
+       the pin's diode alone; 18 clusters in one part
+   * - 39
+     - The reach is a straight line, met across banks and SRAMs that no
+       wire crosses: a point above bank 0 at x = 450 um is 210 um from a
+       cluster in the pin channel below the bank, but about 1 mm round the
+       bank's end. The rows above the top's SRAM 0 behave the same way, and
+       a Manhattan wire is up to 1.41 times the radius.
+     - medium
+     - The reach is now a Manhattan distance measured round the macros, in
+       the placement and in the check, and the reaches are 380 um and 780 um.
+     - ``tests/layout/spares.tcl`` on the placed and final partition
+       (farthest row point 360 um) and on the final top of run C8
+   * - 40
+     - The tree builder still puts the root at the registers' centroid, so
+       the entry buffer drives about 970 um of clock wire across the gap,
+       as the top's buffer did before.
+     - medium
+     - Kept, with the figures measured: the wire is now driven from the
+       partition's own ``sg13g2_buf_16`` at the pin, which sets the root's
+       input slew independently of the top (*Partition clock entry*). A
+       buffered trunk would need more windows in the gap, whose keep-out
+       serves its crossing nets.
+     - ``flow/trials/clock_entry.tcl`` on R26 and R28
+   * - 41
+     - The new stage's effect on the top's clock budget, the symbol ports
+       and the port skew is not shown.
+     - medium
+     - The top's tree reads the partition's insertion from the views; the
+       change is measured at the top.
+     - run C8: top sign-off (slack, port skew), flat timing and
+       ``tests/clock/run.sh`` against run C7
+   * - 42
+     - A status bit set on one clock and read on the other needs a flag
+       and a two-stage synchronizer, three flops, and a cluster has two.
+     - medium
+     - The top's clusters hold four flops; the partition has one clock and
+       keeps two.
+     - the top's cluster mix in ``flow/txbf_top/repair.tcl``; run C8
+   * - 43
+     - "Everything else with rows is a strip" would put clusters into the
+       plain channels between the partitions of an arm.
+     - low
+     - The plain channels have no rows; the top's spare placement finds the
+       corner and four strips only.
+     - placement of run C8's top (five parts)
+   * - 44
+     - The top's cell density was given as about 4,300 per mm2, which is
+       the corner's area, and the cells served within the reach were
+       counted over the whole circle.
+     - low
+     - The table now gives each level's sampled area and its cells, and
+       the totals come from the run.
+     - *Spare cells*, figures of R28 and T36 (run C8)
+   * - 45
+     - A metal-only fix cannot add an antenna diode for a long new wire.
+     - low
+     - Each cluster holds two unconnected ``sg13g2_antennanp``.
+     - the cluster mix; ``tests/layout/spares.tcl``
+   * - 46
+     - How sign-off treats spare registers and cells without function is
+       not stated.
+     - low
+     - Trial: sign-off's equiv, rtl and structure checks pass with 18
+       clusters on R26 (6 of 6 items each), and constrained counts no
+       unclocked register, since a tie cell holds each spare clock pin. The
+       flow's own constraint check accepts an unclocked register pin only
+       where a tie cell drives it, and fails on any other.
+     - runs/runs.rst record 73; run C8's sign-off at both levels

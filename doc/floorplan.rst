@@ -43,7 +43,7 @@ lengths below. The section *Partition core* keeps the plan's derivation from
 the estimate, which is how you size the core again.
 
 =============================================== ==========================================
-Item                                            As built (R26, T34)
+Item                                            As built
 =============================================== ==========================================
 Partition standard cells, final                 29,596 cells, 590,829 um2 (``PREFETCH_DEPTH`` 3)
 Partition core                                  1,988.16 x 1,001.70 um (4,142 sites, 265 rows)
@@ -503,15 +503,69 @@ channel) stay free, because they feed both arms.
 Clock trees
 -----------
 
-Each partition's tree starts at its ``tx_clk`` pin, between the bank pairs
-on the control edge, and reaches the registers through about 15 levels of
+Each partition's tree starts at its clock entry buffer beside the
+``tx_clk`` pin (below), and reaches the registers through about 14 levels of
 ``sg13g2_buf_16`` at a buffer every 100 um, with leaves of at most eight
 registers. Each SRAM's clock pins hang on the register tree one level above
 the leaf that clocks most of its read registers, so the SRAM clock never
-arrives after them. In run R10 the registers' insertion delay was 1.93 ns
-on average at the slow corner, with 0.54 ns between the earliest and the
-latest rising-edge register (``tests/clock/run.sh``). The partition's views
-carry that delay as the clock tree path of the ``tx_clk`` pin.
+arrives after them. The partition's views carry the tree's delay from the
+pin to the registers as the clock tree path of the ``tx_clk`` pin.
+
+Partition clock entry
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``tx_clk`` pin stays on the control edge between the bank pairs (y =
+538.86 um), next to ``rst_n`` and the host write pins, because the top's
+clock gate and its ``sg13g2_buf_16`` stand in the outer strip beside it.
+The corridor and the gap between the pairs are kept free of cells for the
+nets that cross them, so until run C7 the partition's first buffer was the
+tree's root, which the tree builder puts at the registers' centroid (R26:
+``clkbuf_0_tx_clk`` at x = 987.8 um). The pin then carried about 990 um of
+wire, and its Liberty view showed 142.4 fF at the slow corner, of which
+125.0 fF was wire.
+
+Two remedies were weighed:
+
+* Moving the pin into a pin channel between the banks of a pair puts it no
+  nearer a row, since the 48-um corridor lies between the die edge and the
+  banks all along the edge. It would also move the top's clock gate, its
+  fence and the strip's feed, and change the partition's LEF.
+* A window in the keep-outs at the pin gives the entry buffer a place of
+  its own. The window is one row (3.78 um) high, the row that holds the
+  pin, and 28 sites (13.44 um) wide from the core's left edge, exactly the
+  buffer (25 sites) and the pin's antenna diode (3 sites), so that no other
+  cell can take it. It takes 0.4% of the corridor's height, and the nets
+  that run along the corridor pass over it on Metal2 to Metal5.
+
+The flow takes the window. ``flow/txbf_partition/macros.tcl`` leaves it open
+in the corridor and gap keep-outs, and ``flow/txbf_partition/clock_entry.tcl``
+fills it in the floorplan stage, before any cell is placed: a fixed
+``sg13g2_buf_16`` (``clock_entry``) against the core edge with every clock
+load on its output (``clock_entry_net``), and the pin's fixed diode beside
+it. The tree builder then builds the tree on ``clock_entry_net``, and its
+root buffer stands at the registers' centroid as before, now driven from
+the entry buffer across the partition. The trunk is about 970 um long and
+is not repeated, since repeaters would need more windows in the gap, whose
+keep-out serves the nets that cross it; the buffer drives it with the slew
+given below. The top sees one buffer input and a diode behind a few um of
+wire. The top's tree reads the partition's insertion from the views, so it
+rebalances to the new entry without a change of its own.
+
+============================================== ================= =================
+At the slow corner                             R26 (run C7)      R28 (run C8)
+============================================== ================= =================
+``tx_clk`` pin capacitance, slow view          142.4 fF          19.4 fF
+Wire on the pin's net                          125.0 fF          2.1 fF
+First cell after the pin                       tree root, 988 um entry buffer, 0 um
+Slew at the first buffer's input               0.246 ns          0.055 ns
+Slew at the tree root's input                  0.246 ns          0.087 ns
+Clock tree path in the view (rise)             1.588 to 1.974 ns 1.677 to 2.164 ns
+============================================== ================= =================
+
+The slews assume the top's ``sg13g2_buf_4`` at the pin, as the partition's
+port constraints do, and come from ``flow/trials/clock_entry.tcl`` on each
+run's final database and sign-off extraction. The top's side is in
+runs/runs.rst, record 73.
 
 The top's ``tx_clk`` tree feeds its own registers, the two profile SRAMs
 and the four partition clock gates, each gate in the outer strip beside its
@@ -613,6 +667,99 @@ With both, the tree stage read -0.125 ns at the slow corner (total
 -0.46 ns) in T21, against -0.739 ns (total -19.35 ns) in T20, whose
 worst paths ran from P3's late stage and from the partitions into the
 bridge.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a small logic fix can
+be built with metal and via changes alone. Each cluster holds the cells
+below, chosen for the fixes this design could need: a changed decode or
+enable term, an added status bit, a clamp or reset term, or a retimed
+signal.
+
+==================== ========= ========= ==========================================
+Cell                 Partition Top       Serves
+==================== ========= ========= ==========================================
+``sg13g2_inv_2``     2         2         inversion, polarity of an enable
+``sg13g2_buf_2``     2         2         repeating a moved signal
+``sg13g2_buf_8``     1         1         driving a longer wire or a wider fanout
+``sg13g2_nand2_1``   2         2         decode and enable terms
+``sg13g2_nand3_1``   1         1         three-input decode
+``sg13g2_nor2_1``    2         2         decode and enable terms
+``sg13g2_nor3_1``    1         1         three-input decode
+``sg13g2_a21oi_1``   1         1         AND-OR term, inverted
+``sg13g2_a21o_1``    1         1         AND-OR term, such as a clamp or reset term
+``sg13g2_o21ai_1``   1         1         OR-AND term, inverted
+``sg13g2_a22oi_1``   1         1         two-way select or merge
+``sg13g2_xor2_1``    1         1         compare or parity bit
+``sg13g2_mux2_1``    1         1         select between two sources
+``sg13g2_sdfrbpq_1`` 2         4         an added or retimed register with reset
+``sg13g2_antennanp`` 2         2         a diode for a new wire over the antenna ratio
+``sg13g2_tielo``     6         8         holds the logic inputs low, eight at most each
+==================== ========= ========= ==========================================
+
+The flip-flop is the scan flop with active-low reset that both levels use
+for every register. With its scan enable tied low it is a plain reset flop,
+and a fix can stitch it into a chain by metal. The top has two clocks, so
+its clusters hold four flops: a status flag set on one clock and its
+two-stage synchronizer on the other, with one left. Every logic input is
+tied low, which holds each flop in reset with its clock low and leaves every
+gate at a fixed level, so the cells draw only leakage. Outputs and the
+diodes' pins are left open. A tie cell drives at most eight inputs, the
+Liberty fanout limit.
+
+Placement
+~~~~~~~~~
+
+The clusters are placed at the end of the placement stage, after the scan
+chains are stitched and before the clock tree, by
+``flow/common/spares.tcl``. It samples the standard-cell area every 20 um
+(points on a row, clear of every macro, hard placement blockage and fixed
+cell), splits it into parts, and covers each part with cluster centres.
+The reach is a Manhattan distance measured round the macros, since a bank,
+an SRAM or a partition blocks the lower metals and carries supply straps
+above, while the corridor and the gap are kept free of cells only and can be
+wired over. The centres start on a square lattice whose pitch is the reach
+less 40 um, so that every point of a lattice cell lies within that
+Manhattan distance of its centre. The 40 um allow for a legalized cluster
+spreading from its centre. A lattice point moves to the nearest sample in
+its own cell, or is dropped when its cell has none. While any sample lies
+beyond the reach, measured round the macros, the farthest becomes a centre
+as well. The cells of a cluster are laid in two rows at the centre and
+legalized with every other cell held. Every spare cell and tie net is set
+``dont_touch``, so that no later repair removes, resizes or buffers them,
+and the clusters are named ``spare_cNN_K`` (ties ``spare_cNN_tieK``, their
+nets ``spare_cNN_lowK``).
+
+At the top the corner is the area below the left arm's partitions and left
+of the bottom arm's, found from the partitions' placement. Everything else
+with rows is a strip, and each strip is covered by clusters of its own,
+since a fix to the symbol clamps or a strip stage must not reach across a
+partition. The plain channels between the partitions of an arm have no rows
+and get no cluster.
+
+=============================== =================== ===========================
+Item                            Partition           Top
+=============================== =================== ===========================
+Parts                           the logic region    the corner, and each of the
+                                                    four strips on its own
+Standard-cell area (sampled)    1.41 mm2            4.60 mm2
+Standard cells (R26, T34)       29,596              18,587
+Reach, Manhattan round macros   380 um              780 um
+Lattice pitch                   340 um              740 um
+=============================== =================== ===========================
+
+The partition's reach gives a fix at most 380 um of wire to its spare
+cell's input and as much back, the length of an ordinary control net in the
+channel array. The top's logic is five times sparser, so its reach is about
+twice the partition's for a similar count of cells per cluster. ``tests/layout/spares.tcl`` checks each level's
+database: every spare is kept, every logic input tied low, no output used,
+and every row point within the reach of a cluster of its own part, by
+Manhattan distance round the macros. CI runs it on the placed partition,
+and ``make signoff`` on both final layouts.
+
+The totals are given by the run that built them (runs/runs.rst). The
+partition's die is unchanged, so its utilization rises by the spares' area.
 
 Power grid
 ----------

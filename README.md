@@ -14,23 +14,30 @@ switched rail VDD_TX, each with four sequence SRAMs.
 
 ## Status
 
-Both levels are signed off at commit `6da2b5a`, and every figure in this
-file comes from that commit's clean rebuild, run C7, unless its row names
-another run: the partition R26 and the top T34. One `make signoff` on a
-clean clone with an empty build folder (147 minutes) rebuilt both levels to
-GDS with their ECOs, ended `SIGNOFF PASS txbf_partition: 29 passed` and
-`SIGNOFF PASS txbf_top: 30 passed` (runs/signoff.csv is its record), and
-passed every own check. The run began on a clone of `90bcf61` and was moved
-to `6da2b5a` before its flat timing step; `6da2b5a` changes only the flat
-timing test (record 72 in runs/runs.rst). A later commit that changes the
-flow or the RTL is not covered by these figures until `make signoff` has run
-on it.
+The last build signed off at both levels is run C7, a clean rebuild of
+commit `6da2b5a`: `SIGNOFF PASS txbf_partition: 29 passed` (R26) and
+`SIGNOFF PASS txbf_top: 30 passed` (T34). Every figure in the targets table
+below comes from C7 unless its row names another run.
+
+The flow has changed since, and its head is not signed off. Spare cell
+clusters went in at both levels, and the partition's `tx_clk` pin got a
+buffer of its own (*Floorplan and power*, sections *Spare cells* and
+*Partition clock entry*). Run C8, a clean `make signoff` of commit
+`5720bb9`, built both levels with them: the top T36 passed every check but
+`levels` (setup +0.130 ns, hold +0.027 ns), and the partition R28 missed
+setup by 0.195 ns on a BIST compare path, which its ECO had timed on nominal
+capacitance. The ECO now times its repair on sign-off's extraction; trial
+R29 of that ECO on C8's routing passes slack but leaves two pins over the
+slew limit, which stand in signoff/pending. runs/runs.rst, record 73, has
+C8 and the trials, with a table of C7 against C8. runs/signoff.csv is C8's
+record.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | `56cb35d` | partition R19, top T28 | SIGNOFF PASS and `signoff run --release` on those databases; does not rebuild (run C1: the top missed setup by 0.056 ns) | first sign-off of both levels |
 | not released | `a8f20cc` | run C2: R21, T31 | SIGNOFF PASS at both levels from a clean checkout, `--release` passes | the top's second ECO pass on sign-off's extraction; tree and ECO in name order |
 | not released | `6da2b5a` | run C7: R26, T34 | SIGNOFF PASS at both levels from a clean checkout, `--release` passes (30 and 31 checks) | top global route without overflow; partition ECO and tree mends; fanout split; flat timing test mended |
+| not released | `5720bb9` | run C8: R28, T36 | SIGNOFF FAIL: partition setup -0.195 ns; top fails only `levels` | spare cells at both levels, partition clock entry buffer, SRAM clock buffers, wire check in the ECOs, route mend taken out, message numbers |
 
 Release 1.0 was declared at commit `56cb35d` on T28 and R19, and it does not
 rebuild. Its README named it by a tag `v1.0`, which is not in the
@@ -165,34 +172,33 @@ Closed:
 - `make handoff` writes every hand-off view of a level from its final
   database; its SPEF files are sign-off's own extraction of each corner.
 
+- Since C7, on run C8 and trials (record 73): the partition's `tx_clk`
+  pin drives one entry buffer at the pin (19.4 fF in the slow view, R28;
+  142.4 fF on R26; design review row 35); spare clusters at both levels,
+  checked by `tests/layout/spares.tcl`; the ECOs route again any net whose
+  extracted wires fall apart; the partition ECO's route mend, which a
+  trial showed clearing nothing (runs/route_mend.rst), is taken out; the
+  top's second-pass gap to sign-off is measured (runs/eco_extraction.rst);
+  every FLW message number belongs to one step.
+
 How each of these closed, and what changed for the top from T18 on, is in
 runs/history.rst.
 
 Open:
 
-- No release after 1.0 is declared, though the release bars pass on R26
-  and T34, and `make handoff` was not run on them (it last ran on R19 at
-  commit `004feb6` and on T30 at commit `a8f20cc`).
-- The partition's setup margin at the slow corner is +0.0115 ns, on the
-  port path from `mem_wdata[27]` into bank 3's host port register, which
-  counts from the port budget. Flat timing across the hierarchy reads that
-  path with the top's real drivers at +2.75 ns (`u_part3`, slow corner).
-- The partition's `tx_clk` pin has no row beside it (design review row 35).
+- The head of the flow is not signed off (see Status). Its partition
+  stands at trial R29: slack passes, and two pins of one net read 2.743 ns
+  of slew against 2.507 at the slow corner (signoff/pending). The top
+  fails `levels` until the partition passes. Release 1.1 was not made, and
+  `make handoff-all` was not run on C8.
+- The partition's setup margin in C7 was +0.0115 ns, on the port path from
+  `mem_wdata[27]` into bank 3's host port register.
 - The IR check models the bottom arm's VDD_TX straps as joined to their
-  spine only through their far end (runs/txbf_top_ir.rst). Its 1.050%
-  there passes, and is pessimistic against the left arm's figure on half as
-  many straps; the second straps were drawn so that the figure as read
-  meets the limit. The cause in the check is not changed.
-- Each top ECO pass routes again every net on a port or a macro pin,
-  timed by the extraction of the wires it drops; the second pass's report
-  after routing (+0.38 ns on the flow's own extraction) and sign-off
-  (+0.156 ns) differ, and how much of that those routes make was not
-  measured.
-- The partition ECO's route mend (cap the router at 20 rounds, then move
-  and pad the cells at any markers left and route their nets again) has
-  cleared no case; every ECO since commit `464767e` routed clean without
-  it.
-- The message numbers FLW 984 to 988 are each used by two steps (the
-  partition ECO's SRAM slew step and the top's fanout split beside older
-  top steps). The messages differ in text; renumbering changes the flow's
-  files, so it waits for the next change to those stages.
+  spine only through their far end (runs/txbf_top_ir.rst); its 1.052% there
+  passes and is pessimistic against the left arm.
+- The spare clusters' reach at the top is met with no room on T36 (farthest
+  row point 780 um against 780).
+- The flow's closing ECO reports time the slow corner on nominal
+  capacitance and read about 0.2 ns better than sign-off
+  (runs/eco_extraction.rst); the repairs themselves read sign-off's
+  extraction.
