@@ -21,7 +21,7 @@ module txbf_host_access #(
 
   logic       selected;
   logic       pending;
-  logic       holdoff;
+  logic [1:0] holdoff;
   logic [2:0] stage;
 
   // Decode the bank select into this bank's input register
@@ -48,22 +48,23 @@ module txbf_host_access #(
   // Request the bank until it grants a free slot
   assign request = selected && !pending;
 
-  // Wait out the fixed read latency, then acknowledge. The request is
-  // still seen high for one cycle after the acknowledge, so that cycle
-  // is skipped to avoid serving it twice.
+  // Wait out the fixed read latency, then acknowledge. A requester may
+  // hold mem_req in the cycle after the acknowledge, which reaches the
+  // select register one cycle later, so the request stays blocked for
+  // two cycles after the acknowledge to avoid serving it twice.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      holdoff <= 1'b0;
+      holdoff <= 2'b00;
       stage   <= 3'b000;
       ack     <= 1'b0;
     end else begin
       stage   <= {stage[1:0], issue};
       ack     <= stage[2];
-      holdoff <= ack;
+      holdoff <= {holdoff[0], ack};
       if (issue) begin
         pending <= 1'b1;
-      end else if (holdoff) begin
+      end else if (holdoff[1]) begin
         pending <= 1'b0;
       end
     end
