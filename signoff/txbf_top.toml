@@ -45,9 +45,9 @@ reason = "the slave takes a transfer on htrans[1] alone, as the interface descri
 [[crossing]]
 scheme = "reset"
 from = ["tx_rst_n"]
-to = ["u_tx_reset_sync.stage1", "u_tx_reset_sync.stage2", "u_bridge.u_alive_sync.stage1", "u_bridge.u_alive_sync.q"]
+to = ["u_tx_reset_sync.stage1", "u_tx_reset_sync.stage2"]
 modes = ["func", "txoff"]
-reason = "tx_rst_n asserts asynchronously; it is released through the two-stage synchronizer on tx_clk and clears the alive flag's synchronizer on hclk at once"
+reason = "tx_rst_n asserts asynchronously and is released through the two-stage synchronizer on tx_clk; the hclk side learns of it only from the alive flag u_bridge.alive through its synchronizer"
 
 # Single-bit handshakes and status levels
 [[crossing]]
@@ -58,24 +58,29 @@ reason = "the power manager's request has no clock and is synchronized on tx_clk
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.xfer_request", "u_bridge.ack", "u_bridge.event_request", "u_bridge.event_ack", "u_bridge.alive", "u_bridge.bist_busy_q", "u_power.tx_ready", "u_sequencer.armed", "u_sequencer.armed_index", "u_sequencer.arming", "u_mbist.busy_q"]
-reason = "each is a register in its own domain and passes a two-stage synchronizer; the armed index changes only at the start of an arm, long before armed rises. The replay flag u_sequencer.replaying and the BIST controller's busy_q both register the partitions' busy flags, and synthesis keeps one register of the two, named u_mbist.busy_q"
+from = ["u_bridge.xfer_request", "u_bridge.ack", "u_bridge.event_request", "u_bridge.event_ack", "u_bridge.alive", "u_bridge.bist_busy_q", "u_bridge.report_toggle", "u_bridge.report_taken", "u_power.tx_ready", "u_mbist.busy_q"]
+reason = "each is a register in its own domain and passes a two-stage synchronizer. The replay flag u_sequencer.replaying and the BIST controller's busy_q both register the partitions' busy flags, and synthesis keeps one register of the two, named u_mbist.busy_q"
 
 # Data held across a synchronized handshake
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.held_write", "u_ahb_slave.held_wdata", "u_ahb_slave.held_sequence", "u_ahb_slave.held_profile", "u_ahb_slave.held_entry", "u_ahb_slave.held_bist", "u_ahb_slave.held_arm", "u_ahb_slave.held_addr", "u_register_file.cfg"]
-reason = "the AHB-Lite side holds the command from its request until the acknowledge returns, and the bridge loads it on the request synchronized to tx_clk"
+from = ["u_ahb_slave.held_write", "u_ahb_slave.held_wdata", "u_ahb_slave.held_sequence", "u_ahb_slave.held_profile", "u_ahb_slave.held_entry", "u_ahb_slave.held_bist", "u_ahb_slave.held_arm", "u_ahb_slave.held_addr", "u_ahb_slave.held_cfg"]
+reason = "the AHB-Lite side loads the command before its request rises and keeps it until the acknowledge returns; the registers have no reset, so a request that hresetn cuts still carries the whole command, and no new transfer loads them while hresetn is held, which is longer than the bridge takes to load them on the request synchronized to tx_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_access.command_error", "u_access.command_rdata"]
-reason = "the access controller holds its result until the acknowledge, which the AHB-Lite side takes through a two-stage synchronizer before it samples the result"
+reason = "the access controller sets its result before done and keeps it until the bridge starts the next command, which waits until the AHB-Lite side has dropped its request; the registers have no reset, so tx_rst_n cannot change a result whose acknowledge is already crossing, and the AHB-Lite side samples it only on the acknowledge taken through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.event_bits", "u_bridge.event_result"]
-reason = "the bridge holds the collected events while their request crosses, and the register file loads them on the request synchronized to hclk"
+reason = "the bridge loads the collected events before their request rises and keeps them until the acknowledge has returned; the registers have no reset, so tx_rst_n cannot change them while they cross, and the register file loads them on the request synchronized to hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.report"]
+reason = "ARMED, ARMING and ARMED_INDEX cross as one word: the bridge loads it in the edge that flips its toggle and loads it again only after hclk has returned the toggle through a two-stage synchronizer; the word has no reset, and hclk loads it on the toggle synchronized to hclk"
 
 # Scan data in functional mode
 [[crossing]]

@@ -55,8 +55,6 @@ module txbf_access_controller (
     if (!rst_n) begin
       state           <= IDLE;
       command_done    <= 1'b0;
-      command_error   <= 1'b0;
-      command_rdata   <= 32'h0;
       profile_request <= 2'b00;
       mem_req         <= 4'h0;
       table_write     <= 1'b0;
@@ -71,19 +69,16 @@ module txbf_access_controller (
       case (state)
         IDLE: begin
           if (command_valid) begin
-            command_error <= 1'b0;
             if (command_profile) begin
               if (bist_busy) begin
-                command_error <= 1'b1;
-                command_done  <= 1'b1;
+                command_done <= 1'b1;
               end else begin
                 profile_request[lane] <= 1'b1;
                 state                 <= WAIT_PROFILE;
               end
             end else if (command_sequence) begin
               if (bist_busy || !tx_ready) begin
-                command_error <= 1'b1;
-                command_done  <= 1'b1;
+                command_done <= 1'b1;
               end else begin
                 mem_req[partition] <= 1'b1;
                 state              <= WAIT_MEMORY;
@@ -100,17 +95,11 @@ module txbf_access_controller (
         end
         WAIT_PROFILE: begin
           if (profile_done[lane]) begin
-            command_rdata <= half ? profile_word[63:32] : profile_word[31:0];
             command_done  <= 1'b1;
             state         <= IDLE;
           end
         end
         WAIT_MEMORY: begin
-          // Load the read data in every cycle of the wait, so that the
-          // acknowledge, which crosses up to 3 mm of the arms, steers only
-          // the state and not the 32 data registers' enables. The last load
-          // is the one at the acknowledge.
-          command_rdata <= mem_rdata[32 * partition +: 32];
           if (mem_ack[partition]) begin
             command_done  <= 1'b1;
             mem_req       <= 4'h0;
@@ -124,6 +113,24 @@ module txbf_access_controller (
           end
         end
       endcase
+    end
+  end
+
+  // Result of the command, held from done until the next command. These
+  // registers have no reset, so that tx_rst_n cannot change a result whose
+  // acknowledge is already crossing to hclk. The memory read data is loaded
+  // in every cycle of the wait, so that the acknowledge, which crosses up
+  // to 3 mm of the arms, steers only the state and not the 32 data
+  // registers' enables; the last load is the one at the acknowledge.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && command_valid) begin
+      command_error <= (command_profile && bist_busy)
+                     || (command_sequence && (bist_busy || !tx_ready));
+      command_rdata <= 32'h0;
+    end else if (state == WAIT_PROFILE && profile_done[lane]) begin
+      command_rdata <= half ? profile_word[63:32] : profile_word[31:0];
+    end else if (state == WAIT_MEMORY) begin
+      command_rdata <= mem_rdata[32 * partition +: 32];
     end
   end
 

@@ -31,7 +31,9 @@ module txbf_ahb_slave (
   output logic        held_bist,
   output logic        held_write,
   output logic [12:0] held_addr,
-  output logic [31:0] held_wdata
+  output logic [31:0] held_wdata,
+  input  logic [22:0] cfg_selected,
+  output logic [22:0] held_cfg
 );
 
   typedef enum logic [1:0] {
@@ -151,10 +153,13 @@ module txbf_ahb_slave (
     end
   end
 
-  // Take write data in the data phase, before the request rises
+  // Take write data, and the staged EVENT_CFG word of the entry, in the
+  // data phase before the request rises. The staging registers are cleared
+  // by hresetn, so the bridge must not read them after a cut.
   always_ff @(posedge hclk) begin
     if (xfer_pending && !xfer_request) begin
       held_wdata <= hwdata;
+      held_cfg   <= cfg_selected;
     end
   end
 

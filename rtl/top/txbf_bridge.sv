@@ -4,7 +4,6 @@ module txbf_bridge (
   input  logic        hresetn,
   input  logic        tx_clk,
   input  logic        tx_rst_n,
-  input  logic        tx_rst_n_port,
 
   // hclk side: host requests
   output logic        tx_alive,
@@ -78,8 +77,13 @@ module txbf_bridge (
   logic [17:0] result_held;
   logic        event_load;
   logic        alive;
+  logic [3:0]  report;
+  logic        report_toggle;
+  logic        report_seen;
+  logic        report_taken;
+  logic        report_ack_seen;
 
-  // tx_clk domain alive, cleared at once by the tx_clk reset port
+  // tx_clk domain alive, cleared with the tx_clk domain
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       alive <= 1'b0;
@@ -88,9 +92,16 @@ module txbf_bridge (
     end
   end
 
-  txbf_sync u_alive_sync (
+  // The hclk side learns of tx_rst_n only through this synchronizer, so
+  // every hclk register that decides on it sees the same value. Reset to 1
+  // so that a transfer in the first cycle after hresetn is taken; if
+  // tx_clk is in reset, the flag falls two cycles later and ends it with
+  // ERROR.
+  txbf_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_alive_sync (
     .clk   (hclk),
-    .rst_n (tx_rst_n_port),
+    .rst_n (hresetn),
     .d     (alive),
     .q     (tx_alive)
   );
@@ -199,20 +210,6 @@ module txbf_bridge (
     .q     (status_tx_ready)
   );
 
-  txbf_sync u_armed_sync (
-    .clk   (hclk),
-    .rst_n (hresetn),
-    .d     (armed),
-    .q     (status_armed)
-  );
-
-  txbf_sync u_arming_sync (
-    .clk   (hclk),
-    .rst_n (hresetn),
-    .d     (arming),
-    .q     (status_arming)
-  );
-
   txbf_sync u_busy_sync (
     .clk   (hclk),
     .rst_n (hresetn),
@@ -237,15 +234,52 @@ module txbf_bridge (
     .q     (status_bist_busy)
   );
 
-  // The index changes only at the start of an arm, long before ARMED rises
-  for (genvar index_bit = 0; index_bit < 2; index_bit++) begin : g_index_sync
-    txbf_sync u_sync (
-      .clk   (hclk),
-      .rst_n (hresetn),
-      .d     (armed_index[index_bit]),
-      .q     (status_armed_index[index_bit])
-    );
+  // Arm state report. ARMED, ARMING and ARMED_INDEX change together at the
+  // start and end of an arm, so they cross as one word: the tx_clk side
+  // loads the word and flips its toggle, and loads again only once hclk has
+  // taken the word and returned the toggle. The word has no reset, so that
+  // tx_rst_n cannot change it while hclk takes it.
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      report_toggle <= 1'b0;
+    end else if (report_ack_seen == report_toggle) begin
+      report_toggle <= ~report_toggle;
+    end
   end
+
+  always_ff @(posedge tx_clk) begin
+    if (report_ack_seen == report_toggle) begin
+      report <= {armed_index, arming, armed};
+    end
+  end
+
+  txbf_sync u_report_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (report_toggle),
+    .q     (report_seen)
+  );
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      report_taken       <= 1'b0;
+      status_armed       <= 1'b0;
+      status_arming      <= 1'b0;
+      status_armed_index <= 2'b00;
+    end else if (report_seen != report_taken) begin
+      report_taken       <= report_seen;
+      status_armed       <= report[0];
+      status_arming      <= report[1];
+      status_armed_index <= report[3:2];
+    end
+  end
+
+  txbf_sync u_report_ack_sync (
+    .clk   (tx_clk),
+    .rst_n (tx_rst_n),
+    .d     (report_taken),
+    .q     (report_ack_seen)
+  );
 
   // Event channel, tx_clk side: collect pulses while a transfer is under way
   assign event_collected = event_pending | event_pulses;
@@ -255,18 +289,23 @@ module txbf_bridge (
     if (!tx_rst_n) begin
       event_request <= 1'b0;
       event_pending <= 9'h0;
-      event_held    <= 9'h0;
-      result_held   <= 18'h0;
     end else if (event_load) begin
       event_request <= 1'b1;
       event_pending <= 9'h0;
-      event_held    <= event_collected;
-      result_held   <= bist_result;
     end else begin
       event_pending <= event_collected;
       if (event_ack_seen) begin
         event_request <= 1'b0;
       end
+    end
+  end
+
+  // The report has no reset, so that tx_rst_n cannot change it while hclk
+  // loads it into EVENTS
+  always_ff @(posedge tx_clk) begin
+    if (event_load) begin
+      event_held  <= event_collected;
+      result_held <= bist_result;
     end
   end
 

@@ -8,8 +8,7 @@ module txbf_power_sequencer (
   output logic tx_ready,
   output logic isolate,
   output logic partition_rst_n,
-  output logic clock_enable,
-  output logic power_event
+  output logic clock_enable
 );
 
   localparam logic [3:0] RESET_CYCLES  = 4'd15;
@@ -114,7 +113,5 @@ module txbf_power_sequencer (
       endcase
     end
   end
-
-  assign power_event = (state == RAISE_READY && request) || (state == ON && !request);
 
 endmodule

@@ -29,6 +29,7 @@ module txbf_register_file (
 
   localparam logic [31:0] IDENTIFIER = 32'h5458_4246;
   localparam int          BIST_DONE  = 4;
+  localparam int          POWER      = 6;
 
   logic [8:0]  irq_enable;
   logic [8:0]  irq_enable_next;
@@ -42,11 +43,30 @@ module txbf_register_file (
   logic [31:0] steer      [4];
   logic [31:0] steer_next [4];
   logic [31:0] status;
+  logic        ready_last;
+  logic [2:0]  ready_settle;
+  logic        power_change;
+
+  // Flag every change of TX_READY as seen on hclk, tx_rst_n included. The
+  // synchronizer and the last value fill in the three cycles after hresetn,
+  // which are not a change.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      ready_last   <= 1'b0;
+      ready_settle <= 3'b000;
+    end else begin
+      ready_last   <= status_tx_ready;
+      ready_settle <= {ready_settle[1:0], 1'b1};
+    end
+  end
+
+  assign power_change = ready_settle[2] & (status_tx_ready ^ ready_last);
 
   // Next state of every register, so that a read right after a write sees it
   assign irq_enable_next  = (write_enable && write_offset == 6'd3) ? write_data[8:0] : irq_enable;
   assign events_clear     = (write_enable && write_offset == 6'd2) ? write_data[8:0] : 9'h0;
-  assign events_next      = (events & ~events_clear) | (event_valid ? event_bits : 9'h0);
+  assign events_next      = (events & ~events_clear) | (event_valid ? event_bits : 9'h0)
+                          | (9'(power_change) << POWER);
   assign bist_result_next = (event_valid && event_bits[BIST_DONE]) ? event_result : bist_result;
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_entry

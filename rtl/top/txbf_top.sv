@@ -45,6 +45,7 @@ module txbf_top (
   logic         held_write;
   logic [12:0]  held_addr;
   logic [31:0]  held_wdata;
+  logic [22:0]  cfg_selected;
   logic [22:0]  held_cfg;
   logic         event_valid;
   logic [8:0]   event_bits;
@@ -129,7 +130,6 @@ module txbf_top (
   logic         partition_rst_n_seq;
   logic         partition_rst_n;
   logic         clock_enable;
-  logic         power_event;
 
   logic         bist_mode;
   logic         bist_enable;
@@ -194,7 +194,9 @@ module txbf_top (
     .held_bist     (held_bist),
     .held_write    (held_write),
     .held_addr     (held_addr),
-    .held_wdata    (held_wdata)
+    .held_wdata    (held_wdata),
+    .cfg_selected  (cfg_selected),
+    .held_cfg      (held_cfg)
   );
 
   txbf_register_file u_register_file (
@@ -209,7 +211,7 @@ module txbf_top (
     .steer_index        (held_addr[3:2]),
     .steer_data         (held_wdata),
     .cfg_index          (held_addr[3:2]),
-    .cfg_selected       (held_cfg),
+    .cfg_selected       (cfg_selected),
     .event_valid        (event_valid),
     .event_bits         (event_bits),
     .event_result       (event_result),
@@ -231,10 +233,12 @@ module txbf_top (
     .rst_n_out (tx_rst_sync_n)
   );
 
-  // Clock-domain bridge
+  // Clock-domain bridge. POWER is raised on hclk by the register file from
+  // TX_READY, since tx_rst_n clears TX_READY with the event channel's
+  // tx_clk side.
   assign event_pulses = {bist_refused_event,
                          bist_abort_event,
-                         power_event,
+                         1'b0,
                          |partition_underrun,
                          bist_done_event,
                          arm_done,
@@ -247,7 +251,6 @@ module txbf_top (
     .hresetn            (hresetn),
     .tx_clk             (tx_clk),
     .tx_rst_n           (tx_rst_sync_n),
-    .tx_rst_n_port      (tx_rst_n),
     .tx_alive           (tx_alive),
     .xfer_pending       (xfer_pending),
     .xfer_request       (xfer_request),
@@ -445,8 +448,7 @@ module txbf_top (
     .tx_ready        (tx_ready),
     .isolate         (isolate_request),
     .partition_rst_n (partition_rst_n_seq),
-    .clock_enable    (clock_enable),
-    .power_event     (power_event)
+    .clock_enable    (clock_enable)
   );
 
   // Test mode keeps both rails up and hands the partition reset to the port
