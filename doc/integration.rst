@@ -183,16 +183,18 @@ synchronize it on your side.
 =============== ======================================================= =====================
 Sequence        Steps                                                   ``tx_clk`` cycles
 =============== ======================================================= =====================
-Power-up        synchronize the request, enable the partition clocks    28, request to
-                with the resets asserted, hold the resets 16 cycles,    acknowledge (bench
-                release them and wait 8, release isolation, set         ``test=power``, run C7)
+Power-up        synchronize the request, enable the partition clocks    28
+                with the resets asserted, hold the resets 16 cycles,
+                release them and wait 8, release isolation, set
                 ``tx_ready`` and raise ``pm_tx_ack``
-Power-down      synchronize the request, clear ``tx_ready``, wait for   8, request to
-                a partition access in flight, engage isolation, assert  acknowledge with no
-                the partition resets, stop the partition clocks, drop   access in flight
-                ``pm_tx_ack``                                           (bench ``test=power``,
-                                                                        run C7)
+Power-down      synchronize the request, clear ``tx_ready``, wait for   8 with no access in
+                a partition access in flight, engage isolation, assert  flight
+                the partition resets, stop the partition clocks, drop
+                ``pm_tx_ack``
 =============== ======================================================= =====================
+
+These are the design's cycle counts, from the first ``tx_clk`` edge after
+``pm_tx_req`` changes (edge 1) to the edge at which ``pm_tx_ack`` changes.
 
 From the power manager's side:
 

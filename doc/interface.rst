@@ -68,6 +68,9 @@ Range             Size     Contents
 0x8000 - 0xFFFF   32 KB    sequence memory, channel ``c`` at ``0x8000 + 512c``
 ================= ======== ==================================================
 
+Offsets in the register range that the register table does not list are not
+mapped, so an access to one gets the two-cycle ERROR response.
+
 Profile memory
 ~~~~~~~~~~~~~~
 
@@ -107,19 +110,25 @@ Offset Name             Type Fields
                              the write carries the whole entry to ``tx_clk``
 ====== ================ ==== ============================================================
 
+Bits that the table does not list read 0 and ignore writes.
+
 ``STATUS`` is read through synchronizers from ``tx_clk``, so a change shows on
 the bus two or three ``hclk`` cycles later. Events on ``tx_clk`` cross in a
 four-phase handshake, and a report can wait for the one before it, so an
 event sets its ``EVENTS`` bit at most 24 ``hclk`` cycles after it occurs. ``STATUS`` fields
 other than ``TX_READY`` read 0 while the ``tx_clk`` domain is in reset.
+A ``STATUS`` read in the first two ``hclk`` cycles after ``hresetn`` ends
+reads 0 in every field, until its synchronizers have filled.
 ``BUSY`` is set while any partition reports ``busy``. ``ARMED_INDEX`` takes
 the new index when an arm starts, so while ``ARMING`` is set it names the entry
-being armed. An ``EVENT_STEER`` write that ends with ERROR leaves the staging
+being armed. ``ARMED_INDEX`` keeps its value when a power-down clears the armed
+event. An ``EVENT_STEER`` write that ends with ERROR leaves the staging
 registers unchanged. After ``hresetn`` alone, an event report that was already
-crossing from ``tx_clk`` can set its ``EVENTS`` bit again. ``EVENTS`` bits are
+crossing from ``tx_clk`` can set its ``EVENTS`` bit again. A ``tx_rst_n`` can
+drop an event report that has not yet reached ``EVENTS``. ``EVENTS`` bits are
 sticky: ``FIRED`` is set by each accepted strobe, ``ARM_DONE`` when an arm
 ends, ``UNDERRUN`` when any partition reports ``underrun``, ``POWER`` on every
-change of ``TX_READY``.
+change of ``TX_READY``. An arm abandoned at power-down sets no ``ARM_DONE``.
 
 Conflicts on one address or resource
 ------------------------------------
@@ -136,8 +145,9 @@ strobe while arming                         refused, ``STROBE_ERR``
 strobe during power-down                    refused from the cycle after ``tx_ready`` clears, ``STROBE_ERR``
 strobe while a replay is still running      refused, because ``ready`` is low
 BIST start while an event is armed          refused, ``BIST_ERR``
-BIST start while a replay is still running  refused, ``BIST_ERR``, until the cycle after every
-                                            partition's ``busy`` is seen low
+BIST start while a replay is still running  refused, ``BIST_ERR``, and still refused after the
+                                            replay, because its strobe armed the next event
+                                            (specification, section Memory BIST)
 host arm while BIST runs                    refused, ``ARM_ERR``
 memory access while BIST runs               ERROR response
 profile access while an arm reads profiles  the access waits until the arm has ended
@@ -187,4 +197,13 @@ with ``mem_ack``. The partition ignores ``mem_req`` in the cycle after
 ``mem_ack``, so a requester that drops it one cycle late does not repeat the
 access. A new request is taken from the cycle after that.
 
-A ``fire`` while the partition's own ``ready`` is low is ignored.
+A request waits at most 8 cycles for a free slot, or 12 at ``PREFETCH_DEPTH``
+6, because a channel takes at most two of its slots in a row, or three at
+depth 6. At the top, a sequence memory access therefore takes at most 21
+AHB-Lite wait states, or 24 at depth 6, and a profile memory access, which can
+wait for an arm to end instead, at most 40. Both figures include up to 3 wait
+states for the bridge's handshake to return when the access directly follows
+another one that crossed to ``tx_clk``.
+
+A ``fire`` is taken when ``ready`` is high in the cycle after the edge that
+samples it, and ignored otherwise.

@@ -159,6 +159,8 @@ Clamped values
 ~~~~~~~~~~~~~~
 
 The values are the safe states. An idle symbol fires no pulser. A clamped
-``ready`` of 0 refuses strobes, ``busy`` of 0 and ``mem_ack`` of 0 are never
-waited on because ``tx_ready`` is already clear, and ``bist_fail`` of 1 marks
-every bank as failed if a result were read with VDD_TX off.
+``ready`` of 0 refuses strobes, and ``busy`` of 0 and ``mem_ack`` of 0 are
+never waited on because ``tx_ready`` is already clear. A clamped
+``bist_fail`` of 1 would mark every bank as failed, but no result is taken
+with VDD_TX off, since a power-down aborts BIST, and ``BIST_RESULT`` keeps its
+value through a power-down.

@@ -193,11 +193,12 @@ the same number of registered stages.
 
 Each partition holds a next start word, next length and next-valid flag, and
 each channel a next delay. At the beat with ``arm_chan`` 0 a partition clears
-next-valid, drops ``ready``, discards any heads of an earlier next event that
-has not fired, and takes ``arm_start`` and ``arm_length``. At the beat with
-``arm_chan`` 15 it sets next-valid. After that, each channel fetches the head
-of the new sequence as soon as it has issued the last read of its running
-sequence, or at once if it is idle.
+next-valid, discards any heads of an earlier next event that has not fired,
+and takes ``arm_start`` and ``arm_length``. Its ``ready`` falls at the edge
+after the one that samples that beat. At the beat with ``arm_chan`` 15 it sets
+next-valid. After that, each channel fetches the head of the new sequence as
+soon as it has issued the last read of its running sequence, or at once if it
+is idle. A new arm may begin in any cycle after beat 15 of the previous one.
 
 Fire
 ~~~~
@@ -218,11 +219,22 @@ later is refused.
 
 On fire, every channel of every partition loads its next delay and starts its
 countdown in the same cycle, and each partition clears its next-valid flag. ``busy`` rises and
-``ready`` falls.
+``ready`` falls at the edge after the one that samples ``fire``.
 
 A partition reports ``ready`` when next-valid is set, no channel is replaying
 or counting down, and every channel holds the head of the next sequence
 (its prefetch buffer is full, or holds the whole sequence if that is shorter).
+It raises ``ready`` at most 11 cycles after the edge that samples its beat
+with ``arm_chan`` 15 at ``PREFETCH_DEPTH`` 3, 15 at depths 4 and 5 and 19 at
+depth 6, or 3 cycles if the next length is 0. After the edge at which the last
+symbol of its running replay shows, it raises ``ready`` within 2 cycles at
+depths 3 and 5 and within 9 at depths 4 and 6. The later of the two bounds
+applies. Partitions 1 and 3 sample beat 15 at E37 and the top registers
+``ready`` once more, so after a strobe accepted at E0 the next strobe is
+accepted from E49 on at depth 3, E53 at depths 4 and 5 and E57 at depth 6.
+After a replay whose last symbol shows at Ek, it is accepted from E(k + 3) on
+at depths 3 and 5 and E(k + 10) at depths 4 and 6, if that is later. After
+zero-length events the top takes a strobe at E41 and refuses one at E40.
 
 Arm requests
 ~~~~~~~~~~~~
@@ -310,9 +322,10 @@ latency of 6 at the top.
 Host access paths
 -----------------
 
-Accesses to the profile memory, the sequence memory, the event table's second
-word, ``ARM`` and ``BIST_CTRL`` cross to ``tx_clk`` through the bridge, a
-four-phase request and acknowledge handshake with held data. The AHB-Lite
+Accesses to the profile memory and the sequence memory, and writes of
+``EVENT_STEER``, ``ARM`` and ``BIST_CTRL``, cross to ``tx_clk`` through the
+bridge, a four-phase request and acknowledge handshake with held data. Reads
+of these three registers are answered on ``hclk`` without wait states. The AHB-Lite
 slave inserts wait states until the transfer is acknowledged. A sequence memory
 access goes to partition ``c / 16`` as a ``mem_req`` that the partition serves
 in a free crossbar cycle of the bank.
@@ -396,6 +409,7 @@ Reset        Minimum low Clears
                          controller and the ``tx_clk`` side of the bridge.
                          Isolation engages, the partitions are reset and
                          ``pm_tx_ack`` falls. The power-up sequence reruns.
+                         Profiles and sequences are kept.
 ============ =========== =======================================================
 
 ``hresetn`` is released synchronously to ``hclk`` by the system, as AHB-Lite
@@ -408,7 +422,8 @@ in the first cycle after it, is ignored, because no event can be armed then.
 
 Every handshake of the bridge returns to idle when either side is reset. While
 the ``tx_clk`` domain is in reset, an AHB access that needs it ends with an
-ERROR response. A transfer that ``hresetn`` cut short on the ``hclk`` side is
+ERROR response. Whether a memory write that ``tx_rst_n`` ends with ERROR has
+landed is free. A transfer that ``hresetn`` cut short on the ``hclk`` side is
 completed or dropped by the ``tx_clk`` side without effect on the next access.
 
 Memory BIST
@@ -416,7 +431,9 @@ Memory BIST
 
 The host starts BIST with ``BIST_CTRL``. The start is refused, with
 ``BIST_ERR``, while an event is armed, arming or replaying, while BIST runs or
-while VDD_TX is not ready. BIST runs a March C- test on the two profile SRAMs
+while VDD_TX is not ready. Nothing disarms an event, so once an event has been
+armed BIST can start only after a power-up of VDD_TX or a ``tx_rst_n``.
+BIST runs a March C- test on the two profile SRAMs
 through their BIST ports, and starts the partition BIST engines on all 16
 banks. ``BIST_DONE`` is set when every engine has reported done, and
 ``BIST_RESULT`` gives a fail flag for each memory. BIST leaves the memories'
@@ -427,3 +444,4 @@ profile and sequence memories end with ERROR. Because the SRAMs forbid any
 access one cycle either side of a change of ``A_BIST_EN``, each engine leaves
 its memories idle for two cycles around both changes. A power-down during BIST
 aborts it: the controller returns to idle and sets ``BIST_ABORT``.
+``tx_rst_n`` ends a run without ``BIST_DONE`` or ``BIST_ABORT``.
