@@ -164,13 +164,15 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 utl::info FLW 987 "sized up $slew_sized drivers of [llength $macro_pins] macro input pins near their slew limit (margin limit [format %.4f $macro_limit] ns)"
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# Repair setup without sizing any gate down. A resized driver keeps its
+# routed wire, but repair then times the net on a placement estimate: in R29
+# an a21oi_2 on 450 um of wire round the bank column went to a21oi_1, which
+# sign-off's slow corner read at 2.743 ns of slew (limit 2.507), and the
+# slew repair below, on the same estimate, left it.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_size_down
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Repair slew and capacitance again after timing repair, which can size a
-# gate down: in R29 an a21oi_2 on 450 um of wire round the bank column went
-# to a21oi_1 and read 2.743 ns of slew at sign-off's slow corner (limit
-# 2.507)
+# Repair slew and capacitance again after timing repair
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # Delay each endpoint that hold repair left within ECO_HOLD_MEND of a miss,
