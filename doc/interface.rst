@@ -112,13 +112,19 @@ Offset Name             Type Fields
 
 Bits that the table does not list read 0 and ignore writes.
 
-``STATUS`` is read through synchronizers from ``tx_clk``, so a change shows on
-the bus two or three ``hclk`` cycles later. Events on ``tx_clk`` cross in a
+``TX_READY``, ``BUSY`` and ``BIST_BUSY`` are read through synchronizers from
+``tx_clk``, so a change shows on the bus two or three ``hclk`` cycles later.
+``ARMED``, ``ARMING`` and ``ARMED_INDEX`` cross together as one word, so a read
+never mixes an old and a new value of them, and a change shows within 11
+``hclk`` cycles. Events on ``tx_clk`` cross in a
 four-phase handshake, and a report can wait for the one before it, so an
 event sets its ``EVENTS`` bit at most 24 ``hclk`` cycles after it occurs. ``STATUS`` fields
-other than ``TX_READY`` read 0 while the ``tx_clk`` domain is in reset.
+other than ``TX_READY`` read 0 while the ``tx_clk`` domain is in reset, as
+``hclk`` sees it through the same two or three cycles of synchronizer.
 A ``STATUS`` read in the first two ``hclk`` cycles after ``hresetn`` ends
-reads 0 in every field, until its synchronizers have filled.
+reads 0 in every field, until its synchronizers have filled, and ``ARMED``,
+``ARMING`` and ``ARMED_INDEX`` read 0 until their first word arrives, within
+11 cycles.
 ``BUSY`` is set while any partition reports ``busy``. ``ARMED_INDEX`` takes
 the new index when an arm starts, so while ``ARMING`` is set it names the entry
 being armed. ``ARMED_INDEX`` keeps its value when a power-down clears the armed
