@@ -11,6 +11,7 @@ module txbf_tb;
   localparam int CASES = 8;
   localparam int REARM_FIRST = 40;
   localparam int REARM_STEPS = 48;
+  localparam int PHASE_STEPS = 131;
 
   // Loop bounds that the simulator must not unroll
   int channel_count = CHANNELS;
@@ -662,6 +663,199 @@ module txbf_tb;
     bus_access(1'b0, addr, '0, 1'b0, 1'b1, expected, mask, what, data);
   endtask
 
+  // Port monitor of every AHB-Lite cycle, sampled where the master samples:
+  // the two cycles of an ERROR response, and the arm fields of STATUS reads
+  bit          monitor_pending = 1'b0;
+  bit          monitor_write;
+  logic [15:0] monitor_addr;
+  realtime     monitor_taken_at;
+  bit          monitor_error_first = 1'b0;
+  bit          arm_requested [4];
+
+  // Arm fields expected around a strobe that moves the arm to another
+  // entry. They reach hclk as one word, within 11 hclk cycles of a change.
+  bit          arm_watch = 1'b0;
+  int          arm_watch_old;
+  int          arm_watch_new;
+  realtime     arm_watch_start;
+  bit          arm_watch_moved;
+  int          arm_watch_arming_reads;
+  realtime     arm_watch_first_change;
+  realtime     arm_watch_worst = 0;
+  localparam realtime ARM_FIELDS_LAG = 110.0;
+
+  always @(posedge tx_clk) begin
+    if (trig_fire === 1'b1) arm_requested[trig_next] = 1'b1;
+  end
+
+  always begin
+    @(negedge hclk);
+    #4.0;
+    monitor_cycle();
+  end
+
+  function automatic void monitor_cycle();
+    if (hresetn !== 1'b1) begin
+      monitor_pending = 1'b0;
+      monitor_error_first = 1'b0;
+      return;
+    end
+
+    // Hold the response to AHB-Lite's ERROR rule
+    if ($isunknown({hreadyout, hresp})) fail($sformatf("HREADYOUT %b HRESP %b unknown", hreadyout, hresp));
+    if (monitor_error_first && !(hresp === 1'b1 && hreadyout === 1'b1))
+      fail($sformatf("ERROR response: first cycle followed by HRESP %b with HREADYOUT %b, expected both high", hresp, hreadyout));
+    if (!monitor_error_first && hresp === 1'b1 && hreadyout === 1'b1)
+      fail("ERROR response ended without its first cycle");
+    monitor_error_first = (hresp === 1'b1 && hreadyout === 1'b0);
+
+    // End the data phase in flight, then take the next address phase
+    if (hreadyout !== 1'b1) return;
+    if (monitor_pending && hresp === 1'b0) begin
+      if (!monitor_write && monitor_addr == ADDR_STATUS) check_status(hrdata, monitor_taken_at);
+      if (monitor_write && monitor_addr == ADDR_ARM) arm_requested[hwdata[1:0]] = 1'b1;
+    end
+    monitor_pending = hsel === 1'b1 && htrans[1] === 1'b1;
+    monitor_write = hwrite;
+    monitor_addr = haddr;
+    monitor_taken_at = $realtime + 1.0;
+  endfunction
+
+  function automatic void check_status(logic [31:0] status, realtime taken_at);
+    int index;
+    bit armed;
+    bit arming;
+    realtime since;
+    index = int'(status[9:8]);
+    armed = status[ST_ARMED];
+    arming = status[ST_ARMING];
+    if ((armed || arming) && !arm_requested[index])
+      fail($sformatf("STATUS %08h shows ARMED_INDEX %0d, which no arm or strobe asked for", status, index));
+    if (!arm_watch) return;
+
+    // Expect the old entry before the arm starts and the new one after
+    since = taken_at - arm_watch_start;
+    if (index != arm_watch_old && index != arm_watch_new)
+      fail($sformatf("STATUS %08h between arms of entries %0d and %0d shows ARMED_INDEX %0d",
+                     status, arm_watch_old, arm_watch_new, index));
+    if (arming && index != arm_watch_new)
+      fail($sformatf("STATUS %08h: ARMING with ARMED_INDEX %0d, but entry %0d is being armed", status, index, arm_watch_new));
+    if (armed && arm_watch_moved && index != arm_watch_new)
+      fail($sformatf("STATUS %08h: ARMED with the old ARMED_INDEX %0d after the arm of entry %0d showed",
+                     status, index, arm_watch_new));
+    if (since < 0 && !(armed && !arming && index == arm_watch_old))
+      fail($sformatf("STATUS %08h before the strobe, expected ARMED with ARMED_INDEX %0d", status, arm_watch_old));
+    if (since >= ARM_FIELDS_LAG && since < 30 * tx_period && !(arming && !armed && index == arm_watch_new))
+      fail($sformatf("STATUS %08h taken %0.1f ns after the arm of entry %0d started, expected ARMING with its index",
+                     status, since, arm_watch_new));
+    if (since >= 40 * tx_period + ARM_FIELDS_LAG && !(armed && !arming && index == arm_watch_new))
+      fail($sformatf("STATUS %08h taken %0.1f ns after the arm of entry %0d started, expected ARMED with its index",
+                     status, since, arm_watch_new));
+    if (arming) arm_watch_arming_reads++;
+    if ((arming || index != arm_watch_old) && !arm_watch_moved) begin
+      arm_watch_moved = 1'b1;
+      arm_watch_first_change = since;
+      if (since > arm_watch_worst) arm_watch_worst = since;
+    end
+  endfunction
+
+  // Probe transfers, driven straight on the bus so that a run can time a
+  // reset against them. The address phase is driven at the next drive
+  // point, or at once with drive_now. With cut_depth of 0 or more, hresetn
+  // falls that many hclk cycles into the data phase, is held for two
+  // cycles and is released synchronously; the task returns at the release,
+  // so that the next transfer can start in its first cycle.
+  int probe_takes = 0;
+
+  task automatic wait_probe_taken();
+    int seen;
+    seen = probe_takes;
+    wait (probe_takes != seen);
+  endtask
+
+  task automatic hresetn_cut(input int cycles);
+    hresetn = 1'b0;
+    ahb_idle();
+    for (int e = 0; e < 4; e++) stage_cfg[e] = '0;
+    repeat (cycles) @(posedge hclk);
+    #0.5;
+    hresetn = 1'b1;
+  endtask
+
+  task automatic probe_transfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                input bit drive_now, input int cut_depth,
+                                output logic [31:0] rdata, output bit error, output bit cut, output int waits);
+    bit ended;
+    rdata = 'x;
+    error = 1'b0;
+    cut = 1'b0;
+    ended = 1'b0;
+    waits = 0;
+    bus_claim();
+    if (!drive_now) ahb_drive_point();
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = addr;
+    hwrite = write;
+    hsize = 3'b010;
+    ahb_sample_point();
+    if (hreadyout !== 1'b1) fail($sformatf("probe %04h: slave not ready for the address phase", addr));
+    @(posedge hclk);
+    probe_takes++;
+    #0.5;
+    ahb_idle();
+    hwdata = wdata;
+
+    // Follow the data phase, and cut it with hresetn if asked
+    fork
+      if (cut_depth >= 0) begin
+        repeat (cut_depth) @(posedge hclk);
+        if (cut_depth > 0) #0.5;
+        if (ended) fail($sformatf("bench: probe %04h ended before its hresetn cut", addr));
+        hresetn_cut(2);
+      end
+      begin
+        forever begin
+          ahb_sample_point();
+          if (hresetn !== 1'b1) begin
+            cut = 1'b1;
+            break;
+          end
+          if (hreadyout === 1'b1) break;
+          waits++;
+          if (waits > AHB_WAIT_LIMIT) begin
+            fail($sformatf("probe %s %04h hangs in its data phase", write ? "write" : "read", addr));
+            cut = 1'b1;
+            break;
+          end
+        end
+        ended = 1'b1;
+      end
+    join
+    if (!cut) begin
+      rdata = hrdata;
+      error = hresp === 1'b1;
+      if (write && !error) note_write(addr, wdata);
+    end
+    bus_busy = 1'b0;
+  endtask
+
+  // Back-to-back STATUS reads, one a cycle, for the monitor to check
+  task automatic status_stream(input int count);
+    bus_claim();
+    ahb_drive_point();
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = ADDR_STATUS;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    repeat (count) ahb_drive_point();
+    ahb_idle();
+    ahb_sample_point();
+    while (hreadyout !== 1'b1) ahb_sample_point();
+    bus_busy = 1'b0;
+  endtask
+
   // Track host writes in the memory images
   function automatic void note_write(logic [15:0] addr, logic [31:0] data);
     int channel;
@@ -1127,6 +1321,47 @@ module txbf_tb;
     print_figures(1'b0);
   endtask
 
+  // STATUS read in every hclk cycle while a strobe moves the arm from one
+  // entry to the other, with the strobe at each phase of hclk in turn
+  task automatic status_arm_changes();
+    int old_entry;
+    int new_entry;
+    $display("%s: STATUS read in every cycle while strobes move the arm", test_name);
+    write_entry(1, 0, 8, 64, 0, 0);
+    write_entry(2, 0, 20, 48, 0, 0);
+    host_arm(1, 1'b1);
+    arm_watch_worst = 0;
+    for (int k = 0; k < 15; k++) begin
+      old_entry = (k % 2 == 0) ? 1 : 2;
+      new_entry = 3 - old_entry;
+      wait_strobe_ready();
+      arm_watch_old = old_entry;
+      arm_watch_new = new_entry;
+      arm_watch_start = 1.0e12;
+      arm_watch_moved = 1'b0;
+      arm_watch_arming_reads = 0;
+      arm_watch = 1'b1;
+      fork
+        status_stream(80);
+        begin
+          repeat (6 + k % 5) @(posedge hclk);
+          fire_expect(2'(new_entry), 1'b0);
+
+          // The strobe was registered half a cycle ago and arming starts at E1
+          arm_watch_start = $realtime + 0.5 * tx_period;
+        end
+      join
+      arm_watch = 1'b0;
+      if (!arm_watch_moved || arm_watch_arming_reads == 0)
+        fail($sformatf("arm of entry %0d never showed ARMING in STATUS", new_entry));
+      else
+        $display("%s: entry %0d to %0d, ARMING in %0d reads, first change read %0.1f ns after the arm started",
+                 test_name, old_entry, new_entry, arm_watch_arming_reads, arm_watch_first_change);
+    end
+    $display("%s: arm fields showed at most %0.1f ns after the arm started", test_name, arm_watch_worst);
+    wait_replays_done();
+  endtask
+
   // Strobe errors, rewrites and replacement arms
   task automatic test_strobe();
     logic [31:0] status;
@@ -1239,6 +1474,7 @@ module txbf_tb;
     wait_strobe_ready();
     fire_expect(2'd0, 1'b0);
     wait_replays_done();
+    status_arm_changes();
     events_expect(EV_UNDERRUN, 1'b0, "strobe run");
     print_figures(1'b0);
   endtask
@@ -1679,6 +1915,116 @@ module txbf_tb;
     hresetn = 1'b1;
   endtask
 
+  // hresetn cuts a sequence write or read of a partition, and a read of
+  // another word of that partition follows in one of the first five cycles
+  // after the release; it must return its own word
+  task automatic hresetn_sequence_cuts();
+    logic [15:0] cut_addr;
+    logic [15:0] next_addr;
+    logic [31:0] cut_old [4][5];
+    logic [31:0] next_word [4][5];
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] data;
+    bit error;
+    bit cut;
+    int waits;
+    int part;
+    int trials;
+    string access_names [2];
+    string response_names [2];
+    access_names = '{"read", "write"};
+    response_names = '{"OKAY", "ERROR"};
+    $display("%s: hresetn cuts a sequence access, then a read of another word of the partition", test_name);
+
+    // Give every word its own value
+    for (int p = 0; p < 4; p++)
+      for (int rep = 0; rep < 5; rep++) begin
+        cut_old[p][rep] = sweep_word(16 * p + 5, 200 + rep);
+        next_word[p][rep] = sweep_word(16 * p + 9, 300 + rep);
+        write32(sweep_addr(16 * p + 5, 20 + rep, 0), cut_old[p][rep]);
+        write32(sweep_addr(16 * p + 9, 20 + rep, 1), next_word[p][rep]);
+      end
+
+    trials = 0;
+    for (int depth = 2; depth <= 4; depth++)
+      for (int issue = 1; issue <= 5; issue++)
+        for (int write = 0; write < 2; write++)
+          for (int rep = 0; rep < 5; rep++) begin
+            part = (rep + depth + issue) % 4;
+            cut_addr = sweep_addr(16 * part + 5, 20 + rep, 0);
+            next_addr = sweep_addr(16 * part + 9, 20 + rep, 1);
+            value = ~cut_old[part][rep] ^ 32'(trials);
+
+            // Move the phase of tx_clk against the cut from trial to trial
+            repeat (rep) @(posedge hclk);
+            probe_transfer(write == 1, cut_addr, value, 1'b0, depth, rdata, error, cut, waits);
+            if (!cut) fail($sformatf("bench: sequence access at %04h was not cut", cut_addr));
+
+            // Read another word in the chosen cycle after the release
+            if (issue > 1) begin
+              repeat (issue - 1) @(posedge hclk);
+              #0.5;
+            end
+            probe_transfer(1'b0, next_addr, 32'h0, 1'b1, -1, rdata, error, cut, waits);
+            if (error || rdata !== next_word[part][rep])
+              fail($sformatf("read of %04h in cycle %0d after hresetn cut a sequence %s of %04h %0d cycles into its data phase: %s %08h after %0d wait states, expected OKAY %08h",
+                             next_addr, issue, access_names[write], cut_addr, depth, response_names[error],
+                             rdata, waits, next_word[part][rep]));
+
+            // The cut write is completed or dropped
+            if (write == 1) begin
+              read32(cut_addr, data);
+              if (data !== cut_old[part][rep] && data !== value)
+                fail($sformatf("sequence write at %04h cut by hresetn left %08h, neither old %08h nor new %08h",
+                               cut_addr, data, cut_old[part][rep], value));
+              note_write(cut_addr, data);
+              cut_old[part][rep] = data;
+            end
+            trials++;
+          end
+    $display("%s: %0d reads after cut sequence accesses checked", test_name, trials);
+  endtask
+
+  // hresetn cuts an EVENT_STEER write at each depth of its data phase; the
+  // entry armed afterwards must be the old one or the new one, whole
+  task automatic hresetn_steer_cuts();
+    logic [31:0] cfg;
+    logic [31:0] steer;
+    logic [31:0] rdata;
+    bit error;
+    bit cut;
+    int waits;
+    $display("%s: hresetn cuts an EVENT_STEER write", test_name);
+    write_profile_constant(3, 40);
+    load_sequence(5, 100, 1, 53);
+    write_entry(0, 0, 0, 128, 0, 0);
+    cfg = {4'd0, 12'd100, 2'd0, 6'd5, 3'd0, 5'd3};
+    steer = {16'd7, 16'd5};
+    for (int depth = 0; depth <= 5; depth++) begin
+      write_entry(1, 3, 5, 100, 1, 2);
+      write32(ADDR_EVENT_CFG + 16'd16, cfg);
+
+      // Either entry may be taken, as the bench's two candidates
+      entry_pending[1] = 1'b1;
+      pending_cfg[1] = stage_cfg[1];
+      pending_steer[1] = steer;
+      probe_transfer(1'b1, ADDR_EVENT_STEER + 16'd16, steer, 1'b0, depth, rdata, error, cut, waits);
+      if (!cut) begin
+        if (error) fail("EVENT_STEER write answered ERROR");
+        table_cfg[1] = cfg;
+        table_steer[1] = steer;
+        entry_pending[1] = 1'b0;
+      end
+      $display("%s: EVENT_STEER write cut %0d cycles into its data phase, arm and strobe", test_name, depth);
+      host_arm(1, 1'b1);
+      wait_strobe_ready();
+      fire_expect(2'd0, 1'b0);
+      wait_replays_done();
+      entry_pending[1] = 1'b0;
+    end
+  endtask
+
   // Reset of the hclk domain alone
   task automatic test_reset_hclk();
     logic [31:0] data;
@@ -1742,7 +2088,115 @@ module txbf_tb;
     wait_strobe_ready();
     fire_expect(2'd0, 1'b1);
     wait_replays_done();
+
+    // Cut bridged accesses, then the next access
+    hold_ack_watch = 1'b1;
+    hresetn_sequence_cuts();
+    hresetn_steer_cuts();
+    hold_ack_watch = 1'b0;
     print_figures(1'b0);
+  endtask
+
+  // Wait for the power-up that tx_rst_n reruns
+  task automatic wait_power_ack(input string what);
+    int count;
+    count = 0;
+    while (pm_tx_ack !== 1'b1 && count < 400) begin
+      @(negedge tx_clk);
+      count++;
+    end
+    if (pm_tx_ack !== 1'b1) fail($sformatf("no power-up after %s", what));
+    repeat (4) @(posedge hclk);
+  endtask
+
+  // tx_rst_n clears TX_READY, which sets POWER and raises irq
+  task automatic tx_reset_power_event();
+    int count;
+    $display("%s: POWER and irq when tx_rst_n clears TX_READY", test_name);
+    for (int k = 0; k < 4; k++) begin
+      read_check(ADDR_STATUS, 32'h1, 32'h1, "TX_READY before tx_rst_n");
+      events_clear();
+      write32(ADDR_IRQ_ENABLE, 32'h1 << EV_POWER);
+      repeat (2) @(posedge hclk);
+      if (irq !== 1'b0) fail("irq high before tx_rst_n with only POWER enabled");
+
+      // Assert at a new phase of hclk each time and hold
+      @(negedge tx_clk);
+      #(2.3 * k);
+      tx_reset_assert();
+      count = 0;
+      while (irq !== 1'b1 && count < 60) begin
+        @(posedge hclk);
+        #1.0;
+        count++;
+      end
+      if (irq !== 1'b1) fail("irq never rose after tx_rst_n cleared TX_READY, with POWER enabled");
+      else if (count > 24) fail($sformatf("irq rose %0d hclk cycles after tx_rst_n cleared TX_READY, expected at most 24", count));
+      else $display("%s: irq rose %0d hclk cycles after tx_rst_n", test_name, count);
+      read_check(ADDR_EVENTS, 32'h1 << EV_POWER, 32'h1 << EV_POWER, "POWER while tx_rst_n is held");
+      read_check(ADDR_STATUS, 32'h0, 32'h1, "TX_READY while tx_rst_n is held");
+      repeat (6) @(posedge hclk);
+      tx_reset_release();
+      wait_power_ack("tx_rst_n");
+    end
+    write32(ADDR_IRQ_ENABLE, 32'h0);
+    events_clear();
+  endtask
+
+  // Profile and sequence reads whose answer is crossing when tx_rst_n is
+  // asserted for its minimum length, 60 to 125 ns into the data phase in
+  // steps of 0.5 ns; each ends with ERROR or with its own word
+  task automatic tx_reset_crossing_reads();
+    logic [15:0] addrs [2][2];
+    logic [31:0] words [2][2];
+    logic [31:0] rdata;
+    bit error;
+    bit cut;
+    int waits;
+    int okay;
+    int refused;
+    real offset;
+    string names [2];
+    names = '{"profile", "sequence"};
+    $display("%s: tx_rst_n while a read's answer crosses", test_name);
+    addrs[0][0] = 16'h1000 + 16'h0600;
+    addrs[0][1] = 16'h1000 + 16'h0e0c;
+    addrs[1][0] = 16'h8000 + 16'(512 * 21 + 4 * 9);
+    addrs[1][1] = 16'h8000 + 16'(512 * 58 + 4 * 50);
+    words[0][0] = 32'h5a3c_96e1;
+    words[0][1] = 32'h81e7_24db;
+    words[1][0] = 32'hc3a5_5a3c;
+    words[1][1] = 32'h1f2e_3d4c;
+    for (int kind = 0; kind < 2; kind++)
+      for (int i = 0; i < 2; i++) write32(addrs[kind][i], words[kind][i]);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      read_check(addrs[kind][0], words[kind][0], 32'hffff_ffff, "read before tx_rst_n");
+      $display("%s: a %s read takes %0d wait states", test_name, names[kind], last_waits);
+      okay = 0;
+      refused = 0;
+      for (int step = 0; step <= 130; step++) begin
+        offset = 60.0 + 0.5 * step;
+        fork
+          probe_transfer(1'b0, addrs[kind][step % 2], 32'h0, 1'b0, -1, rdata, error, cut, waits);
+          begin
+            wait_probe_taken();
+            #(offset);
+            tx_reset_assert();
+            #40.0;
+            tx_reset_release();
+          end
+        join
+        if (cut) fail("bench: read cut");
+        else if (error) refused++;
+        else if (rdata !== words[kind][step % 2])
+          fail($sformatf("%s read of %04h with tx_rst_n asserted %0.1f ns into its data phase: OKAY with %08h after %0d wait states, expected ERROR or %08h",
+                         names[kind], addrs[kind][step % 2], offset, rdata, waits, words[kind][step % 2]));
+        else okay++;
+        wait_power_ack("tx_rst_n");
+      end
+      $display("%s: %s reads at tx_rst_n: %0d OKAY with their word, %0d ERROR", test_name, names[kind], okay, refused);
+    end
   endtask
 
   // Reset of the tx_clk domain alone
@@ -1825,7 +2279,133 @@ module txbf_tb;
     wait_strobe_ready();
     fire_expect(2'd0, 1'b1);
     wait_replays_done();
+
+    // TX_READY falling, and reads in flight
+    tx_reset_power_event();
+    tx_reset_crossing_reads();
     print_figures(1'b0);
+  endtask
+
+  // tx_rst_n at its minimum length against each kind of crossing transfer,
+  // asserted from 40 ns before the hclk edge that takes the address to
+  // 130 ns after it. Steps of 1.3 ns put the assertion at 100 phases of
+  // hclk, 0.1 ns apart. The monitor holds every response to AHB-Lite; a
+  // read ends with ERROR or its own word, a write that ends OKAY has
+  // landed, and an EVENT_STEER write that ends with ERROR leaves the
+  // staging register as it was.
+  task automatic tx_reset_phase_sweep();
+    string kinds [7];
+    logic [15:0] addr;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] profile_words [PHASE_STEPS];
+    logic [31:0] sequence_words [PHASE_STEPS];
+    logic [31:0] rdata;
+    logic [31:0] data;
+    bit write;
+    bit error;
+    bit cut;
+    int waits;
+    int okay;
+    int refused;
+    real phase;
+    string responses [2];
+    kinds = '{"profile write", "profile read", "sequence write", "sequence read",
+              "EVENT_STEER write", "ARM write", "BIST_CTRL write"};
+    responses = '{"OKAY", "ERROR"};
+    $display("%s: tx_rst_n at every phase of hclk against crossing transfers", test_name);
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      profile_words[step] = sweep_word(step, 400);
+      sequence_words[step] = sweep_word(step, 500);
+      write32(16'h1400 + 16'(8 * step), profile_words[step]);
+      write32(sweep_addr(16 * (step % 4) + step % 16, 30 + step / 4, step % 2), sequence_words[step]);
+    end
+
+    for (int kind = 0; kind < 7; kind++) begin
+      okay = 0;
+      refused = 0;
+      for (int step = 0; step < PHASE_STEPS; step++) begin
+        phase = -40.0 + 1.3 * step;
+        write = !(kind == 1 || kind == 3);
+        value = {8'ha5, 8'(kind), 16'(step)};
+        case (kind)
+          0, 1: begin
+            addr = 16'h1400 + 16'(8 * step);
+            old_value = profile_words[step];
+          end
+          2, 3: begin
+            addr = sweep_addr(16 * (step % 4) + step % 16, 30 + step / 4, step % 2);
+            old_value = sequence_words[step];
+          end
+          4: begin
+            addr = ADDR_EVENT_STEER + 16'(16 * (step % 4));
+            read32(addr, old_value);
+          end
+          5: begin
+            addr = ADDR_ARM;
+            value = 32'(step % 4);
+          end
+          default: begin
+            addr = ADDR_BIST_CTRL;
+            value = 32'h1;
+          end
+        endcase
+
+        // Take the address 60 ns from here, and assert tx_rst_n phase ns from that edge
+        @(posedge hclk);
+        #0.5;
+        fork
+          begin
+            repeat (5) @(posedge hclk);
+            #0.5;
+            probe_transfer(write, addr, value, 1'b1, -1, rdata, error, cut, waits);
+          end
+          begin
+            #(59.5 + phase);
+            tx_reset_assert();
+            #40.0;
+            tx_reset_release();
+          end
+        join
+        wait_power_ack("tx_rst_n");
+        if (cut) fail("bench: transfer cut");
+        if (error) refused++;
+        else okay++;
+
+        // Judge the outcome
+        case (kind)
+          0, 2: begin
+            read32(addr, data);
+            if (!error && data !== value)
+              fail($sformatf("%s of %04h with tx_rst_n %0.1f ns from the address edge ended OKAY but left %08h, expected %08h",
+                             kinds[kind], addr, phase, data, value));
+            if (error && data !== value && data !== old_value)
+              fail($sformatf("%s of %04h with tx_rst_n %0.1f ns from the address edge left %08h, neither old %08h nor new %08h",
+                             kinds[kind], addr, phase, data, old_value, value));
+            note_write(addr, data);
+            if (kind == 0) profile_words[step] = data;
+            else sequence_words[step] = data;
+          end
+          1, 3: begin
+            if (!error && rdata !== old_value)
+              fail($sformatf("%s of %04h with tx_rst_n %0.1f ns from the address edge: OKAY with %08h, expected ERROR or %08h",
+                             kinds[kind], addr, phase, rdata, old_value));
+          end
+          4: begin
+            read32(addr, data);
+            if (data !== (error ? old_value : value))
+              fail($sformatf("%s of %04h with tx_rst_n %0.1f ns from the address edge ended %s and left the staging register %08h, expected %08h",
+                             kinds[kind], addr, phase, responses[error], data, error ? old_value : value));
+          end
+          6: begin
+            read32(ADDR_STATUS, data);
+            if (data[ST_BIST_BUSY]) wait_bist_done("BIST started by a write at tx_rst_n");
+          end
+          default: ;
+        endcase
+      end
+      $display("%s: %s, %0d phases: %0d OKAY, %0d ERROR", test_name, kinds[kind], PHASE_STEPS, okay, refused);
+    end
   endtask
 
   // Resets at their minimum length, alone and together
@@ -1913,6 +2493,9 @@ module txbf_tb;
         read_check(addr + 16'd4, 32'(k), 32'hffff_ffff, "access after a minimum reset");
       end
     end
+
+    // Every phase of tx_rst_n against a transfer
+    tx_reset_phase_sweep();
 
     // Play after the resets
     begin
@@ -2178,6 +2761,7 @@ module txbf_tb;
     for (int lane = 0; lane < 2; lane++) for (int w = 0; w < 256; w++) prof_mem[lane][w] = '0;
     arm_alive[0] = 1'b0;
     arm_alive[1] = 1'b0;
+    for (int e = 0; e < 4; e++) arm_requested[e] = 1'b0;
     void'($value$plusargs("test=%s", test_name));
     $display("txbf_tb: run %s, tx_clk period %0.6f ns", test_name, tx_period);
     if (!(test_name inside {"workload", "delays", "strobe", "power", "bist", "ahb", "reset_hclk", "reset_tx", "reset_min", "memory", "handover", "rearm"})) begin
