@@ -52,6 +52,9 @@ check model python3 model/txbf_model.py --check
 # No control output unknown after reset, in four-state simulation
 check xcheck bash tests/xcheck/run.sh
 
+# Crossing structure of the top RTL
+check structure bash tests/structure/run.sh
+
 # Function at both levels and the rate check, side by side
 echo "ci: signoff_partition, signoff_top and rate_depth in the background"
 signoff_run signoff/txbf_partition.toml --only lock,design,bench,mutants \

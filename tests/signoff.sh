@@ -27,9 +27,10 @@ step() {
   tail -n 3 "$log"
 }
 
-# Reference model and four-state reset check of the RTL
+# Reference model, four-state reset check and crossing structure of the RTL
 step model python3 model/txbf_model.py --check
 step xcheck env XCHECK_BUILD=build/xcheck/signoff bash tests/xcheck/run.sh
+step structure env STRUCTURE_BUILD=build/structure/signoff bash tests/structure/run.sh
 
 # Partition: layout and views; then its sign-off and own layout checks
 # in the background, beside the top's flow
