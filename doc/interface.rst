@@ -115,8 +115,9 @@ Bits that the table does not list read 0 and ignore writes.
 ``TX_READY``, ``BUSY`` and ``BIST_BUSY`` are read through synchronizers from
 ``tx_clk``, so a change shows on the bus two or three ``hclk`` cycles later.
 ``ARMED``, ``ARMING`` and ``ARMED_INDEX`` cross together as one word, so a read
-never mixes an old and a new value of them, and a change shows within 11
-``hclk`` cycles. Events on ``tx_clk`` cross in a
+never mixes an old and a new value of them. A change of them shows three or
+four ``hclk`` cycles later, or up to 11 if it comes while the word before it
+is still crossing. Events on ``tx_clk`` cross in a
 four-phase handshake, and a report can wait for the one before it, so an
 event sets its ``EVENTS`` bit at most 24 ``hclk`` cycles after it occurs. ``STATUS`` fields
 other than ``TX_READY`` read 0 while the ``tx_clk`` domain is in reset, as

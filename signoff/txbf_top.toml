@@ -58,7 +58,7 @@ reason = "the power manager's request has no clock and is synchronized on tx_clk
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.xfer_request", "u_bridge.ack", "u_bridge.event_request", "u_bridge.event_ack", "u_bridge.alive", "u_bridge.bist_busy_q", "u_bridge.report_toggle", "u_bridge.report_taken", "u_power.tx_ready", "u_mbist.busy_q"]
+from = ["u_bridge.xfer_request", "u_bridge.ack", "u_bridge.event_request", "u_bridge.event_ack", "u_bridge.alive", "u_bridge.bist_busy_q", "u_bridge.report_toggle", "u_bridge.report_taken", "u_bridge.report_wanted", "u_power.tx_ready", "u_mbist.busy_q"]
 reason = "each is a register in its own domain and passes a two-stage synchronizer. The replay flag u_sequencer.replaying and the BIST controller's busy_q both register the partitions' busy flags, and synthesis keeps one register of the two, named u_mbist.busy_q"
 
 # Data held across a synchronized handshake

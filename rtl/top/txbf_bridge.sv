@@ -46,11 +46,9 @@ module txbf_bridge (
 
   // tx_clk side: status and events
   input  logic        tx_ready,
-  input  logic        armed,
-  input  logic        arming,
   input  logic        busy,
   input  logic        bist_busy,
-  input  logic [1:0]  armed_index,
+  input  logic [3:0]  arm_report,
   input  logic [8:0]  event_pulses,
   input  logic [17:0] bist_result
 );
@@ -82,6 +80,9 @@ module txbf_bridge (
   logic        report_seen;
   logic        report_taken;
   logic        report_ack_seen;
+  logic        report_send;
+  logic        report_wanted;
+  logic        report_wanted_seen;
 
   // tx_clk domain alive, cleared with the tx_clk domain
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
@@ -236,22 +237,36 @@ module txbf_bridge (
 
   // Arm state report. ARMED, ARMING and ARMED_INDEX change together at the
   // start and end of an arm, so they cross as one word: the tx_clk side
-  // loads the word and flips its toggle, and loads again only once hclk has
-  // taken the word and returned the toggle. The word has no reset, so that
-  // tx_rst_n cannot change it while hclk takes it.
+  // loads the word in the edge that changes the state and flips its
+  // toggle, and loads again only once hclk has taken the word and returned
+  // the toggle. The word has no reset, so that tx_rst_n cannot change it
+  // while hclk takes it. After hresetn, and after tx_rst_n, the word is
+  // sent once unchanged as well, so that STATUS does not keep a stale one.
+  assign report_send = report_ack_seen == report_toggle
+                     && (report_wanted_seen || arm_report != report);
+
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       report_toggle <= 1'b0;
-    end else if (report_ack_seen == report_toggle) begin
+    end else if (report_send) begin
       report_toggle <= ~report_toggle;
     end
   end
 
   always_ff @(posedge tx_clk) begin
-    if (report_ack_seen == report_toggle) begin
-      report <= {armed_index, arming, armed};
+    if (report_send) begin
+      report <= arm_report;
     end
   end
+
+  txbf_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_report_wanted_sync (
+    .clk   (tx_clk),
+    .rst_n (tx_rst_n),
+    .d     (report_wanted),
+    .q     (report_wanted_seen)
+  );
 
   txbf_sync u_report_sync (
     .clk   (hclk),
@@ -262,11 +277,13 @@ module txbf_bridge (
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
+      report_wanted      <= 1'b1;
       report_taken       <= 1'b0;
       status_armed       <= 1'b0;
       status_arming      <= 1'b0;
       status_armed_index <= 2'b00;
     end else if (report_seen != report_taken) begin
+      report_wanted      <= 1'b0;
       report_taken       <= report_seen;
       status_armed       <= report[0];
       status_arming      <= report[1];

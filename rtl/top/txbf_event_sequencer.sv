@@ -17,6 +17,7 @@ module txbf_event_sequencer (
   output logic [5:0] arm_count,
   output logic       armed,
   output logic [1:0] armed_index,
+  output logic [3:0] arm_report,
   output logic       replaying,
   output logic       strobe_error,
   output logic       arm_error,
@@ -32,6 +33,9 @@ module txbf_event_sequencer (
   logic       all_ready;
   logic       accept;
   logic       host_arm;
+  logic       arming_next;
+  logic       armed_next;
+  logic [1:0] armed_index_next;
 
   // Register the trigger at the input (E0)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,26 +78,43 @@ module txbf_event_sequencer (
     end
   end
 
-  // Arm state, cleared whenever VDD_TX is not ready
+  // Arm state after this edge, cleared whenever VDD_TX is not ready
+  always_comb begin
+    arming_next      = arming;
+    armed_next       = armed;
+    armed_index_next = armed_index;
+    if (!tx_ready) begin
+      arming_next = 1'b0;
+      armed_next  = 1'b0;
+    end else if (arm_load) begin
+      arming_next      = 1'b1;
+      armed_next       = 1'b0;
+      armed_index_next = load_index;
+    end else if (arm_done) begin
+      arming_next = 1'b0;
+      armed_next  = 1'b1;
+    end
+  end
+
+  // Report the state as it will be after this edge, so that the bridge
+  // loads its crossing word in the same edge as the state changes
+  assign arm_report = {armed_index_next, arming_next, armed_next};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arming      <= 1'b0;
       armed       <= 1'b0;
-      arm_count   <= 6'h0;
       armed_index <= 2'b00;
-    end else if (!tx_ready) begin
-      arming <= 1'b0;
-      armed  <= 1'b0;
-    end else if (arm_load) begin
-      arming      <= 1'b1;
-      armed       <= 1'b0;
       arm_count   <= 6'h0;
-      armed_index <= load_index;
-    end else if (arm_done) begin
-      arming <= 1'b0;
-      armed  <= 1'b1;
-    end else if (arming) begin
-      arm_count <= arm_count + 6'd1;
+    end else begin
+      arming      <= arming_next;
+      armed       <= armed_next;
+      armed_index <= armed_index_next;
+      if (tx_ready && arm_load) begin
+        arm_count <= 6'h0;
+      end else if (tx_ready && !arm_done && arming) begin
+        arm_count <= arm_count + 6'd1;
+      end
     end
   end
 

@@ -91,6 +91,7 @@ module txbf_top (
   logic [5:0]   arm_count;
   logic         armed;
   logic [1:0]   armed_index;
+  logic [3:0]   arm_report;
   logic         replaying;
   logic         strobe_error;
   logic         arm_error;
@@ -285,11 +286,9 @@ module txbf_top (
     .command_wdata      (command_wdata),
     .command_cfg        (command_cfg),
     .tx_ready           (tx_ready),
-    .armed              (armed),
-    .arming             (arming),
     .busy               (replaying),
     .bist_busy          (bist_busy),
-    .armed_index        (armed_index),
+    .arm_report         (arm_report),
     .event_pulses       (event_pulses),
     .bist_result        (bist_result)
   );
@@ -366,6 +365,7 @@ module txbf_top (
     .arm_count         (arm_count),
     .armed             (armed),
     .armed_index       (armed_index),
+    .arm_report        (arm_report),
     .replaying         (replaying),
     .strobe_error      (strobe_error),
     .arm_error         (arm_error),
