@@ -672,8 +672,13 @@ module txbf_tb;
   bit          monitor_error_first = 1'b0;
   bit          arm_requested [4];
 
-  // Arm fields expected around a strobe that moves the arm to another
-  // entry. They reach hclk as one word, within 11 hclk cycles of a change.
+  // Lag of the arm fields of STATUS, which cross as one word. A change shows
+  // three hclk cycles later at the soonest, and up to 11 cycles later when it
+  // waits behind the word before it.
+  localparam realtime ARM_FIELDS_MIN_LAG = 30.0;
+  localparam realtime ARM_FIELDS_MAX_LAG = 110.0;
+
+  // Arm fields expected around a strobe that moves the arm to another entry
   bit          arm_watch = 1'b0;
   int          arm_watch_old;
   int          arm_watch_new;
@@ -682,7 +687,6 @@ module txbf_tb;
   int          arm_watch_arming_reads;
   realtime     arm_watch_first_change;
   realtime     arm_watch_worst = 0;
-  localparam realtime ARM_FIELDS_LAG = 110.0;
 
   always @(posedge tx_clk) begin
     if (trig_fire === 1'b1) arm_requested[trig_next] = 1'b1;
@@ -743,12 +747,13 @@ module txbf_tb;
     if (armed && arm_watch_moved && index != arm_watch_new)
       fail($sformatf("STATUS %08h: ARMED with the old ARMED_INDEX %0d after the arm of entry %0d showed",
                      status, index, arm_watch_new));
-    if (since < 0 && !(armed && !arming && index == arm_watch_old))
-      fail($sformatf("STATUS %08h before the strobe, expected ARMED with ARMED_INDEX %0d", status, arm_watch_old));
-    if (since >= ARM_FIELDS_LAG && since < 30 * tx_period && !(arming && !armed && index == arm_watch_new))
+    if (since < ARM_FIELDS_MIN_LAG && !(armed && !arming && index == arm_watch_old))
+      fail($sformatf("STATUS %08h taken %0.1f ns after the arm of entry %0d started, too soon to show it, expected ARMED with ARMED_INDEX %0d",
+                     status, since, arm_watch_new, arm_watch_old));
+    if (since >= ARM_FIELDS_MAX_LAG && since < 30 * tx_period && !(arming && !armed && index == arm_watch_new))
       fail($sformatf("STATUS %08h taken %0.1f ns after the arm of entry %0d started, expected ARMING with its index",
                      status, since, arm_watch_new));
-    if (since >= 40 * tx_period + ARM_FIELDS_LAG && !(armed && !arming && index == arm_watch_new))
+    if (since >= 40 * tx_period + ARM_FIELDS_MAX_LAG && !(armed && !arming && index == arm_watch_new))
       fail($sformatf("STATUS %08h taken %0.1f ns after the arm of entry %0d started, expected ARMED with its index",
                      status, since, arm_watch_new));
     if (arming) arm_watch_arming_reads++;
@@ -973,10 +978,9 @@ module txbf_tb;
   endtask
 
   // Arming time as seen at the ports. The first STATUS read that shows ARMED
-  // is taken at edge H; the interface puts at least two hclk cycles of
-  // synchronizer between the tx_clk change and the bus, so the arm ended at
-  // a tx_clk edge before H - 20 ns. The latest such edge, counted from E0,
-  // is the figure, an upper bound within two tx_clk cycles of the true one.
+  // ends at edge H, and ARMED shows at least three hclk cycles after it
+  // changes, so the arm ended at a tx_clk edge before H - 30 ns. The latest
+  // such edge, counted from E0, is the figure, an upper bound on the true one.
   task automatic measure_arm(output realtime seen_at, output bit found);
     realtime unused;
     bit cleared;
@@ -989,7 +993,7 @@ module txbf_tb;
   function automatic void record_arm(int e0, realtime seen_at);
     real span;
     int cycles;
-    span = (seen_at - 20.0 - edge_time(e0)) / tx_period;
+    span = (seen_at - ARM_FIELDS_MIN_LAG - edge_time(e0)) / tx_period;
     cycles = int'($ceil(span)) - 1;
     arm_count++;
     if (cycles > arm_worst) arm_worst = cycles;
@@ -1089,14 +1093,19 @@ module txbf_tb;
     strobe_burst(next_index, 0, 200, 1'b1);
   endtask
 
+  // Wait for the end of an arm that has already started. Until the longest
+  // lag has passed, STATUS can still show ARMED from the event before it.
+  task automatic wait_arm_end(input string what);
+    #(ARM_FIELDS_MAX_LAG);
+    wait_status(ST_ARMED, 1'b1, 400, what);
+    arm_ready_edge = tx_edge;
+  endtask
+
   // Host arm, optionally waiting for it to finish
   task automatic host_arm(input int entry, input bit wait_armed);
     write32(ADDR_ARM, 32'(entry));
     snapshot_entry(entry, tx_edge + 40);
-    if (wait_armed) begin
-      wait_status(ST_ARMED, 1'b1, 400, "host arm");
-      arm_ready_edge = tx_edge;
-    end
+    if (wait_armed) wait_arm_end("host arm");
   endtask
 
   // Sticky events
@@ -1403,8 +1412,7 @@ module txbf_tb;
     write32(ADDR_ARM, 32'd0);
     write32(ADDR_ARM, 32'd2);
     snapshot_entry(0, tx_edge + 40);
-    wait_status(ST_ARMED, 1'b1, 400, "first of two arms");
-    arm_ready_edge = tx_edge;
+    wait_arm_end("first of two arms");
     read32(ADDR_STATUS, status);
     if (status[9:8] != 2'd0) fail($sformatf("ARMED_INDEX %0d after a refused arm request, expected 0", status[9:8]));
     events_expect(EV_ARM_ERR, 1'b1, "arm request while arming");
@@ -1888,8 +1896,7 @@ module txbf_tb;
           else write_entry(1, 3, 4, 64, 500, 0);
         end
       join
-      wait_status(ST_ARMED, 1'b1, 400, "arm during a rewrite");
-      arm_ready_edge = tx_edge;
+      wait_arm_end("arm during a rewrite");
     end
     wait_strobe_ready();
     fire_expect(2'd0, 1'b1);
