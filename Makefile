@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.stamp flow/$(BLOCK)/floorplan.mk \
   $(wildcard $(addprefix flow/$(BLOCK)/,floorplan.tcl die.tcl pins.tcl notch.tcl macros.tcl clock_entry.tcl \
   regions.tcl rows.tcl pdn.tcl straps.tcl strip_feeds.tcl taps.tcl joins.tcl links.tcl scan_replace.tcl layers.tcl)) \
   flow/common/tracks.tcl flow/common/layers.tcl flow/common/scan.tcl
-PLACE_INPUTS    = $(STAMPS)/floorplan.stamp flow/$(BLOCK)/place.mk flow/common/spares.tcl \
+PLACE_INPUTS    = $(STAMPS)/floorplan.stamp flow/$(BLOCK)/place.mk flow/common/spares.tcl flow/common/global_place.sh \
   $(wildcard $(addprefix flow/$(BLOCK)/,bank_registers.tcl sram_registers.tcl scan_stitch.tcl fanout.tcl clamps.tcl clamp_nets.tcl wires.tcl repair.tcl fanout_split.tcl fences.tcl)) flow/common/scan.tcl
 CTS_INPUTS      = $(STAMPS)/place.stamp flow/$(BLOCK)/cts.mk \
   $(wildcard flow/$(BLOCK)/cts_setup.tcl flow/$(BLOCK)/cts.tcl flow/$(BLOCK)/report.tcl) \
@@ -78,8 +78,9 @@ place: floorplan
 
 .PHONY: place-steps
 place-steps:
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
-	  do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+	bash flow/common/global_place.sh $(RESULTS) $(BUILD)/logs $(ORFS)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 
 # Clock tree, then repair against it

@@ -17,3 +17,23 @@ foreach net [[ord::get_db_block] getNets] {
   incr held
 }
 utl::info FLW 966 "held $held high-fanout nets out of rebuffering"
+
+# Hold the nets of the pins where the placer's rebuffering stopped in an
+# earlier attempt of this stage (flow/common/global_place.sh): T37 stopped
+# on a nand3_1 of lane 0 with 16 loads (RSZ-2008)
+set held_file $::env(RESULTS_DIR)/held_pins.txt
+if {[file exists $held_file]} {
+  set stream [open $held_file]
+  set pins [split [string trim [read $stream]] "\n"]
+  close $stream
+  foreach name $pins {
+    if {$name eq ""} { continue }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 1046 "held pin $name is not in the netlist"
+    }
+    [$iterm getNet] setDoNotTouch 1
+    utl::info FLW 1047 "held the net of $name, where the placer stopped before"
+  }
+}
+
