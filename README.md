@@ -14,23 +14,14 @@ switched rail VDD_TX, each with four sequence SRAMs.
 
 ## Status
 
-The last build signed off at both levels is run C7, a clean rebuild of
-commit `6da2b5a`: `SIGNOFF PASS txbf_partition: 29 passed` (R26) and
-`SIGNOFF PASS txbf_top: 30 passed` (T34). Every figure in the targets table
-below comes from C7 unless its row names another run.
-
-The flow has changed since, and its head is not signed off. Spare cell
-clusters went in at both levels, and the partition's `tx_clk` pin got a
-buffer of its own (*Floorplan and power*, sections *Spare cells* and
-*Partition clock entry*). Run C8, a clean `make signoff` of commit
-`5720bb9`, built both levels with them: the top T36 passed every check but
-`levels` (setup +0.130 ns, hold +0.027 ns), and the partition R28 missed
-setup by 0.195 ns on a BIST compare path, which its ECO had timed on nominal
-capacitance. The ECO now times its repair on sign-off's extraction; trial
-R29 of that ECO on C8's routing passes slack but leaves two pins over the
-slew limit, which stand in signoff/pending. runs/runs.rst, record 73, has
-C8 and the trials, with a table of C7 against C8. runs/signoff.csv is C8's
-record.
+Both levels are signed off on the RTL with the reset and host-port mends:
+run C9, `make signoff` of commit `6e25604` from a clean clone, gave
+`SIGNOFF PASS txbf_partition: 29 passed` (R31) and `SIGNOFF PASS txbf_top:
+30 passed` (T38) in 124 minutes. Twenty of its 21 steps passed; the clamp
+table test failed (see Open). runs/signoff.csv is C9's record, and runs/runs.rst
+(record 74) has the run, its trials and a table of C8 against C9. Rows of
+the targets table name their run; rows that still name C7 were not read
+again on C9.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
@@ -38,6 +29,7 @@ record.
 | not released | `a8f20cc` | run C2: R21, T31 | SIGNOFF PASS at both levels from a clean checkout, `--release` passes | the top's second ECO pass on sign-off's extraction; tree and ECO in name order |
 | not released | `6da2b5a` | run C7: R26, T34 | SIGNOFF PASS at both levels from a clean checkout, `--release` passes (30 and 31 checks) | top global route without overflow; partition ECO and tree mends; fanout split; flat timing test mended |
 | not released | `5720bb9` | run C8: R28, T36 | SIGNOFF FAIL: partition setup -0.195 ns; top fails only `levels` | spare cells at both levels, partition clock entry buffer, SRAM clock buffers, wire check in the ECOs, route mend taken out, message numbers |
+| not released | `6e25604` | run C9: R31, T38 | SIGNOFF PASS at both levels from a clean checkout; `--release` not run; own clamp table test fails | reset and host-port mends of the RTL, arm state crossing as one word, partition ECO sizes no gate down, placement retried past RSZ-2008 |
 
 Release 1.0 was declared at commit `56cb35d` on T28 and R19, and it does not
 rebuild. Its README named it by a tag `v1.0`, which is not in the
@@ -52,7 +44,7 @@ between these commits.
 
 ## Targets and results
 
-Every figure below is from run C7 at commit `6da2b5a`, read from the sign-off
+Each figure below names its run and commit; those of run C7 at commit `6da2b5a` were read from the sign-off
 runs of R26 and T34, from the flow's own reports or from the project's own
 checks in that run. Figures that rest on the kit's SRAM views, or on a
 partition's power as a given figure, are estimates, as sign-off notes.
@@ -61,36 +53,36 @@ partition's power as a given figure, are estimates, as sign-off notes.
 |---|---|---|---|---|
 | Symbol rate per channel | 4 symbols a cycle | 4 | signoff bench, `+test=workload` | R26 and T34, `6da2b5a` |
 | Gap cycles inside a replay | 0 | 0 | same | same |
-| Strobe to last next-delay write | at most 40 cycles | 40 (upper bound read at the ports; the design writes at E38) | same | same |
+| Strobe to last next-delay write | at most 40 cycles | 40 (upper bound read at the ports, STATUS allowance three `hclk` cycles; the design writes at E38) | same | R31 and T38, `6e25604` |
 | Trigger to first symbol, zero delay | at most 11 cycles | 6 | same | same |
 | Latency spread over 64 channels | 0 | 0 | same | same |
 | Rate at `PREFETCH_DEPTH` 3 and 6 | 4, no gap | 4, no gap | `tests/rate_depth.sh` | CI dry run, `2589968` (record 72) |
 | Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage | R26, `6da2b5a` |
 | Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff mutants | R26, `6da2b5a` |
 | No control output unknown after reset | none | none | `tests/xcheck/run.sh` | C7, `6da2b5a` |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run` | R26, `6da2b5a` |
-| Partition setup, slow corner | slack not negative | +0.0115 ns (`func`: `mem_wdata[27]` into bank 3's host port register), +0.960 ns (`shift`) | signoff slack | R26, `6da2b5a` |
-| Partition hold, fast corner | slack not negative | +0.0926 ns (`func`, `shift`) | signoff slack | R26, `6da2b5a` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run` | R31, `6e25604` |
+| Partition setup, slow corner | slack not negative | +0.293 ns | signoff slack | R31, `6e25604` |
+| Partition hold, fast corner | slack not negative | +0.0559 ns | signoff slack | R31, `6e25604` |
 | Partition slew, capacitance, clock slew | Liberty's, 150 ps at typical | met; clock-pin slew 87.0 ps; SRAM pins at most 0.519 ns against 0.5952 at the slow corner | signoff electrical and clocks | R26, `6da2b5a` |
 | Partition DRC, LVS, antennas, routing | clean | clean | signoff drc, lvs, antenna, routing | R26, `6da2b5a` |
-| Partition power, replay window | | 80.97 mW at typical | signoff power | R26, `6da2b5a` |
-| Partition static IR drop, replay window | 0.4% | VDD 0.160% (1.91 mV), VSS 0.147% (1.77 mV) | signoff ir | R26, `6da2b5a` |
+| Partition power, replay window | | 81.54 mW at typical | signoff power | R31, `6e25604` |
+| Partition static IR drop, replay window | 0.4% | VDD 0.172% (2.06 mV), VSS 0.166% (1.99 mV) | signoff ir | R31, `6e25604` |
 | Partition utilization | 48% | 48.4% (die 2.057 mm2, goal at most 2.08 mm2) | signoff goals and placement | R26, `6da2b5a` |
 | Partition clock tree, slow corner | | `tx_clk` registers 1.93 ns mean after the pin, 1.75 to 2.42 ns | `tests/clock/run.sh` | R26, `6da2b5a` |
 | Partition scan chains | 4 on `tx_clk` | 1,235, 1,235, 1,235, 1,233 flops, all shift | `tests/scan/run.sh` | R26, `6da2b5a` |
 | Partition view against flat timing | never optimistic | never optimistic in `func` at either corner: 3 to 53 ps pessimistic at every timed port (runs/flat_vs_view.rst) | `tests/flat/run.sh` | T34 with R26, `6da2b5a` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | `signoff run` | T34, `6da2b5a` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | `signoff run` | T38, `6e25604` |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants | T34, `6da2b5a` |
 | Top line and branch coverage | 90% | 98.9% of lines, 99.0% of branches | signoff coverage | T34, `6da2b5a` |
 | Top global route | no overflow | 0, 3.711 m of wire | the flow's global route | T34, `6da2b5a` |
 | Top detailed route | no marker | 0 after the route stage (16.2 minutes) and after both ECO passes | the flow's route stage, signoff routing | T34, `6da2b5a` |
-| Top setup, slow corner | slack not negative | +0.156 ns (`func`, `txoff`: `u_lane1.d_sum[4]` into `u_lane1.t_sum[29]`), +0.527 ns (`shift`) | signoff slack | T34, `6da2b5a` |
-| Top hold, fast corner | slack not negative | +0.0499 ns in every mode (`u_mbist.fail_q[6]` into `u_lane0.arm_delay[6]`) | signoff slack | T34, `6da2b5a` |
+| Top setup, slow corner | slack not negative | +0.143 ns | signoff slack | T38, `6e25604` |
+| Top hold, fast corner | slack not negative | +0.0502 ns | signoff slack | T38, `6e25604` |
 | Top slew, capacitance and fanout | Liberty's | met at every corner and mode, fanout at most 8 | signoff electrical | T34, `6da2b5a` |
-| Top clock-pin slew | 150 ps at typical | 71.7 ps | signoff clocks | T34, `6da2b5a` |
+| Top clock-pin slew | 150 ps at typical | 109.2 ps | signoff clocks | T38, `6e25604` |
 | Top port skew | registers on port paths within 0.5 ns of the mean | 0.402 ns at worst (P3's stage `control_q` at the slow corner) | signoff clocks | T34, `6da2b5a` |
-| Top power, replay window | | 366.84 mW at typical, each partition at the 80.97 mW of its own run (estimate) | signoff power | T34, `6da2b5a` |
-| Top static IR drop, replay window | 1.2% in the top | VDD 1.054% (12.7 mV); VSS 0.928% (11.1 mV); VDD_TX 1.050% (12.6 mV) in the bottom arm as the check reads it | signoff ir | T34, `6da2b5a` |
+| Top power, replay window | | 368.92 mW at typical, each partition at the 81.54 mW of its own run (estimate) | signoff power | T38, `6e25604` |
+| Top static IR drop, replay window | 1.2% in the top | VDD 1.004% (12.0 mV); VSS 1.008% (12.1 mV); VDD_TX 1.058% (12.7 mV) in the bottom arm as the check reads it | signoff ir | T38, `6e25604` |
 | Static IR drop, both levels at 1.25 times the workload | 24 mV | 18.1 mV at worst (VDD_TX, bottom arm) | sum of the two levels' figures (*Power intent*) | R26 and T34, `6da2b5a` |
 | Top antennas | none over the ratio | none; the strict check of the merged GDS: no gate shape over the rule's 200 | signoff antenna and `tests/antenna/run.sh` | T34, `6da2b5a` |
 | Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels | T34, `6da2b5a` |
@@ -99,8 +91,8 @@ partition's power as a given figure, are estimates, as sign-off notes.
 | Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh` | T34, `6da2b5a` |
 | Top clock tree, slow corner | | `tx_clk` registers 4.41 to 6.00 ns, mean 5.05 ns; partition pins 2.66 to 3.48 ns | `tests/clock/run.sh` | T34, `6da2b5a` |
 | Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off | `tests/isolation/run.sh` | T34, `6da2b5a` |
-| Clamp table against the layout | every clamp in its strip beside its partition | passes: no cell ahead of any clamp, every symbol clamp within its strip's width along the edge | `tests/clamps/run.sh` | T34, `6da2b5a` |
-| Flat timing across the hierarchy | slack not negative | passes: setup +0.156 ns (`func`, `txoff`), +0.527 ns (`shift`), hold +0.050 ns, as by the views | `tests/flat/run.sh` | T34 with R26, `6da2b5a` |
+| Clamp table against the layout | every clamp in its strip beside its partition | **fails**: the clamp of `u_part0/underrun` takes the output on its B input, not A (3 failures from that one gate) | `tests/clamps/run.sh` | T38, `6e25604` |
+| Flat timing across the hierarchy | slack not negative | passes in every mode at both corners | `tests/flat/run.sh` | T38 with R31, `6e25604` |
 | Top utilization and channels | | passes (7.4% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl` | T34, `6da2b5a` |
 
 The records beside the runs table (runs/runs.rst) give the partition's
@@ -151,54 +143,64 @@ tell how to place, feed, connect and sequence the block.
 Closed:
 
 - Both levels, RTL to GDS by the committed flow from a clean checkout in
-  one `make signoff` (run C7, 147 minutes), signed off: `SIGNOFF PASS
-  txbf_partition: 29 passed` (R26) and `SIGNOFF PASS txbf_top: 30 passed`
-  (T34), recorded in runs/signoff.csv. Every own step of the run passed:
-  the reference model's check, the four-state reset check, the partition's
-  floorplan gate, channels, TopMetal2 spacing at both levels, scan shift of
-  4 and 20 chains, isolation, the clamp table, flat timing in every mode at
-  both corners, the clock trees of both levels at three corners, the IR
-  figures and the strict antenna check. `signoff run --release` passes on
-  R26 and T34 (30 and 31 checks).
-- The top's global-route overflow, at its cause: 0 on T34, with the
-  partition's symbol pins 0.30 um deep and the symbol clamps level with
-  their pins.
-- Repeatable builds: R26 is R24 and R25 bit for bit (three builds of the
-  same flow, two of them from clean checkouts); the top's clock-tree stage
-  and ECO take instances and nets in name order.
-- The RTL of commit `1e0069c` is frozen, and no RTL change was made since.
-- Every rail meets the 24-mV static IR limit at 1.25 times the peak
-  workload's power, at 18.1 mV on the worst rail (*Power intent*).
+  one `make signoff` (run C9, 124 minutes), signed off: `SIGNOFF PASS
+  txbf_partition: 29 passed` (R31) and `SIGNOFF PASS txbf_top: 30 passed`
+  (T38), recorded in runs/signoff.csv. Every own step of the run passed but
+  the clamp table test (see Open): the reference model's check, the
+  four-state reset check, the crossing structure check, the partition's
+  floorplan gate, spares at both levels, channels, TopMetal2 spacing at
+  both levels, scan shift of 4 and 20 chains, isolation, flat timing in
+  every mode at both corners, the clock trees, the IR figures and the strict
+  antenna check.
+- The RTL of commit `1e0069c` had five faults at the resets and the
+  partition's host port, mended since: the host port serves an access
+  once; `tx_rst_n` reaches `hclk` only through the alive flag's
+  synchronizer; the access controller's result, the bridge's event report
+  and the held `EVENT_CFG` word have no reset; `POWER` is raised on `hclk`
+  from every change of `TX_READY`; `ARMED`, `ARMING` and `ARMED_INDEX`
+  cross as one word. Each has a bench case that fails on `1e0069c`
+  (faults 1, 2a, 3 and 4) or a check of the RTL's structure
+  (`tests/structure/run.sh`, for the reset crossing and the arm word) that
+  fails on it, and the sign-off crossing entries give reasons true of the
+  mended RTL.
+- The partition's slew miss of trial R29, at its cause: the ECO's setup
+  repair no longer sizes a gate down on a routed wire (R31 meets slew at
+  every corner and mode); signoff/pending is empty.
+- The top's global-route overflow: 0 on T38. Repeatable builds: the tree
+  stage and ECOs take instances and nets in name order.
+- Every rail met the 24-mV static IR limit at 1.25 times the peak workload
+  on C7's layouts, at 18.1 mV on the worst rail (*Power intent*).
 - `make handoff` writes every hand-off view of a level from its final
   database; its SPEF files are sign-off's own extraction of each corner.
 
-- Since C7, on run C8 and trials (record 73): the partition's `tx_clk`
-  pin drives one entry buffer at the pin (19.4 fF in the slow view, R28;
-  142.4 fF on R26; design review row 35); spare clusters at both levels,
-  checked by `tests/layout/spares.tcl`; the ECOs route again any net whose
-  extracted wires fall apart; the partition ECO's route mend, which a
-  trial showed clearing nothing (runs/route_mend.rst), is taken out; the
-  top's second-pass gap to sign-off is measured (runs/eco_extraction.rst);
-  every FLW message number belongs to one step.
-
 How each of these closed, and what changed for the top from T18 on, is in
-runs/history.rst.
+runs/history.rst and runs/runs.rst.
 
 Open:
 
-- The head of the flow is not signed off (see Status). Its partition
-  stands at trial R29: slack passes, and two pins of one net read 2.743 ns
-  of slew against 2.507 at the slow corner (signoff/pending). The top
-  fails `levels` until the partition passes. Release 1.1 was not made, and
-  `make handoff-all` was not run on C8.
-- The partition's setup margin in C7 was +0.0115 ns, on the port path from
-  `mem_wdata[27]` into bank 3's host port register.
+- The clamp table test fails on T38: the clamp gate of
+  `u_part0/underrun` takes the partition's output on input B and the
+  isolation control on A, the other way round from every other clamp. The
+  function is the same, but the test holds the table to the pins and
+  fails; the swap was made by a repair step of the top's flow and was not
+  traced further. It passed on C7 and C8.
+- Release 1.1 was not made: `signoff run --release` and `make handoff-all`
+  were not run on C9, and the 1.25-times IR table of *Power intent* and
+  runs/flat_vs_view.rst still give C7's layouts.
+- The top's placement stopped once on RSZ-2008 in the placer's rebuffering
+  (trial T37); the stage now holds that pin's net and places again
+  (`flow/common/global_place.sh`), which C9 needed once.
 - The IR check models the bottom arm's VDD_TX straps as joined to their
-  spine only through their far end (runs/txbf_top_ir.rst); its 1.052% there
+  spine only through their far end (runs/txbf_top_ir.rst); its figure there
   passes and is pessimistic against the left arm.
-- The spare clusters' reach at the top is met with no room on T36 (farthest
-  row point 780 um against 780).
+- The spare clusters' reach at the top is met with no room (farthest row
+  point 780 um against 780 on T36).
 - The flow's closing ECO reports time the slow corner on nominal
   capacitance and read about 0.2 ns better than sign-off
   (runs/eco_extraction.rst); the repairs themselves read sign-off's
   extraction.
+- flow/trials/ holds trial scripts outside the build and CI: `eco_overlap.tcl`
+  runs with the partition ECO of commit `6485f8f` (runs/route_mend.rst),
+  `eco_extraction.tcl` and `clock_entry.tcl` on the routed databases of
+  commit `5720bb9` (run C8) or later, and `pin_layers.tcl` on a top
+  database of commit `6da2b5a` (run C7).
