@@ -14,8 +14,10 @@ switched rail VDD_TX, each with four sequence SRAMs.
 
 ## Status
 
-Both levels are signed off on the RTL with the reset and host-port mends:
-run C9, `make signoff` of commit `6e25604` from a clean clone, gave
+Both levels pass sign-off on the RTL with the reset and host-port mends,
+but the design is not signed off, because one of the project's own tests
+fails (signoff/pending): run C9, `make signoff` of commit `6e25604` from a
+clean clone, gave
 `SIGNOFF PASS txbf_partition: 29 passed` (R31) and `SIGNOFF PASS txbf_top:
 30 passed` (T38) in 124 minutes. Twenty of its 21 steps passed; the clamp
 table test failed (see Open). runs/signoff.csv is C9's record, and runs/runs.rst
@@ -143,7 +145,7 @@ tell how to place, feed, connect and sequence the block.
 Closed:
 
 - Both levels, RTL to GDS by the committed flow from a clean checkout in
-  one `make signoff` (run C9, 124 minutes), signed off: `SIGNOFF PASS
+  one `make signoff` (run C9, 124 minutes), with `SIGNOFF PASS
   txbf_partition: 29 passed` (R31) and `SIGNOFF PASS txbf_top: 30 passed`
   (T38), recorded in runs/signoff.csv. Every own step of the run passed but
   the clamp table test (see Open): the reference model's check, the
@@ -165,7 +167,7 @@ Closed:
   mended RTL.
 - The partition's slew miss of trial R29, at its cause: the ECO's setup
   repair no longer sizes a gate down on a routed wire (R31 meets slew at
-  every corner and mode); signoff/pending is empty.
+  every corner and mode); signoff/pending holds only the clamp test's row.
 - The top's global-route overflow: 0 on T38. Repeatable builds: the tree
   stage and ECOs take instances and nets in name order.
 - Every rail met the 24-mV static IR limit at 1.25 times the peak workload
@@ -178,7 +180,8 @@ runs/history.rst and runs/runs.rst.
 
 Open:
 
-- The clamp table test fails on T38: the clamp gate of
+- The clamp table test fails on T38 (its row in signoff/pending), so the
+  design is not signed off: the clamp gate of
   `u_part0/underrun` takes the partition's output on input B and the
   isolation control on A, the other way round from every other clamp. The
   function is the same, but the test holds the table to the pins and
