@@ -10,7 +10,7 @@ steering unit with its profile SRAMs, the power sequencer and the clamps. Four
 copies of the hardened 16-channel partition `txbf_partition` sit on the
 switched rail VDD_TX, each with four sequence SRAMs.
 
-<img src="runs/txbf_top_route.png" width="480" alt="Routed top T34, drawn from its GDS with the partitions' and SRAMs' own GDS">
+<img src="runs/txbf_top_route.png" width="480" alt="Routed top T38 (run C9), drawn from its GDS with the partitions' and SRAMs' own GDS">
 
 ## Status
 
