@@ -422,10 +422,12 @@ in the first cycle after it, is ignored, because no event can be armed then.
 
 Every handshake of the bridge returns to idle when either side is reset. While
 the ``tx_clk`` domain is in reset, an AHB access that needs it ends with an
-ERROR response. An access whose acknowledge had been raised on ``tx_clk``
-before ``tx_rst_n`` ends OKAY, a read with its own word. Whether a memory
-write that ``tx_rst_n`` ends with ERROR has landed is free. A transfer that ``hresetn`` cut short on the ``hclk`` side is
-completed or dropped by the ``tx_clk`` side without effect on the next access.
+ERROR response. An access that ``tx_rst_n`` cuts ends with ERROR, or with
+OKAY if its acknowledge had already reached ``hclk``; a read that ends OKAY
+returns its own word. Whether a memory write that ``tx_rst_n`` ends with ERROR
+has landed is free. A transfer that ``hresetn`` cut short on the ``hclk`` side
+is completed or dropped by the ``tx_clk`` side without effect on the next
+access.
 
 Memory BIST
 -----------
