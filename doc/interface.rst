@@ -122,10 +122,11 @@ four-phase handshake, and a report can wait for the one before it, so an
 event sets its ``EVENTS`` bit at most 24 ``hclk`` cycles after it occurs. ``STATUS`` fields
 other than ``TX_READY`` read 0 while the ``tx_clk`` domain is in reset, as
 ``hclk`` sees it through the same two or three cycles of synchronizer.
-A ``STATUS`` read in the first two ``hclk`` cycles after ``hresetn`` ends
-reads 0 in every field, until its synchronizers have filled, and ``ARMED``,
-``ARMING`` and ``ARMED_INDEX`` read 0 until their first word arrives, within
-11 cycles.
+``TX_READY`` is valid from the first ``hclk`` cycle after
+``hresetn`` ends, because its synchronizer follows ``tx_ready`` while
+``hresetn`` is held. In the first two cycles the other fields read 0, until
+their synchronizers have filled, and ``ARMED``, ``ARMING`` and
+``ARMED_INDEX`` read 0 until their first word arrives, within 11 cycles.
 ``BUSY`` is set while any partition reports ``busy``. ``ARMED_INDEX`` takes
 the new index when an arm starts, so while ``ARMING`` is set it names the entry
 being armed. ``ARMED_INDEX`` keeps its value when a power-down clears the armed

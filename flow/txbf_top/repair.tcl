@@ -30,8 +30,10 @@ proc remove_rebuffer_chains {} {
 }
 
 # Repair setup again without the chains, then drop the new ones
+# SKIP_PIN_SWAP holds only the stock step, so this call names it too: a
+# swap puts a clamp's data on its B input (T38, the underrun clamp of lane 0).
 remove_rebuffer_chains
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_pin_swap
 remove_rebuffer_chains
 
 # Repair hold with a margin

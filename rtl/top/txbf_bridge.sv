@@ -203,10 +203,11 @@ module txbf_bridge (
     end
   end
 
-  // Status to hclk
-  txbf_sync u_tx_ready_sync (
+  // Status to hclk. TX_READY's synchronizer has no reset: it follows
+  // tx_ready while hresetn is held, so STATUS reads TX_READY at once after
+  // hresetn and the register file's change detector sees no false change.
+  txbf_sync_free u_tx_ready_sync (
     .clk   (hclk),
-    .rst_n (hresetn),
     .d     (tx_ready),
     .q     (status_tx_ready)
   );

@@ -44,23 +44,17 @@ module txbf_register_file (
   logic [31:0] steer_next [4];
   logic [31:0] status;
   logic        ready_last;
-  logic [2:0]  ready_settle;
   logic        power_change;
 
   // Flag every change of TX_READY as seen on hclk, tx_rst_n included. The
-  // synchronizer and the last value fill in the three cycles after hresetn,
-  // which are not a change.
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      ready_last   <= 1'b0;
-      ready_settle <= 3'b000;
-    end else begin
-      ready_last   <= status_tx_ready;
-      ready_settle <= {ready_settle[1:0], 1'b1};
-    end
+  // synchronizer (u_tx_ready_sync in the bridge) and the last value have no
+  // reset and follow TX_READY while hresetn is held, so they agree when it
+  // ends, and a change in any cycle after it is seen.
+  always_ff @(posedge hclk) begin
+    ready_last <= status_tx_ready;
   end
 
-  assign power_change = ready_settle[2] & (status_tx_ready ^ ready_last);
+  assign power_change = status_tx_ready ^ ready_last;
 
   // Next state of every register, so that a read right after a write sees it
   assign irq_enable_next  = (write_enable && write_offset == 6'd3) ? write_data[8:0] : irq_enable;
