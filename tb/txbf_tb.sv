@@ -2032,6 +2032,208 @@ module txbf_tb;
     end
   endtask
 
+  // TX_READY changes around the release of hresetn. Cycle k of a trial is
+  // the hclk cycle from edge h0 + k to h0 + k + 1, where hresetn rises just
+  // after edge h0, so cycle 0 is the first cycle after the release and
+  // cycles -1 to -3 are the last three of the reset.
+  localparam int RELEASE_HOLD = 8;
+  localparam int RELEASE_TRANSFERS = 34;
+
+  realtime     ack_rise_at = 0;
+  realtime     release_taken_at [RELEASE_TRANSFERS];
+  logic [15:0] release_addr [RELEASE_TRANSFERS];
+  logic [31:0] release_data [RELEASE_TRANSFERS];
+
+  always @(posedge pm_tx_ack) ack_rise_at = $realtime;
+
+  function automatic logic [15:0] release_transfer_addr(int n);
+    if (n < 2) return ADDR_STATUS;
+    if (n == 2) return ADDR_IRQ_ENABLE;
+    return (n % 2 == 1) ? ADDR_EVENTS : ADDR_STATUS;
+  endfunction
+
+  // Register transfers back to back from the first cycle after hresetn:
+  // two STATUS reads, a write of POWER to IRQ_ENABLE, then EVENTS and
+  // STATUS in turn. The task starts at the release and keeps each address,
+  // its take time, its read data and the first edge with irq high.
+  task automatic release_transfers(output realtime irq_at);
+    irq_at = -1.0;
+    for (int n = 0; n <= RELEASE_TRANSFERS; n++) begin
+      if (n < RELEASE_TRANSFERS) begin
+        hsel = 1'b1;
+        htrans = 2'b10;
+        hsize = 3'b010;
+        haddr = release_transfer_addr(n);
+        hwrite = (n == 2);
+        release_addr[n] = haddr;
+      end else begin
+        ahb_idle();
+      end
+      hwdata = (n == 3) ? 32'h1 << EV_POWER : 32'h0;
+      ahb_sample_point();
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("register transfer %0d after hresetn: HREADYOUT %b HRESP %b, expected a plain OKAY",
+                       n, hreadyout, hresp));
+      if (n > 0) release_data[n - 1] = hrdata;
+      if (n < RELEASE_TRANSFERS) release_taken_at[n] = $realtime + 1.0;
+      if (irq === 1'b1 && irq_at < 0) irq_at = $realtime - 9.0;
+      if (n < RELEASE_TRANSFERS) ahb_drive_point();
+    end
+  endtask
+
+  // One change of TX_READY in a chosen hclk cycle around the release, early
+  // or late in it. A rise is a power-up from VDD_TX off, timed by pm_tx_ack.
+  // A fall is tx_rst_n, held until the checks are done, because its
+  // release reruns the power-up.
+  task automatic power_change_at_release(input bit fall, input int cycle, input bit late, input realtime request_to_ack);
+    realtime hclk_edge;
+    realtime release_edge;
+    realtime reset_edge;
+    realtime planned_at;
+    realtime change_at;
+    realtime since;
+    realtime power_at;
+    realtime irq_at;
+    real phase;
+    int landed;
+    bit ready_new;
+    logic [31:0] events;
+    string label;
+    ready_new = !fall;
+
+    // Pick the request edge that puts the rise at the chosen phase of hclk
+    if (!fall) begin
+      if (pm_tx_ack === 1'b1) power_down();
+      repeat (8) @(posedge hclk);
+      hclk_edge = $realtime;
+      for (int tries = 0; tries < 16; tries++) begin
+        @(negedge tx_clk);
+        planned_at = $realtime + 0.37 + request_to_ack;
+        phase = planned_at - hclk_edge - 10.0 * $floor((planned_at - hclk_edge) / 10.0);
+        if (late ? (phase >= 6.5 && phase < 9.5) : (phase >= 1.0 && phase < 3.5)) break;
+      end
+      #0.37;
+      pm_tx_req = 1'b1;
+      release_edge = hclk_edge + 10.0 * $floor((planned_at - hclk_edge - 10.0 * cycle) / 10.0);
+    end else begin
+      if (pm_tx_ack !== 1'b1) fail("bench: VDD_TX not up before a tx_rst_n trial");
+      @(posedge hclk);
+      hclk_edge = $realtime;
+      release_edge = hclk_edge + 10.0 * RELEASE_HOLD;
+      planned_at = release_edge + 10.0 * cycle + (late ? 8.0 : 2.0);
+    end
+    reset_edge = release_edge - 10.0 * RELEASE_HOLD;
+    if (reset_edge < $realtime - 0.1) fail("bench: hresetn planned in the past");
+
+    // Reset, release and read while TX_READY changes
+    bus_claim();
+    while ($realtime < reset_edge - 0.1) @(posedge hclk);
+    fork
+      begin
+        #0.5;
+        hresetn_cut(RELEASE_HOLD);
+        release_transfers(irq_at);
+      end
+      if (fall) begin
+        #(planned_at - $realtime);
+        tx_reset_assert();
+      end
+    join
+    bus_busy = 1'b0;
+
+    // Place the change as the ports show it
+    change_at = fall ? planned_at : ack_rise_at;
+    if (!fall && (ack_rise_at < planned_at - 0.01 || ack_rise_at > planned_at + 0.01))
+      fail($sformatf("bench: pm_tx_ack rose at %0.3f ns, planned at %0.3f ns", ack_rise_at, planned_at));
+    landed = int'($floor((change_at - release_edge) / 10.0));
+    if (landed != cycle) fail($sformatf("bench: TX_READY changed in cycle %0d of the release, planned %0d", landed, cycle));
+    label = $sformatf("TX_READY %s %0.2f ns from the last hclk edge of hresetn (cycle %0d)",
+                      fall ? "fell" : "rose", change_at - release_edge, landed);
+
+    // Judge STATUS by its two to three cycles of lag, and EVENTS.POWER
+    power_at = -1.0;
+    for (int n = 0; n < RELEASE_TRANSFERS; n++) begin
+      since = release_taken_at[n] - change_at;
+      if (release_addr[n] == ADDR_STATUS) begin
+        if (since >= 30.0 && release_data[n][ST_TX_READY] !== ready_new)
+          fail($sformatf("%s: STATUS read in cycle %0d after hresetn, %0.1f ns after the change, shows TX_READY %b, expected %b",
+                         label, n + 1, since, release_data[n][ST_TX_READY], ready_new));
+        if (since < 20.0 && release_data[n][ST_TX_READY] !== !ready_new)
+          fail($sformatf("%s: STATUS read in cycle %0d after hresetn, %0.1f ns from the change, shows TX_READY %b, expected the old %b",
+                         label, n + 1, since, release_data[n][ST_TX_READY], !ready_new));
+      end else if (release_addr[n] == ADDR_EVENTS) begin
+        if (release_data[n][EV_POWER] === 1'b1) begin
+          if (power_at < 0) power_at = release_taken_at[n];
+          if (landed >= 0 && since < 0)
+            fail($sformatf("%s: EVENTS read in cycle %0d after hresetn shows POWER before the change", label, n + 1));
+          if (landed <= -4)
+            fail($sformatf("%s: EVENTS read in cycle %0d after hresetn shows POWER for a change inside the reset",
+                           label, n + 1));
+        end else if (power_at >= 0) begin
+          fail($sformatf("%s: POWER cleared itself in cycle %0d after hresetn", label, n + 1));
+        end
+      end
+    end
+
+    // A change after the release sets POWER and raises irq in time
+    if (landed >= 0) begin
+      if (power_at < 0)
+        fail($sformatf("%s: EVENTS never showed POWER in the %0d cycles after hresetn", label, RELEASE_TRANSFERS));
+      else if (power_at - change_at > 240.0)
+        fail($sformatf("%s: POWER set %0.1f ns after the change, expected within 24 hclk cycles", label, power_at - change_at));
+      if (irq_at < 0)
+        fail($sformatf("%s: irq never rose with POWER enabled after hresetn", label));
+      else if (irq_at - change_at > 240.0)
+        fail($sformatf("%s: irq rose %0.1f ns after the change, expected within 24 hclk cycles", label, irq_at - change_at));
+    end
+
+    // Settled state
+    read_check(ADDR_STATUS, 32'(ready_new), 32'h1, label);
+    events_read(events);
+    if (landed <= -4 && events[EV_POWER] !== 1'b0)
+      fail($sformatf("%s: POWER set after the release (EVENTS %08h)", label, events));
+    if (irq !== events[EV_POWER])
+      fail($sformatf("%s: irq %b with POWER %b, the only enabled event", label, irq, events[EV_POWER]));
+    if (power_at < 0) $display("%s: %s, POWER clear", test_name, label);
+    else $display("%s: %s, POWER read %0.1f ns and irq %0.1f ns after it", test_name, label,
+                  power_at - change_at, irq_at - change_at);
+
+    // Back to VDD_TX up
+    if (fall) begin
+      repeat (2) @(posedge hclk);
+      tx_reset_release();
+      wait_power_ack("tx_rst_n");
+    end else begin
+      repeat (4) @(posedge hclk);
+    end
+  endtask
+
+  // Rise and fall of TX_READY in each cycle from six before the release of
+  // hresetn to four after it, early and late in the cycle
+  task automatic hresetn_power_changes();
+    realtime request_at;
+    realtime request_to_ack;
+    $display("%s: TX_READY changes around the release of hresetn", test_name);
+
+    // Time the power-up from request to acknowledge
+    if (pm_tx_ack === 1'b1) power_down();
+    repeat (8) @(posedge hclk);
+    @(negedge tx_clk);
+    #0.37;
+    pm_tx_req = 1'b1;
+    request_at = $realtime;
+    wait_power_ack("pm_tx_req");
+    request_to_ack = ack_rise_at - request_at;
+    $display("%s: pm_tx_ack rises %0.3f ns after pm_tx_req", test_name, request_to_ack);
+
+    for (int fall = 0; fall < 2; fall++)
+      for (int late = 0; late < 2; late++)
+        for (int cycle = -6; cycle <= 3; cycle++)
+          power_change_at_release(fall == 1, cycle, late == 1, request_to_ack);
+    write32(ADDR_IRQ_ENABLE, 32'h0);
+    events_clear();
+  endtask
+
   // Reset of the hclk domain alone
   task automatic test_reset_hclk();
     logic [31:0] data;
@@ -2101,6 +2303,9 @@ module txbf_tb;
     hresetn_sequence_cuts();
     hresetn_steer_cuts();
     hold_ack_watch = 1'b0;
+
+    // POWER for changes of TX_READY around the release
+    hresetn_power_changes();
     print_figures(1'b0);
   endtask
 
