@@ -44,6 +44,7 @@ module txbf_register_file (
   logic [31:0] steer_next [4];
   logic [31:0] status;
   logic        ready_last;
+  logic        ready_known;
   logic        power_change;
 
   // Flag every change of TX_READY as seen on hclk, tx_rst_n included. The
@@ -54,7 +55,18 @@ module txbf_register_file (
     ready_last <= status_tx_ready;
   end
 
-  assign power_change = status_tx_ready ^ ready_last;
+  // Skip the first cycle after hresetn. After the shortest reset at
+  // power-up the last value is still unknown there, and a change it could
+  // show came during the reset.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      ready_known <= 1'b0;
+    end else begin
+      ready_known <= 1'b1;
+    end
+  end
+
+  assign power_change = ready_known & (status_tx_ready ^ ready_last);
 
   // Next state of every register, so that a read right after a write sees it
   assign irq_enable_next  = (write_enable && write_offset == 6'd3) ? write_data[8:0] : irq_enable;

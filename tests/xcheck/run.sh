@@ -23,7 +23,11 @@ iverilog -g2012 -DFUNCTIONAL -o "$build/xcheck.vvp" -s txbf_xcheck_tb \
   "$root/tests/xcheck/txbf_xcheck_tb.sv" > "$build/compile.log" 2>&1 \
   || { tail -20 "$build/compile.log"; echo "xcheck: compile failed" >&2; exit 1; }
 
-# Run and judge the last line
+# Run with both resets held long, then with hresetn at its shortest, and
+# judge the last line of each
 echo "xcheck: running"
 vvp -n "$build/xcheck.vvp" "$@" | tee "$build/run.log"
 grep -q "^xcheck: PASS$" "$build/run.log"
+echo "xcheck: running with hresetn held for two hclk cycles"
+vvp -n "$build/xcheck.vvp" +hresetn_cycles=2 "$@" | tee "$build/run_short.log"
+grep -q "^xcheck: PASS$" "$build/run_short.log"

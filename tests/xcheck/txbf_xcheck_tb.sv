@@ -29,6 +29,7 @@ module txbf_xcheck_tb;
   wire  [19:0]  scan_out;
   int           errors = 0;
   int           reset_cycles = 16;
+  int           hresetn_cycles = 0;
 
   txbf_top dut (.*);
 
@@ -43,17 +44,31 @@ module txbf_xcheck_tb;
     if ($isunknown(pm_tx_ack)) begin errors++; $display("xcheck: pm_tx_ack unknown %s", when); end
     if ($isunknown(tx_sym))    begin errors++; $display("xcheck: tx_sym unknown %s", when); end
     if ($isunknown(scan_out))  begin errors++; $display("xcheck: scan_out unknown %s", when); end
+    if ($isunknown(dut.u_register_file.events)) begin errors++; $display("xcheck: EVENTS unknown %s", when); end
   endtask
 
   initial begin
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    void'($value$plusargs("hresetn_cycles=%d", hresetn_cycles));
     $display("xcheck: resets held for %0d cycles", reset_cycles);
+    if (hresetn_cycles > 0) $display("xcheck: hresetn held for %0d hclk cycles", hresetn_cycles);
 
     // Leave the resets off, to see the check fail
     if ($test$plusargs("skip_reset")) begin
       hresetn = 1'b1;
       tx_rst_n = 1'b1;
       $display("xcheck: resets never asserted");
+    end
+
+    // Release hresetn on its own after that many hclk cycles, if asked
+    if (hresetn_cycles > 0) begin
+      fork
+        begin
+          repeat (hresetn_cycles) @(posedge hclk);
+          #0.5;
+          hresetn = 1'b1;
+        end
+      join_none
     end
 
     // Drive the partitions' power up after reset, with every register unknown
