@@ -153,9 +153,36 @@ eco2: eco2-parasitics
 	  $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_eco2 \
 	  do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# A third pass on the second one's result, timed by sign-off's extraction
+# of it (flow/txbf_top/eco.mk, ECO_THIRD_PASS). It may buffer and clone,
+# with a small margin, for the few endpoints that sizing left short.
+ECO3_SPEF_DIR = $(BUILD)/eco3_parasitics
+.PHONY: eco3 eco3-parasitics eco3-parasitics-steps
+eco3-parasitics: eco2
+	$(STAGE) $(STAMPS)/eco3_parasitics.stamp $(STAMPS)/eco2.stamp signoff/$(BLOCK).toml -- \
+	  $(MAKE) --no-print-directory eco3-parasitics-steps
+# The second pass's result is kept as 7_eco2*.odb, since eco3 writes over it
+eco3-parasitics-steps:
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/7_eco2_fill.odb
+	cp $(RESULTS)/6_final.odb $(RESULTS)/7_eco2_final.odb
+	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --only parasitics \
+	  --out $(ECO3_SPEF_DIR) -j 8
+eco3: eco3-parasitics
+	$(STAGE) $(STAMPS)/eco3.stamp $(STAMPS)/eco3_parasitics.stamp $(ECO_INPUTS) -- \
+	  env ECO_INPUT=7_eco2_fill.odb ECO_KEEP_DIODES=1 \
+	  $(if $(ECO2_PORT_MARGIN),ECO_PORT_MARGIN=$(ECO2_PORT_MARGIN)) \
+	  ECO_PORT_REPAIR=sizing ECO_SETUP_REPAIR=full \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(if $(ECO_PORT_HOLD_MARGIN),ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN)) \
+	  $(if $(ECO_ANTENNA_BUFFER_ROUNDS),ECO_ANTENNA_BUFFER_ROUNDS=$(ECO_ANTENNA_BUFFER_ROUNDS)) \
+	  ECO_CONSTRAINTS=$(ECO_CONSTRAINTS) ECO_SPEF_DIR=$(ECO3_SPEF_DIR) \
+	  $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_eco3 \
+	  do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # The last ECO pass of the block, which the views, the hand-off and
 # sign-off take
-ECO_LAST = $(if $(ECO_SECOND_PASS),eco2,eco)
+ECO_LAST = $(if $(ECO_THIRD_PASS),eco3,$(if $(ECO_SECOND_PASS),eco2,eco))
 .PHONY: layout
 layout: $(ECO_LAST)
 

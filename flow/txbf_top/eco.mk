@@ -40,6 +40,15 @@ ECO_SCRIPT       = flow/txbf_top/eco.tcl
 # buffers in a second pass (T26b) had also left setup worse.
 ECO_SECOND_PASS   = yes
 ECO2_SETUP_MARGIN = 0.15
+# A third pass (make eco3), which make layout then takes. Sizing alone
+# left T39's second pass at -0.020 ns on sign-off's extraction (one
+# endpoint, u_event_table.t_right[28], behind a chain of o21ai_1, which has
+# no larger size) and T40's at -0.092 ns (six endpoints, the worst
+# u_lane1.t_sum[29]). This pass may also buffer and clone, on sign-off's
+# extraction of the second pass's result, with a small margin so that it
+# leaves the paths that already meet alone.
+ECO_THIRD_PASS    = yes
+ECO3_SETUP_MARGIN = 0.05
 # and the paths from the ports, by sizing, for the register that sign-off
 # counts their budgets from at each corner alone (flow/txbf_top/eco.tcl)
 ECO2_PORT_MARGIN  = 0.10
