@@ -57,3 +57,15 @@ proc restore_clamp_nets {} {
   }
   hold_clamp_nets
 }
+
+# Hold or free every clamp gate, so that no repair step swaps its inputs
+proc hold_clamp_gates {hold} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "g_clamp*.u_clamps.*.u_gate" [$inst getName]]} continue
+    $inst setDoNotTouch $hold
+    incr count
+  }
+  utl::info FLW 1048 "[expr {$hold ? "held" : "freed"}] $count clamp gates"
+}
+

@@ -30,10 +30,8 @@ proc remove_rebuffer_chains {} {
 }
 
 # Repair setup again without the chains, then drop the new ones
-# SKIP_PIN_SWAP holds only the stock step, so this call names it too: a
-# swap puts a clamp's data on its B input (T38, the underrun clamp of lane 0).
 remove_rebuffer_chains
-repair_timing -setup -repair_tns 100 -skip_pin_swap
+repair_timing -setup -repair_tns 100
 remove_rebuffer_chains
 
 # Repair hold with a margin
@@ -48,9 +46,11 @@ estimate_parasitics -placement
 source $::env(BLOCK_FLOW)/fanout_split.tcl
 split_fanout
 
-# Take any buffer from ahead of the clamps and hold their nets again
+# Take any buffer from ahead of the clamps and hold their nets again, and
+# free the clamp gates that wires.tcl held
 source $::env(BLOCK_FLOW)/clamp_nets.tcl
 restore_clamp_nets
+hold_clamp_gates 0
 detailed_placement
 estimate_parasitics -placement
 

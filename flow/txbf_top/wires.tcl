@@ -13,6 +13,11 @@ repair_design -max_wire_length 1000
 source $::env(BLOCK_FLOW)/clamp_nets.tcl
 release_clamp_nets
 
+# Hold the clamp gates themselves through the stock repair, whose
+# repair_timing swaps pins whatever SKIP_PIN_SWAP says. It put the lane 0
+# underrun clamp's data on input B in T38; repair.tcl lets them go again.
+hold_clamp_gates 1
+
 # Leave hold to the repair after the tree
 # With ideal clocks the partition views' clock-to-output reads far too early
 # at the fast corner: u_part1/sym[65] launched at -0.68 ns although its arc
