@@ -29,9 +29,17 @@ proc remove_rebuffer_chains {} {
   estimate_parasitics -placement
 }
 
-# Repair setup again without the chains, then drop the new ones
+# Repair setup again without the chains, then drop the new ones. The
+# clamp gates are held only while repair runs, which swaps pins, as
+# wires.tcl holds them for the stock step; odb refuses to reconnect a held
+# gate when a chain or a fanout split ends on it (ODB-0370). This file also
+# runs after the tree.
+source $::env(BLOCK_FLOW)/clamp_nets.tcl
+hold_clamp_gates 0
 remove_rebuffer_chains
+hold_clamp_gates 1
 repair_timing -setup -repair_tns 100
+hold_clamp_gates 0
 remove_rebuffer_chains
 
 # Repair hold with a margin
@@ -46,11 +54,8 @@ estimate_parasitics -placement
 source $::env(BLOCK_FLOW)/fanout_split.tcl
 split_fanout
 
-# Take any buffer from ahead of the clamps and hold their nets again, and
-# free the clamp gates that wires.tcl held
-source $::env(BLOCK_FLOW)/clamp_nets.tcl
+# Take any buffer from ahead of the clamps and hold their nets again
 restore_clamp_nets
-hold_clamp_gates 0
 detailed_placement
 estimate_parasitics -placement
 

@@ -15,7 +15,7 @@ release_clamp_nets
 
 # Hold the clamp gates themselves through the stock repair, whose
 # repair_timing swaps pins whatever SKIP_PIN_SWAP says. It put the lane 0
-# underrun clamp's data on input B in T38; repair.tcl lets them go again.
+# underrun clamp's data on input B in T38; repair.tcl frees them.
 hold_clamp_gates 1
 
 # Leave hold to the repair after the tree
