@@ -51,7 +51,7 @@ help:
 	@echo "make synth | floorplan | place | cts   run the flow of BLOCK ($(BLOCK)) up to that stage"
 	@echo "make grt | route | final             global route, detailed route, fill and GDS"
 	@echo "make eco                         repair on the routed wires, reroute, final report and GDS"
-	@echo "make layout                      the final layout: eco, and the second ECO pass where the block has one"
+	@echo "make layout                      the final layout: eco, and the second and third ECO passes where the block has them"
 	@echo "make views                       abstract and Liberty for the top, from the final database"
 	@echo "make handoff                     GDS, LEF, Liberty, netlists, SPEF, SDC and UPF of BLOCK in BUILD/handoff"
 	@echo "make handoff-all                 the hand-off views of both levels"
