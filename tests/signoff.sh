@@ -8,6 +8,16 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 start=$SECONDS
 steps=build/signoff_steps
+
+# One run at a time in a build folder: the steps' results and sign-off's
+# folders are shared, and the lock stays held while any background step of
+# this run is alive
+mkdir -p build
+exec 9> build/.signoff.lock
+if ! flock -n 9; then
+  echo "signoff: another make signoff is using this build folder" >&2
+  exit 1
+fi
 rm -rf "$steps"
 mkdir -p "$steps"
 order=()
