@@ -12,8 +12,8 @@ interface* and behaviour in *Batfish-TXBF transmit beamformer*. Sizes, pin
 edges and tap positions are derived in *Floorplan and power*.
 
 Every figure in these notes names the run that produced it. Unless a figure
-says otherwise, it comes from run C7, the clean rebuild of commit
-``6da2b5a``: the top's run T34 and the partition's run R26 (see *Runs*).
+says otherwise, it comes from run C12, the clean rebuild of commit
+``9f6616c``: the top's run T42 and the partition's run R33 (see *Runs*).
 
 Outline and notch
 -----------------
@@ -22,7 +22,7 @@ The coordinates below have their origin at the outer corner of the L, where
 the two outer long edges meet.
 
 ============================== ==============================================
-Item                           Value (T34)
+Item                           Value (T42)
 ============================== ==============================================
 Bounding box                   4,237.44 x 4,237.44 um
 Notch                          x and y from 2,118.72 to 4,237.44 um, kept
@@ -45,7 +45,7 @@ Supply layer                   TopMetal2, over the whole L
 The database blocks every routing and cut layer over the notch, and the LEF
 abstract covers only the two arms on each layer. Note that two VSS via
 stacks at the top edge of the left arm, at x = 34 and x = 2,105 um, reach
-0.57 um above the bounding box (T34, read from its final database). Keep that
+0.57 um above the bounding box (T42, read from its final database). Keep that
 strip clear until the grid is mended.
 
 Pins
@@ -56,7 +56,7 @@ the bottom edge of the corner, and the 512 symbol bits lie along the two
 inner edges, facing the serializer.
 
 =================== ================================= ============= ==================================
-Interface           Ports                             Edge, layer   Position (T34)
+Interface           Ports                             Edge, layer   Position (T42)
 =================== ================================= ============= ==================================
 AHB-Lite            ``hclk``, ``hresetn``, ``hsel``,  bottom,       x = 99.8 to 797.8 um, in the
                     ``haddr[15:0]``, ``htrans[1:0]``, Metal4        order listed
@@ -93,7 +93,7 @@ chip feeds 14 fixed TopMetal2 taps on the outer long edges, each 40 um
 along the edge. These are the block's only supply pins.
 
 ======== ====== ====================================== ========================
-Net      Edge   Centre along the edge (um, T34)        Serves
+Net      Edge   Centre along the edge (um, T42)        Serves
 ======== ====== ====================================== ========================
 VDD      left   y = 529.68, 1,589.04                   corner
 VDD      bottom x = 529.68, 1,589.04                   corner
@@ -125,14 +125,14 @@ registers are clocked through their own trees after the partition pin.
 =================================== ======================= ======================= =======================
 Clock path                          slow_1p08V_125C (ns)    typ_1p20V_25C (ns)      fast_1p32V_m40C (ns)
 =================================== ======================= ======================= =======================
-``tx_clk`` to the top's registers   5.05 mean, 4.41 to 6.00 3.29 mean, 2.82 to 4.02 2.32 mean, 1.95 to 2.85
-(T34)
-``tx_clk`` to the partition pins    2.66 to 3.48            1.73 to 2.28            1.21 to 1.62
-(T34)
-Partition pin to its registers      1.93 mean, 1.75 to 2.42 1.27 mean, 1.14 to 1.66 0.90 mean, 0.80 to 1.21
-(R26)
-``hclk`` to the top's registers     0.76 mean, 0.59 to 0.83 0.49 mean, 0.39 to 0.55 0.34 mean, 0.27 to 0.38
-(T34)
+``tx_clk`` to the top's registers   5.09 mean, 4.43 to 5.99 3.32 mean, 2.83 to 4.00 2.34 mean, 1.95 to 2.83
+(T42)
+``tx_clk`` to the partition pins    2.61 to 3.46            1.71 to 2.27            1.20 to 1.61
+(T42)
+Partition pin to its registers      1.87 mean, 1.60 to 2.41 1.23 mean, 1.05 to 1.67 0.88 mean, 0.75 to 1.23
+(R33)
+``hclk`` to the top's registers     0.96 mean, 0.78 to 1.05 0.62 mean, 0.50 to 0.68 0.43 mean, 0.34 to 0.47
+(T42)
 =================================== ======================= ======================= =======================
 
 The top's registers include the strip stages, each clocked from its
@@ -167,10 +167,10 @@ Test                ``scan_en``, ``test_mode``,  both       25% of the 40-ns shi
 Inside the block, the partition ports are closed to budgets of the
 project's own, derived in *Floorplan and power*, section Partition port
 budgets: control inputs 4.0 ns in (0.2 ns minimum), ``sym`` 3.4 ns out and
-the status, memory and BIST outputs 4.0 ns out, each into 20 fF. R26 meets
-them at sign-off, the closest by 0.0115 ns on ``mem_wdata[27]`` into bank 3's
-host port register, and flat timing of T34 finds the same path at
-+2.75 ns with the top's own drivers.
+the status, memory and BIST outputs 4.0 ns out, each into 20 fF. R33 meets
+them at sign-off, the closest in setup by 0.293 ns on ``mem_wdata[20]`` into
+bank 2's host port register. Flat timing of T42, with the top's own drivers,
+finds no ``mem_wdata`` path below +3.07 ns (``u_part2``).
 
 Power manager handshake
 -----------------------
@@ -259,7 +259,7 @@ the armed event and starts arming the entry at ``trig_next``, and the arm
 ends by E38. Any other strobe is ignored with its index and sets
 ``STROBE_ERR``. A channel with delay ``d`` (quarter-cycles) shows its first
 symbol at E(6 + (d >> 2)) in quarter slot ``d & 3``, which is 6 cycles after
-E0 at zero delay on all 64 channels (bench ``test=workload``, run C7).
+E0 at zero delay on all 64 channels (bench ``test=workload``, run C12).
 
 ``tx_sym[511:0]`` carries four 2-bit symbols per channel per cycle. Slot
 ``k`` (0 earliest) of channel ``c`` is ``tx_sym[8c + 2k + 1 : 8c + 2k]``. The
@@ -294,17 +294,17 @@ The block has 20 scan chains, shifted at 25 MHz on both clock ports with
 both rails up. Every chain stays inside one power domain and one clock, so
 there are no lockup latches between clocks, and the falling-edge SRAM input
 registers come first in their chains. Every chain shifts on the final
-netlist in ``tests/scan/run.sh`` (T34).
+netlist in ``tests/scan/run.sh`` (T42).
 
 ========= ============================ ========== ============================
-Chain     Contents                     Clock      Length in flops (T34)
+Chain     Contents                     Clock      Length in flops (T42)
 ========= ============================ ========== ============================
-4p + k    partition p, its chain k     ``tx_clk`` 1,235 for k = 0 to 2, 1,233
+4p + k    partition p, its chain k     ``tx_clk`` 1,236 for k = 0 to 2, 1,234
                                                   for k = 3
-16        top                          ``tx_clk`` 852
-17        top                          ``tx_clk`` 851
-18        top                          ``hclk``   184
-19        top                          ``hclk``   184
+16        top                          ``tx_clk`` 855
+17        top                          ``tx_clk`` 855
+18        top                          ``hclk``   197
+19        top                          ``hclk``   196
 ========= ============================ ========== ============================
 
 ``test_mode`` forces isolation off and the partition clock enables on, makes
@@ -365,28 +365,28 @@ The partition's Liberty files are its timing model in the top. Read
 ``txbf_partition_slow_1p08V_125C.lib`` and so on with the top's netlist, the
 partition LEF and the top's SPEF, and time the top in the mode's SDC. The
 model's arcs start at an ideal edge on the partition's ``tx_clk`` pin and
-include the partition's own tree (1.93 ns mean at the slow corner, R26), so
+include the partition's own tree (1.87 ns mean at the slow corner, R33), so
 the top's tree clocks the partition pins about that much before the top's
 own registers. Each check and clock-to-output arc carries a boundary margin
 of 25 ps (20 ps at the fast corner) on the safe side.
 
-On T34 with R26 inside it, flat timing across the hierarchy
+On T42 with R33 inside it, flat timing across the hierarchy
 (``tests/flat/run.sh``) finds the model pessimistic at every timed partition
-port in ``func``, at both corners, by 3 to 53 ps:
+port in ``func``, at both corners, by 7 to 44 ps:
 
 =================== ======= ============== ==============
 Corner              Check   Inputs (ps)    Outputs (ps)
 =================== ======= ============== ==============
-``slow_1p08V_125C`` setup   6 to 33        22 to 53
-``slow_1p08V_125C`` hold    13 to 43       3 to 27
-``fast_1p32V_m40C`` setup   6 to 32        10 to 29
-``fast_1p32V_m40C`` hold    8 to 33        6 to 27
+``slow_1p08V_125C`` setup   14 to 44       16 to 33
+``slow_1p08V_125C`` hold    7 to 34        23 to 34
+``fast_1p32V_m40C`` setup   9 to 36        14 to 22
+``fast_1p32V_m40C`` hold    9 to 31        19 to 26
 =================== ======= ============== ==============
 
 In ``func`` you can therefore rely on the model's slack at the boundary,
-since flat timing finds 3 to 53 ps more at every port. The model holds ``test_mode`` and
+since flat timing finds 7 to 44 ps more at every port. The model holds ``test_mode`` and
 ``scan_en`` at 0, so it times functional paths only. In ``shift`` it reads
-``rst_n``'s recovery at the slow corner up to 25 ps better than flat timing
+``rst_n``'s recovery at the slow corner up to 184 ps better than flat timing
 does, so shift mode across the boundary is signed off by the partition's
 own run and by flat timing, not by the model (runs/flat_vs_view.rst).
 
@@ -394,37 +394,38 @@ Sign-off
 --------
 
 Both levels are signed off as one ``make signoff`` from a clean checkout of
-commit ``6da2b5a`` builds them (run C7): the partition's run R26
-(``SIGNOFF PASS txbf_partition: 29 passed``, the same database as R24 and
-R25 bit for bit) and the top's run T34 (``SIGNOFF PASS txbf_top: 30
-passed``). ``signoff run --release`` passes on both, with 30 and 31 checks.
-Builds of the committed flow repeat bit for bit (R24, R25 and R26 at the
-partition, T30 and T31 at the top), so take the views from a build of the
-committed flow (``make handoff-all``). Note that ``make handoff`` has not
-been run on R26 or T34; the last views were written from R19's database and
-T30's.
+commit ``9f6616c`` builds them (run C12): the partition's run R33
+(``SIGNOFF PASS txbf_partition: 29 passed``, the same final database as R32
+of run C10 bit for bit) and the top's run T42 (``SIGNOFF PASS txbf_top: 30
+passed``). ``signoff run --release`` passed on C12's databases, with 30
+checks at the partition and 31 at the top, and ``make handoff-all`` wrote
+both levels' views from them. Builds of the committed flow repeat bit for
+bit (R24 to R26, and R31 to R33, at the partition, T30 and T31, and T41 and
+T42, at the top), so take the views from a build of the committed flow
+(``make handoff-all``).
 
 =================================== =========================================================
-Margin (T34, R26)                   Value
+Margin (T42, R33)                   Value
 =================================== =========================================================
-Top setup, slow corner              +0.156 ns, ``u_lane1.d_sum[4]`` into ``u_lane1.t_sum[29]``
-                                    (``func``, ``txoff``); +0.527 ns in ``shift``
-Top hold, fast corner               +0.0499 ns, ``u_mbist.fail_q[6]`` into
-                                    ``u_lane0.arm_delay[6]``
-Top ``tx_sym`` output, slow corner  +0.590 ns (``tx_sym[259]``)
-Partition setup, slow corner        +0.0115 ns, ``mem_wdata[27]`` into bank 3's host port
+Top setup, slow corner              +0.0317 ns, ``u_lane1.d_sum[3]`` into ``u_lane1.t_sum[29]``
+                                    (``func``, ``txoff``); +0.152 ns in ``shift``
+Top hold, fast corner               +0.0341 ns, ``u_ahb_slave.held_wdata[31]`` into
+                                    ``u_register_file.steer[58]``
+Top ``tx_sym`` output, slow corner  +0.362 ns (``tx_sym[255]``)
+Partition setup, slow corner        +0.293 ns, ``mem_wdata[20]`` into bank 2's host port
                                     register, from the 4.0-ns input budget
-Partition hold, fast corner         +0.0926 ns
-Static drop, top (1.2% share)       VDD 1.054%, VSS 0.928%, VDD_TX 1.050% (bottom arm)
-Static drop, partition (0.4%)       VDD 0.160%, VSS 0.147%
+Partition hold, fast corner         +0.0559 ns in ``shift``, ``mem_wdata[6]`` into bank 1's
+                                    host port register; +0.0917 ns in ``func``
+Static drop, top (1.2% share)       VDD 1.095%, VSS 1.031%, VDD_TX 1.058% (bottom arm)
+Static drop, partition (0.4%)       VDD 0.172%, VSS 0.166%
 =================================== =========================================================
 
 The drops are at the peak workload's power (*Power intent*). The IR check
 reads the bottom arm's VDD_TX straps as joined to their spine only at their
-far end, so its 1.050% there is pessimistic: the left arm, read as joined
-where its straps meet the spine, gives 0.378% (4.54 mV) with half as many
+far end, so its 1.058% there is pessimistic: the left arm, read as joined
+where its straps meet the spine, gives 0.381% (4.57 mV) with half as many
 straps.
 
-Flat timing across the hierarchy on T34 passes in every mode at both
-corners: setup +0.156 ns in ``func`` and ``txoff`` and +0.527 ns in
-``shift``, hold +0.050 ns, the same as sign-off's on the views.
+Flat timing across the hierarchy on T42 passes in every mode at both
+corners: setup +0.032 ns in ``func`` and ``txoff`` and +0.152 ns in
+``shift``, hold +0.034 ns, the same as sign-off's on the views.

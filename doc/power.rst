@@ -37,32 +37,32 @@ the profiles and four event-table entries and arms entry 0. It then fires
 five events back to back, each strobe arming the next entry while all 64
 channels replay sequences of 2,048 symbols (2,560 for entry 3). The bench
 measures four symbols a cycle without a gap and 39 or 40 cycles for each arm
-(run C7). That replay, from the first strobe at ``tx_clk`` edge 174,148 to the
+(run C12). That replay, from the first strobe at ``tx_clk`` edge 174,148 to the
 end of the last sequence, is the peak workload of the specification.
 Sign-off's configuration of both levels sets its power window to it, from
-the run's ``replay_start_ns`` figure to its ``replay_end_ns`` (1,243.75 to
-1,267.57 us, 23.8 us in all).
+the run's ``replay_start_ns`` figure to its ``replay_end_ns`` (1,243.765 to
+1,267.584 us, 23.8 us in all, run C12).
 
-The figures below are from the sign-off runs of run C7, the partition R26
-and the top T34 of commit ``6da2b5a``. The figures of earlier runs, over the
+The figures below are from the sign-off runs of run C12, the partition R33
+and the top T42 of commit ``9f6616c``. The figures of earlier runs, over the
 whole workload run as well as the replay, are kept in
 runs/power_history.rst.
 
 =============================== ==================
 Power at ``typ_1p20V_25C``      Replay window
 =============================== ==================
-Partition, each (R26)           80.97 mW
-of which sequence SRAMs         11.53 mW
-of which clock network          31.95 mW
-Top, with its four partitions   366.84 mW (T34)
-of which the top's own cells    42.58 mW
+Partition, each (R33)           81.54 mW
+of which sequence SRAMs         11.54 mW
+of which clock network          32.38 mW
+Top, with its four partitions   370.91 mW (T42)
+of which the top's own cells    44.33 mW
 of which profile SRAMs          0.40 mW
 =============================== ==================
 
-The top's run counts each partition at the 80.97 mW of the partition's own
+The top's run counts each partition at the 81.54 mW of the partition's own
 run, a given figure that sign-off marks as an estimate. The activity comes
 from a simulation without cell delays, so glitch power is left out. At
-1.2 V a partition draws 67.5 mA in the replay.
+1.2 V a partition draws 68.0 mA in the replay.
 
 Drops and margins
 ~~~~~~~~~~~~~~~~~
@@ -76,12 +76,12 @@ own voltage file.
 
 ================== ============= ============= ========= ============= ===========
 Rail               Partition     Top (mV,      Sum (mV)  1.25 x sum    Margin to
-                   (mV, R26)     T34)                    (mV)          24 mV
+                   (mV, R33)     T42)                    (mV)          24 mV
 ================== ============= ============= ========= ============= ===========
-VDD                none          12.65         12.65     15.81         8.19
-VDD_TX, bottom arm 1.91          12.60         14.51     18.14         5.86
-VDD_TX, left arm   1.91          4.54          6.45      8.06          15.94
-VSS                1.77          11.14         12.91     16.14         7.86
+VDD                none          13.14         13.14     16.43         7.57
+VDD_TX, bottom arm 2.06          12.69         14.75     18.44         5.56
+VDD_TX, left arm   2.06          4.57          6.63      8.29          15.71
+VSS                1.99          12.37         14.36     17.95         6.05
 ================== ============= ============= ========= ============= ===========
 
 Every rail meets the top's 1.2% share (14.4 mV) and the partition's 0.4%
@@ -91,21 +91,21 @@ workload's power, read as the check gives it. The worst points are:
 ================== ========= =================================================
 Rail               Level     Worst point (um, in the level's own frame)
 ================== ========= =================================================
-VDD                top       ``clkbuf_stage_3_leaf_3`` (3,802.8, 67.5), P3's
+VDD                top       ``clkrep_93`` (3,802.8, 67.5), beside P3's
                              strip stage in the bottom outer strip
-VSS                top       ``clkbuf_6_51_0_tx_clk_regs`` (597.4, 1,984.9),
+VSS                top       ``clkload251`` (698.9, 1,984.2),
                              in the corner beside SRAM 0's interface
 VDD_TX             top       ``u_part3`` (3,725.2, 1,044.2), bottom arm; left
-                             arm 4.54 mV at ``u_part1``
-VDD                partition ``clkbuf_7_11_0_tx_clk`` (859.4, 596.7)
-VSS                partition ``clkbuf_leaf_663_tx_clk`` (313.7, 222.6)
+                             arm 4.57 mV at ``u_part1``
+VDD                partition ``clkbuf_7_32_0_clock_entry_net`` (859.4, 703.6)
+VSS                partition ``_28304__13871`` (528.1, 804.9)
 ================== ========= =================================================
 
-At the partitions' own pins the top's VSS drop is at most 10.6 mV
+At the partitions' own pins the top's VSS drop is at most 10.7 mV
 (``u_part1``). The IR check joins each bottom-arm VDD_TX strap to its spine
 only through the strap's far end, so that the strap's whole current runs up
-it and back. Its 12.60 mV there is therefore pessimistic against the left
-arm's 4.54 mV, on the same grid turned about the diagonal with half as many
+it and back. Its 12.69 mV there is therefore pessimistic against the left
+arm's 4.57 mV, on the same grid turned about the diagonal with half as many
 straps.
 
 Isolation

@@ -227,3 +227,44 @@ other ``shift`` figure is pessimistic. In ``txoff`` the partitions are
 unpowered and no path crosses their boundary. The figures are from C7's
 flat timing step (``tests/flat/run.sh``, extracted parasitics at both
 levels).
+
+T42 on R33
+----------
+
+On T42 (run C12, with R33 inside it, at commit ``9f6616c``) the check passes
+in every mode. In ``func`` the view is pessimistic at every timed port of
+all four partitions, at both corners, by 7 to 44 ps, so it is never
+optimistic there (``scan_en`` and ``test_mode`` are held constant). The
+view's excess over flat timing, over every port and partition (the symbol
+and scan rows counted from the budget register, as above):
+
+=================== ============= ============== ==============
+Corner              Check         Inputs (ps)    Outputs (ps)
+=================== ============= ============== ==============
+``slow_1p08V_125C`` setup         -44 to -14     -33 to -16
+``slow_1p08V_125C`` hold          -34 to -7      -34 to -23
+``fast_1p32V_m40C`` setup         -36 to -9      -22 to -14
+``fast_1p32V_m40C`` hold          -31 to -9      -26 to -19
+=================== ============= ============== ==============
+
+The narrowest paths across the boundary at the slow corner in ``func``,
+flat, are ``u_part0``'s ``mem_ack`` into ``u_access.mem_req[2]`` at
++0.297 ns (22 ps less by the view), the power sequencer into ``u_part0``'s
+reset synchronizer at +0.807 ns (recovery), and ``u_part1``'s
+``arm_delay`` at +2.551 ns, the least of the other inputs.
+
+``shift`` is compared with the ``func`` view and not judged. There the
+view reads ``rst_n``'s recovery at the slow corner 172 to 184 ps better
+than flat in all four partitions, against 15 to 25 ps on T34, and 4.12 ns
+worse at the fast corner. Every other ``shift`` figure is pessimistic. The
+test reports the slow corner's figures without failing::
+
+    flat: shift slow views, not judged (views written in func): optimistic at 4 checks by over 0.005 ns, worst u_part2 rst_n in setup by 0.184
+
+Flat, that recovery has +2.948 ns at the least (``u_part0``). Why the
+difference at the slow corner grew since T34 was not traced. In ``txoff``
+the partitions are unpowered and no path crosses their boundary.
+Flat setup reads +0.032 ns in ``func`` and ``txoff`` and +0.152 ns in
+``shift``, and hold +0.034 ns in every mode, as sign-off reads them on the
+views. The figures are from C12's flat timing step (``tests/flat/run.sh``,
+extracted parasitics at both levels), which ended ``flat: PASS``.
