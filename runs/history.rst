@@ -3,8 +3,8 @@ Sign-off history
 
 The block was first signed off on databases that the committed flow could
 not build again in one run. This file follows it from that sign-off, through
-the clean rebuilds, to run C7 at commit ``6da2b5a``, whose figures the README
-and the hand-off documents give. The tool's own lines and the figures of each
+the clean rebuilds, to run C12 at commit ``9f6616c`` (release 1.1), whose
+figures the README and the hand-off documents give. The tool's own lines and the figures of each
 run are in runs/runs.rst, under the record numbers given here.
 
 Releases and clean rebuilds
@@ -30,6 +30,16 @@ Commit         Runs             How the databases were built                 Ver
                                                                              (record 72)
 ``6da2b5a``    C7: R26, T34     clean rebuild, 147 minutes, begun on         ``SIGNOFF PASS`` at both levels, ``--release``
                                 ``90bcf61``                                  passes (record 72)
+``5720bb9``    C8: R28, T36     clean rebuild                                partition fails setup by 0.195 ns; top fails
+                                                                             only ``levels`` (record 73)
+``6e25604``    C9: R31, T38     clean rebuild, 124 minutes, begun on         ``SIGNOFF PASS`` at both levels; the clamp
+                                ``d06d99a``                                  table test fails (record 74)
+``f8c504b``    C10: R32, T40    clean rebuild, stopped after the top's       partition passes (R31 bit for bit); top not
+                                second ECO pass                              signed off (record 75)
+``cbd025d``    C11: T41         two invocations in one clone                 top passes; not counted (record 75)
+``9f6616c``    C12: R33, T42    clean rebuild, 129 minutes                   ``SIGNOFF PASS`` at both levels, every own
+                                                                             check passes, ``--release`` passes (30 and
+                                                                             31 checks); declared release 1.1 (record 75)
 ============== ================ ============================================ ===================================================
 
 Release 1.0 was declared in the README of commit ``a219063`` as "the block

@@ -26,16 +26,16 @@ txbf_top,bench_gap_cycles,0
 txbf_top,bench_replay_end_ns,1.26758e+06
 txbf_top,bench_replay_start_ns,1.24376e+06
 txbf_top,bench_symbol_rate,4
-txbf_top,cell_area_um2,359053
+txbf_top,cell_area_um2,368276
 txbf_top,core_area_um2,1.79396e+07
 txbf_top,die_area_um2,1.79559e+07
-txbf_top,excepted_endpoints,3858
+txbf_top,excepted_endpoints,3854
 txbf_top,exceptions,19
-txbf_top,hold_slack_ns,0.050191
+txbf_top,hold_slack_ns,0.03414
 txbf_top,max_delays_ns,7
 txbf_top,period_ns,7.14286
-txbf_top,power_mw,368.921
-txbf_top,setup_slack_ns,0.143453
-txbf_top,synth_cells,10288
-txbf_top,timed_endpoints,19910
-txbf_top,wire_length_um,3.09667e+06
+txbf_top,power_mw,370.907
+txbf_top,setup_slack_ns,0.031731
+txbf_top,synth_cells,10267
+txbf_top,timed_endpoints,19881
+txbf_top,wire_length_um,3.47008e+06
