@@ -10,20 +10,19 @@ steering unit with its profile SRAMs, the power sequencer and the clamps. Four
 copies of the hardened 16-channel partition `txbf_partition` sit on the
 switched rail VDD_TX, each with four sequence SRAMs.
 
-<img src="runs/txbf_top_route.png" width="480" alt="Routed top T38 (run C9), drawn from its GDS with the partitions' and SRAMs' own GDS">
+<img src="runs/txbf_top_route.png" width="480" alt="Routed top T42 (run C12), drawn from its GDS with the partitions' and SRAMs' own GDS">
 
 ## Status
 
-Both levels pass sign-off on the RTL with the reset and host-port mends,
-but the design is not signed off, because one of the project's own tests
-fails (signoff/pending): run C9, `make signoff` of commit `6e25604` from a
-clean clone, gave
-`SIGNOFF PASS txbf_partition: 29 passed` (R31) and `SIGNOFF PASS txbf_top:
-30 passed` (T38) in 124 minutes. Twenty of its 21 steps passed; the clamp
-table test failed (see Open). runs/signoff.csv is C9's record, and runs/runs.rst
-(record 74) has the run, its trials and a table of C8 against C9. Rows of
-the targets table name their run; rows that still name C7 were not read
-again on C9.
+Both levels are signed off on the RTL with the `POWER` mend, and every one
+of the project's own checks passes. Run C12, `make signoff` of commit
+`9f6616c` in one invocation from a clean clone with an empty build folder,
+gave `SIGNOFF PASS txbf_partition: 29 passed` (R33) and `SIGNOFF PASS
+txbf_top: 30 passed` (T42), and ended `signoff: 21 passed, 0 failed, 129
+min`. signoff/pending is empty. runs/signoff.csv is C12's record, and
+runs/runs.rst (record 75) has the run, its trials and a table of C9 against
+C12. Each row of the targets table names its run; rows that name C7 were
+not read again since.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
@@ -32,6 +31,15 @@ again on C9.
 | not released | `6da2b5a` | run C7: R26, T34 | SIGNOFF PASS at both levels from a clean checkout, `--release` passes (30 and 31 checks) | top global route without overflow; partition ECO and tree mends; fanout split; flat timing test mended |
 | not released | `5720bb9` | run C8: R28, T36 | SIGNOFF FAIL: partition setup -0.195 ns; top fails only `levels` | spare cells at both levels, partition clock entry buffer, SRAM clock buffers, wire check in the ECOs, route mend taken out, message numbers |
 | not released | `6e25604` | run C9: R31, T38 | SIGNOFF PASS at both levels from a clean checkout; `--release` not run; own clamp table test fails | reset and host-port mends of the RTL, arm state crossing as one word, partition ECO sizes no gate down, placement retried past RSZ-2008 |
+| 1.1 | `9f6616c` | run C12: R33, T42 | SIGNOFF PASS at both levels from a clean checkout, every own check of `make signoff` passes, `--release` passes (30 and 31 checks), `make handoff-all` writes both levels' views | `POWER` set for every change of `TX_READY` after `hresetn`, clamp gates held through the placement repair, the top's third ECO pass |
+
+Release 1.1 is commit `9f6616c`, as run C12 built it from a clean clone:
+`signoff run --release` passed on its databases at both levels (`SIGNOFF
+PASS txbf_partition: 30 passed`, `SIGNOFF PASS txbf_top: 31 passed`), and
+`make handoff-all` wrote every hand-off view of both levels from them. The
+commits after it change only the README, the documents, the run records,
+runs/signoff.csv, the layout picture and `make signoff`'s lock against a
+second invocation.
 
 Release 1.0 was declared at commit `56cb35d` on T28 and R19, and it does not
 rebuild. Its README named it by a tag `v1.0`, which is not in the
@@ -41,61 +49,63 @@ checks, gave a top (T29) that missed setup by 0.056 ns. The first commit
 that rebuilt to SIGNOFF PASS at both levels is `a8f20cc` (run C2), and the
 first whose clean rebuild also passes every check of the current flow and
 `make signoff` is `6da2b5a` (run C7); T31 fails two of them. No release has
-been declared since 1.0. runs/history.rst has the details and what changed
-between these commits.
+been declared between 1.0 and 1.1. runs/history.rst has the details and
+what changed between these commits.
 
 ## Targets and results
 
-Each figure below names its run and commit; those of run C7 at commit `6da2b5a` were read from the sign-off
-runs of R26 and T34, from the flow's own reports or from the project's own
-checks in that run. Figures that rest on the kit's SRAM views, or on a
-partition's power as a given figure, are estimates, as sign-off notes.
+Each figure below names its run and commit. Those of run C12 at commit
+`9f6616c` were read from the sign-off runs of R33 and T42, from the flow's
+own reports or from the project's own checks in that run. Figures that rest
+on the kit's SRAM views, or on a partition's power as a given figure, are
+estimates, as sign-off notes.
 
 | Target | Specification | Measured | Check | Run, commit |
 |---|---|---|---|---|
-| Symbol rate per channel | 4 symbols a cycle | 4 | signoff bench, `+test=workload` | R26 and T34, `6da2b5a` |
+| Symbol rate per channel | 4 symbols a cycle | 4 | signoff bench, `+test=workload` | R33 and T42, `9f6616c` |
 | Gap cycles inside a replay | 0 | 0 | same | same |
-| Strobe to last next-delay write | at most 40 cycles | 40 (upper bound read at the ports, STATUS allowance three `hclk` cycles; the design writes at E38) | same | R31 and T38, `6e25604` |
+| Strobe to last next-delay write | at most 40 cycles | 40 (upper bound read at the ports, STATUS allowance three `hclk` cycles; the design writes at E38) | same | same |
 | Trigger to first symbol, zero delay | at most 11 cycles | 6 | same | same |
 | Latency spread over 64 channels | 0 | 0 | same | same |
 | Rate at `PREFETCH_DEPTH` 3 and 6 | 4, no gap | 4, no gap | `tests/rate_depth.sh` | CI dry run, `2589968` (record 72) |
-| Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage | R26, `6da2b5a` |
-| Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff mutants | R26, `6da2b5a` |
-| No control output unknown after reset | none | none | `tests/xcheck/run.sh` | C7, `6da2b5a` |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run` | R31, `6e25604` |
-| Partition setup, slow corner | slack not negative | +0.293 ns | signoff slack | R31, `6e25604` |
-| Partition hold, fast corner | slack not negative | +0.0559 ns | signoff slack | R31, `6e25604` |
-| Partition slew, capacitance, clock slew | Liberty's, 150 ps at typical | met; clock-pin slew 87.0 ps; SRAM pins at most 0.519 ns against 0.5952 at the slow corner | signoff electrical and clocks | R26, `6da2b5a` |
-| Partition DRC, LVS, antennas, routing | clean | clean | signoff drc, lvs, antenna, routing | R26, `6da2b5a` |
-| Partition power, replay window | | 81.54 mW at typical | signoff power | R31, `6e25604` |
-| Partition static IR drop, replay window | 0.4% | VDD 0.172% (2.06 mV), VSS 0.166% (1.99 mV) | signoff ir | R31, `6e25604` |
-| Partition utilization | 48% | 48.4% (die 2.057 mm2, goal at most 2.08 mm2) | signoff goals and placement | R26, `6da2b5a` |
-| Partition clock tree, slow corner | | `tx_clk` registers 1.93 ns mean after the pin, 1.75 to 2.42 ns | `tests/clock/run.sh` | R26, `6da2b5a` |
-| Partition scan chains | 4 on `tx_clk` | 1,235, 1,235, 1,235, 1,233 flops, all shift | `tests/scan/run.sh` | R26, `6da2b5a` |
-| Partition view against flat timing | never optimistic | never optimistic in `func` at either corner: 3 to 53 ps pessimistic at every timed port (runs/flat_vs_view.rst) | `tests/flat/run.sh` | T34 with R26, `6da2b5a` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | `signoff run` | T38, `6e25604` |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants | T34, `6da2b5a` |
-| Top line and branch coverage | 90% | 98.9% of lines, 99.0% of branches | signoff coverage | T34, `6da2b5a` |
-| Top global route | no overflow | 0, 3.711 m of wire | the flow's global route | T34, `6da2b5a` |
-| Top detailed route | no marker | 0 after the route stage (16.2 minutes) and after both ECO passes | the flow's route stage, signoff routing | T34, `6da2b5a` |
-| Top setup, slow corner | slack not negative | +0.143 ns | signoff slack | T38, `6e25604` |
-| Top hold, fast corner | slack not negative | +0.0502 ns | signoff slack | T38, `6e25604` |
-| Top slew, capacitance and fanout | Liberty's | met at every corner and mode, fanout at most 8 | signoff electrical | T34, `6da2b5a` |
-| Top clock-pin slew | 150 ps at typical | 109.2 ps | signoff clocks | T38, `6e25604` |
-| Top port skew | registers on port paths within 0.5 ns of the mean | 0.402 ns at worst (P3's stage `control_q` at the slow corner) | signoff clocks | T34, `6da2b5a` |
-| Top power, replay window | | 368.92 mW at typical, each partition at the 81.54 mW of its own run (estimate) | signoff power | T38, `6e25604` |
-| Top static IR drop, replay window | 1.2% in the top | VDD 1.004% (12.0 mV); VSS 1.008% (12.1 mV); VDD_TX 1.058% (12.7 mV) in the bottom arm as the check reads it | signoff ir | T38, `6e25604` |
-| Static IR drop, both levels at 1.25 times the workload | 24 mV | 18.1 mV at worst (VDD_TX, bottom arm) | sum of the two levels' figures (*Power intent*) | R26 and T34, `6da2b5a` |
-| Top antennas | none over the ratio | none; the strict check of the merged GDS: no gate shape over the rule's 200 | signoff antenna and `tests/antenna/run.sh` | T34, `6da2b5a` |
-| Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels | T34, `6da2b5a` |
-| Top DRC, the kit's main rules | clean | clean | signoff drc | T34, `6da2b5a` |
-| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels (5.22 um at the top; no TopMetal2 in the partition) | `tests/layout/tm2_spacing.py` | T34 and R26, `6da2b5a` |
-| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh` | T34, `6da2b5a` |
-| Top clock tree, slow corner | | `tx_clk` registers 4.41 to 6.00 ns, mean 5.05 ns; partition pins 2.66 to 3.48 ns | `tests/clock/run.sh` | T34, `6da2b5a` |
-| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off | `tests/isolation/run.sh` | T34, `6da2b5a` |
-| Clamp table against the layout | every clamp in its strip beside its partition | **fails**: the clamp of `u_part0/underrun` takes the output on its B input, not A (3 failures from that one gate) | `tests/clamps/run.sh` | T38, `6e25604` |
-| Flat timing across the hierarchy | slack not negative | passes in every mode at both corners | `tests/flat/run.sh` | T38 with R31, `6e25604` |
-| Top utilization and channels | | passes (7.4% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl` | T34, `6da2b5a` |
+| Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage | R33, `9f6616c` |
+| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (survivors listed under Open) | signoff mutants | R33, `9f6616c` |
+| No control output unknown after reset | none | none, with `hresetn` held long and with it held for two `hclk` cycles | `tests/xcheck/run.sh` | C12, `9f6616c` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run` | R33, `9f6616c` |
+| Partition setup, slow corner | slack not negative | +0.293 ns | signoff slack | R33, `9f6616c` |
+| Partition hold, fast corner | slack not negative | +0.0559 ns | signoff slack | R33, `9f6616c` |
+| Partition slew, capacitance, clock slew | Liberty's, 150 ps at typical | met; clock-pin slew 74.5 ps; SRAM pins at most 0.472 ns against 0.5952 at the slow corner | signoff electrical and clocks | R33, `9f6616c` |
+| Partition port skew | registers on port paths within 0.5 ns of the mean | 0.283 ns at the slow corner | signoff clocks | R33, `9f6616c` |
+| Partition DRC, LVS, antennas, routing | clean | clean | signoff drc, lvs, antenna, routing | R33, `9f6616c` |
+| Partition power, replay window | | 81.54 mW at typical | signoff power | R33, `9f6616c` |
+| Partition static IR drop, replay window | 0.4% | VDD 0.172% (2.06 mV), VSS 0.166% (1.99 mV) | signoff ir | R33, `9f6616c` |
+| Partition utilization | 48% | 48.8% (die 2.057 mm2, goal at most 2.08 mm2) | signoff goals and placement | R33, `9f6616c` |
+| Partition clock tree, slow corner | | `tx_clk` registers 1.87 ns mean after the pin, 1.60 to 2.41 ns | `tests/clock/run.sh` | R33, `9f6616c` |
+| Partition scan chains | 4 on `tx_clk` | 1,236, 1,236, 1,236, 1,234 flops, all shift | `tests/scan/run.sh` | R33, `9f6616c` |
+| Partition view against flat timing | never optimistic | never optimistic in `func` at either corner: 7 to 44 ps pessimistic at every timed port; in `shift`, which the test does not judge, optimistic by up to 184 ps on `rst_n` (runs/flat_vs_view.rst) | `tests/flat/run.sh` | T42 with R33, `9f6616c` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | `signoff run` | T42, `9f6616c` |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed under Open) | signoff mutants | T42, `9f6616c` |
+| Top line and branch coverage | 90% | 99.0% of lines, 99.0% of branches | signoff coverage | T42, `9f6616c` |
+| Top global route | no overflow | 0, 3.875 m of wire | the flow's global route | T42, `9f6616c` |
+| Top detailed route | no marker | 0 after the route stage (12.0 minutes) and after the three ECO passes | the flow's route stage, signoff routing | T42, `9f6616c` |
+| Top setup, slow corner | slack not negative | +0.0317 ns (-0.817 ns at global route, closed by the ECO passes) | signoff slack | T42, `9f6616c` |
+| Top hold, fast corner | slack not negative | +0.0341 ns | signoff slack | T42, `9f6616c` |
+| Top slew, capacitance and fanout | Liberty's | met at every corner and mode, fanout at most 8 | signoff electrical | T42, `9f6616c` |
+| Top clock-pin slew | 150 ps at typical | 108.8 ps | signoff clocks | T42, `9f6616c` |
+| Top port skew | registers on port paths within 0.5 ns of the mean | 0.365 ns at worst in `func` (P1's stage `control_q` at the slow corner) | signoff clocks | T42, `9f6616c` |
+| Top power, replay window | | 370.91 mW at typical, each partition at the 81.54 mW of its own run (estimate) | signoff power | T42, `9f6616c` |
+| Top static IR drop, replay window | 1.2% in the top | VDD 1.095% (13.1 mV); VSS 1.031% (12.4 mV); VDD_TX 1.058% (12.7 mV) in the bottom arm as the check reads it | signoff ir | T42, `9f6616c` |
+| Static IR drop, both levels at 1.25 times the workload | 24 mV | 18.4 mV at worst (VDD_TX, bottom arm) | sum of the two levels' figures (*Power intent*) | R33 and T42, `9f6616c` |
+| Top antennas | none over the ratio | none; the strict check of the merged GDS: 26 gate shapes over the rule's 200, the worst at 218.5, none over the 220 that may stand | signoff antenna and `tests/antenna/run.sh` | T42, `9f6616c` |
+| Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels | T42, `9f6616c` |
+| Top DRC, the kit's main rules | clean | clean | signoff drc | T42, `9f6616c` |
+| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels (5.22 um at the top; no TopMetal2 in the partition) | `tests/layout/tm2_spacing.py` | T42 and R33, `9f6616c` |
+| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh` | T42, `9f6616c` |
+| Top clock tree, slow corner | | `tx_clk` registers 4.43 to 5.99 ns, mean 5.09 ns; partition pins 2.61 to 3.46 ns | `tests/clock/run.sh` | T42, `9f6616c` |
+| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off | `tests/isolation/run.sh` | T42, `9f6616c` |
+| Clamp table against the layout | every clamp in its strip beside its partition | passes: 692 partition outputs and 8 isolation registers, the farthest clamp 52.9 um from its pin | `tests/clamps/run.sh` | T42, `9f6616c` |
+| Flat timing across the hierarchy | slack not negative | passes in every mode at both corners (setup +0.032 ns, hold +0.034 ns) | `tests/flat/run.sh` | T42 with R33, `9f6616c` |
+| Top utilization and channels | | passes (7.8% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl` | T42, `9f6616c` |
 
 The records beside the runs table (runs/runs.rst) give the partition's
 sign-off (runs/txbf_partition_signoff.rst), the top's clock tree, routing,
@@ -146,15 +156,28 @@ tell how to place, feed, connect and sequence the block.
 Closed:
 
 - Both levels, RTL to GDS by the committed flow from a clean checkout in
-  one `make signoff` (run C9, 124 minutes), with `SIGNOFF PASS
-  txbf_partition: 29 passed` (R31) and `SIGNOFF PASS txbf_top: 30 passed`
-  (T38), recorded in runs/signoff.csv. Every own step of the run passed but
-  the clamp table test (see Open): the reference model's check, the
-  four-state reset check, the crossing structure check, the partition's
-  floorplan gate, spares at both levels, channels, TopMetal2 spacing at
-  both levels, scan shift of 4 and 20 chains, isolation, flat timing in
-  every mode at both corners, the clock trees, the IR figures and the strict
-  antenna check.
+  one `make signoff` (run C12, 129 minutes), with `SIGNOFF PASS
+  txbf_partition: 29 passed` (R33) and `SIGNOFF PASS txbf_top: 30 passed`
+  (T42), recorded in runs/signoff.csv. Every own step of the run passed:
+  the reference model's check, the four-state reset check, the crossing
+  structure check, the partition's floorplan gate, spares at both levels,
+  channels, TopMetal2 spacing at both levels, scan shift of 4 and 20
+  chains, isolation, the clamp table, flat timing in every mode at both
+  corners, the clock trees, the IR figures and the strict antenna check.
+- `POWER` is set for every change of `TX_READY` after `hresetn` ends:
+  `TX_READY`'s synchronizer and the change detector's last value have no
+  reset, and the detector skips only the first cycle after `hresetn`. The
+  bench's case in `+test=reset_hclk` places a rise and a fall of
+  `TX_READY` in each `hclk` cycle from six before the release of `hresetn`
+  to three after it, at two phases, and fails on the RTL before the mend (`41e873f`); the
+  four-state reset check also runs with `hresetn` held for two cycles.
+  `STATUS.TX_READY` reads its value from the first cycle after `hresetn`,
+  as the interface says.
+- The clamp table test: the stock placement repair's `repair_timing`
+  swapped the inputs of a clamp gate (it swaps pins whatever
+  `SKIP_PIN_SWAP` says); the clamp gates are now held while the placement
+  and tree stages' setup repair runs (flow/txbf_top/clamp_nets.tcl), and
+  the test passes on T42.
 - The RTL of commit `1e0069c` had five faults at the resets and the
   partition's host port, mended since: the host port serves an access
   once; `tx_rst_n` reaches `hclk` only through the alive flag's
@@ -166,13 +189,11 @@ Closed:
   (`tests/structure/run.sh`, for the reset crossing and the arm word) that
   fails on it, and the sign-off crossing entries give reasons true of the
   mended RTL.
-- The partition's slew miss of trial R29, at its cause: the ECO's setup
-  repair no longer sizes a gate down on a routed wire (R31 meets slew at
-  every corner and mode); signoff/pending holds only the clamp test's row.
-- The top's global-route overflow: 0 on T38. Repeatable builds: the tree
-  stage and ECOs take instances and nets in name order.
-- Every rail met the 24-mV static IR limit at 1.25 times the peak workload
-  on C7's layouts, at 18.1 mV on the worst rail (*Power intent*).
+- The top's global-route overflow: 0 on T42. Repeatable builds: R33 is R31
+  and R32 again, and T42 repeats the top of the same flow built at
+  `cbd025d` (the same databases from the floorplan to the final one).
+- Every rail meets the 24-mV static IR limit at 1.25 times the peak
+  workload on C12's layouts, at 18.4 mV on the worst rail (*Power intent*).
 - `make handoff` writes every hand-off view of a level from its final
   database; its SPEF files are sign-off's own extraction of each corner.
 
@@ -181,24 +202,38 @@ runs/history.rst and runs/runs.rst.
 
 Open:
 
-- The clamp table test fails on T38 (its row in signoff/pending), so the
-  design is not signed off: the clamp gate of
-  `u_part0/underrun` takes the partition's output on input B and the
-  isolation control on A, the other way round from every other clamp. The
-  function is the same, but the test holds the table to the pins and
-  fails; the swap was made by a repair step of the top's flow and was not
-  traced further. It passed on C7 and C8.
-- Release 1.1 was not made: `signoff run --release` and `make handoff-all`
-  were not run on C9, and the 1.25-times IR table of *Power intent* and
-  runs/flat_vs_view.rst still give C7's layouts.
+- Neither level's GDS holds metal fill (the flow leaves `USE_FILL` off),
+  and `signoff run --release` notes at both levels that density and the
+  kit's extra rules were not run, as it leaves them out above 10,000 cells.
+  Chip assembly must fill and check density.
+- The top reaches routing short of its clock and is closed by its three
+  ECO passes: setup read -0.633 ns after the tree and -0.817 ns at global
+  route on T42, and +0.0317 ns at sign-off after the third pass cloned two
+  gates on `u_lane1.t_sum[29]`'s path. The margin is thin, and the steering
+  lane's path was not reworked.
+- Mutants that survive at sign-off have no better test yet. Partition
+  (R33): `g_channel[15].u_channel.drain` and
+  `g_bank[3].u_bank.u_host_access.stage` never reset; `!discard` stuck at
+  1 in `fetch_last_two`; a bit of the prefetch buffer's second pointer
+  stuck at 0; `arm_chan_q == 4'd15` inverted in `arm_last`;
+  `u_buffer.pop` stuck at 1 in `replaying`; `g_bank[2].u_bank.read_valid`
+  never reset. Top (T42): `fetch_left[3]` stuck at 0 in `head_ready` of a
+  channel of `u_part1`; `fire_accept || fire_go` stuck at 0 in
+  `u_part0.busy`. Both levels meet the specification's counts with these.
+- The partition's view is optimistic against flat timing in `shift` on
+  `rst_n` by up to 184 ps at the slow corner (15 to 25 ps on C7's
+  layouts), where the view is written in `func` and the test does not
+  judge; flat timing itself passes there. The cause was not traced.
+- The strobe-to-write figure is exactly the specification's 40 cycles,
+  with no room.
 - The top's placement stopped once on RSZ-2008 in the placer's rebuffering
   (trial T37); the stage now holds that pin's net and places again
-  (`flow/common/global_place.sh`), which C9 needed once.
+  (`flow/common/global_place.sh`).
 - The IR check models the bottom arm's VDD_TX straps as joined to their
   spine only through their far end (runs/txbf_top_ir.rst); its figure there
   passes and is pessimistic against the left arm.
 - The spare clusters' reach at the top is met with no room (farthest row
-  point 780 um against 780 on T36).
+  point 780 um against 780 on T42).
 - The flow's closing ECO reports time the slow corner on nominal
   capacitance and read about 0.2 ns better than sign-off
   (runs/eco_extraction.rst); the repairs themselves read sign-off's
