@@ -21,8 +21,9 @@ gave `SIGNOFF PASS txbf_partition: 29 passed` (R33) and `SIGNOFF PASS
 txbf_top: 30 passed` (T42), and ended `signoff: 21 passed, 0 failed, 129
 min`. signoff/pending is empty. runs/signoff.csv is C12's record, and
 runs/runs.rst (record 75) has the run, its trials and a table of C9 against
-C12. Each row of the targets table names its run; rows that name C7 were
-not read again since.
+C12. Each row of the targets table names its run. A CI dry run of
+`.ci/run` on a clean clone of `784eece` with an empty HOME passed its 11
+checks.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
@@ -67,7 +68,7 @@ estimates, as sign-off notes.
 | Strobe to last next-delay write | at most 40 cycles | 40 (upper bound read at the ports, STATUS allowance three `hclk` cycles; the design writes at E38) | same | same |
 | Trigger to first symbol, zero delay | at most 11 cycles | 6 | same | same |
 | Latency spread over 64 channels | 0 | 0 | same | same |
-| Rate at `PREFETCH_DEPTH` 3 and 6 | 4, no gap | 4, no gap | `tests/rate_depth.sh` | CI dry run, `2589968` (record 72) |
+| Rate at `PREFETCH_DEPTH` 3 and 6 | 4, no gap | 4, no gap | `tests/rate_depth.sh` | CI dry run on a clean clone, `784eece` (the RTL of `9f6616c`) |
 | Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage | R33, `9f6616c` |
 | Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (survivors listed under Open) | signoff mutants | R33, `9f6616c` |
 | No control output unknown after reset | none | none, with `hresetn` held long and with it held for two `hclk` cycles | `tests/xcheck/run.sh` | C12, `9f6616c` |
