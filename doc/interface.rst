@@ -112,6 +112,12 @@ Offset Name             Type Fields
 
 Bits that the table does not list read 0 and ignore writes.
 
+``hresetn`` clears ``IRQ_ENABLE``, ``BIST_RESULT`` and the staging registers
+of every entry, so each ``EVENT_CFG`` and ``EVENT_STEER`` word reads 0 until
+you write it. These two words read back the staging registers, not the event
+table on ``tx_clk``, so ``tx_rst_n`` alone, which clears the event table,
+leaves what they read unchanged.
+
 ``TX_READY``, ``BUSY`` and ``BIST_BUSY`` are read through synchronizers from
 ``tx_clk``, so a change shows on the bus two or three ``hclk`` cycles later.
 ``ARMED``, ``ARMING`` and ``ARMED_INDEX`` cross together as one word, so a read
@@ -150,6 +156,8 @@ host write to the entry being armed         the arm uses the entry as it was at 
 host arm while arming                       refused, ``ARM_ERR``
 host arm in the cycle of an accepted strobe refused, ``ARM_ERR``; the strobe arms its entry
 strobe while arming                         refused, ``STROBE_ERR``
+strobe after an arm, before ``ready`` rises refused, ``STROBE_ERR`` (specification, section Fire,
+                                            gives the first edge at which a strobe is taken)
 strobe during power-down                    refused from the cycle after ``tx_ready`` clears, ``STROBE_ERR``
 strobe while a replay is still running      refused, because ``ready`` is low
 BIST start while an event is armed          refused, ``BIST_ERR``

@@ -1375,6 +1375,7 @@ module txbf_tb;
   task automatic test_strobe();
     logic [31:0] status;
     int arm_write_edge;
+    int e0;
     bring_up(1'b1);
     write_profile_constant(0, 0);
     write_profile_constant(1, 1200);
@@ -1446,9 +1447,27 @@ module txbf_tb;
     events_clear();
 
     // Length 0 plays nothing
-    $display("%s: event of length 0", test_name);
+    $display("%s: event of length 0, then strobes at E40 and E41", test_name);
     wait_strobe_ready();
-    fire_expect(2'd0, 1'b1);
+    fire_expect(2'd3, 1'b0);
+    e0 = latency_e0;
+
+    // After zero-length events a strobe at E40 is refused and one at E41 is
+    // taken. Each names its own entry, so ARMED_INDEX shows which was taken.
+    while (tx_edge < e0 + 39) @(negedge tx_clk);
+    trig_fire = 1'b1;
+    trig_next = 2'd2;
+    @(negedge tx_clk);
+    trig_next = 2'd0;
+    start_replay(tx_edge + 1);
+    snapshot_entry(0, tx_edge + 39);
+    @(negedge tx_clk);
+    trig_fire = 1'b0;
+    wait_arm_end("arm by the strobe at E41");
+    read32(ADDR_STATUS, status);
+    if (status[9:8] != 2'd0)
+      fail($sformatf("after zero-length events STATUS %08h shows ARMED_INDEX %0d, expected 0: the strobe at E40 (next 2) must be refused and the one at E41 (next 0) taken",
+                     status, status[9:8]));
     wait_strobe_ready();
     fire_expect(2'd1, 1'b1);
     wait_replays_done();
@@ -1791,6 +1810,15 @@ module txbf_tb;
     logic [31:0] data;
     int refs [CHANNELS];
     bring_up(1'b0);
+
+    // Reset values
+    $display("%s: reset values", test_name);
+    read_check(ADDR_IRQ_ENABLE, 32'h0, 32'hffff_ffff, "IRQ_ENABLE after reset");
+    read_check(ADDR_BIST_RESULT, 32'h0, 32'hffff_ffff, "BIST_RESULT after reset");
+    for (int e = 0; e < 4; e++) begin
+      read_check(ADDR_EVENT_CFG + 16'(16 * e), 32'h0, 32'hffff_ffff, $sformatf("EVENT_CFG %0d after reset", e));
+      read_check(ADDR_EVENT_STEER + 16'(16 * e), 32'h0, 32'hffff_ffff, $sformatf("EVENT_STEER %0d after reset", e));
+    end
 
     // Error responses
     $display("%s: error responses", test_name);
@@ -2246,6 +2274,7 @@ module txbf_tb;
     load_sequence(0, 128, 1, 50);
     write_entry(0, 1, 0, 128, 0, 0);
     write_entry(1, 0, 0, 128, 0, 0);
+    write_entry(3, 1, 5, 64, -321, 123);
     host_arm(0, 1'b1);
     wait_strobe_ready();
     fire_expect(2'd1, 1'b1);
@@ -2289,6 +2318,12 @@ module txbf_tb;
     write32(16'h1000 + 16'd64, 32'h0);
     read_check(16'h1000 + 16'd64, 32'h0, 32'hffff_ffff, "profile after the cut write");
     read_check(ADDR_STATUS, 32'h3, 32'h3, "TX_READY and ARMED after hresetn");
+
+    // Check that hresetn cleared the staging registers of every entry
+    for (int e = 0; e < 4; e++) begin
+      read_check(ADDR_EVENT_CFG + 16'(16 * e), 32'h0, 32'hffff_ffff, $sformatf("EVENT_CFG %0d after hresetn", e));
+      read_check(ADDR_EVENT_STEER + 16'(16 * e), 32'h0, 32'hffff_ffff, $sformatf("EVENT_STEER %0d after hresetn", e));
+    end
     wait_replays_done();
     hold_ack_watch = 1'b0;
 
