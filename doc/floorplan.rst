@@ -826,7 +826,8 @@ holds:
 Depth (um)      Layer          Net          Shape
 =============== ============== ============ ===========================================
 0 to 4          TopMetal2      VSS, VDD     tap pins (VDD_TX taps run to 9 um)
-0 to 12         TopMetal1      VSS          stub from each VSS tap to the spine, 120 um along it
+0 to 10         TopMetal1      VSS          stub under each VSS tap, 120 um along the edge
+10 to 12        TopMetal1      VSS          six 16-um bridges from each stub to the spine
 9 to 25 or 29   TopMetal2      VDD_TX       spine, 16 um in the left arm, 20 um in the bottom arm
 12 to 40        TopMetal1      VSS          spine, under the VSS straps' first 6 um
 34 to the arm   TopMetal2      VSS          straps (VDD_TX straps start at 9 um)
@@ -851,7 +852,11 @@ The second straps get no TopMetal1 strap in the bottom outer strip. The
 ends of the VSS straps stay 5 um from the VDD_TX spine. Each VSS tap's stub
 starts at the die edge under the whole 4-um depth of the tap pin, so that
 the tap's TopVia2 cuts stand in two rows of 20 (at 2.2 ohm a cut, one row
-carried the tap's 68 mA across about 0.11 ohm, 7 mV; trial IR2). The
+carried the tap's 68 mA across about 0.11 ohm, 7 mV; trial IR2). The stub
+ends 2 um short of the spine and joins it through six bridges, 16 um long
+on a 20-um step. Drawn in one piece with the spine, the metal would be 40 um
+wide there, and TopMetal1 wider than 30 um needs slits (the kit's
+Slt.c.TM1). No other supply shape of either level is over 30 um wide. The
 spines of the two partitions of an arm join across the plain channel. The two
 arms' VDD_TX spines are joined by a 5-um link along the corner's outer edges,
 so VDD_TX is one connected net in the top's layout. The link carries almost

@@ -54,6 +54,9 @@ partition_checks() {
     openroad -threads 2 -no_init -no_splash -exit tests/layout/spares.tcl
   step tm2_partition env CHECK_GDS=build/txbf_partition/results/6_final.gds \
     klayout -b -r tests/layout/tm2_spacing.py
+  step extra_rules_partition env EXTRA_GDS=build/txbf_partition/results/6_final.gds \
+    EXTRA_CELL=txbf_partition EXTRA_BUILD=build/extra_rules/partition EXTRA_THREADS=2 \
+    bash tests/drc/extra_rules.sh
   step scan_partition env SCAN_LEVEL=partition \
     SCAN_NETLIST=build/txbf_partition/results/6_final.v bash tests/scan/run.sh
 }
@@ -64,11 +67,14 @@ partition_job=$!
 step top_flow make BLOCK=txbf_top layout
 
 # Antenna ratios of the merged top GDS, partitions included, by the strict
-# reading of the kit's deck (about 50 minutes at 4 threads), in the
-# background beside the top's sign-off
+# reading of the kit's deck (about 50 minutes at 4 threads), then the kit's
+# extra rules on its upper layers, in the background beside the top's
+# sign-off
 step_antenna() {
   step antenna_top env ANTENNA_GDS=build/txbf_top/results/6_final.gds ANTENNA_CELL=txbf_top \
     ANTENNA_BUILD=build/antenna/top bash tests/antenna/run.sh
+  step extra_rules_top env EXTRA_GDS=build/txbf_top/results/6_final.gds EXTRA_CELL=txbf_top \
+    EXTRA_BUILD=build/extra_rules/top EXTRA_THREADS=4 bash tests/drc/extra_rules.sh
 }
 step_antenna > "$steps/antenna_checks.out" 2>&1 &
 antenna_job=$!
@@ -96,7 +102,7 @@ step clamps env CLAMP_DB=build/txbf_top/results/6_final.odb CLAMP_BUILD=build/cl
 # The partition's sign-off, which flat timing reads, must have finished
 wait $partition_job
 cat "$steps/partition_checks.out"
-order=(partition_signoff partition_floorplan spares_partition tm2_partition scan_partition "${order[@]}")
+order=(partition_signoff partition_floorplan spares_partition tm2_partition extra_rules_partition scan_partition "${order[@]}")
 
 # Flat timing across the hierarchy, every mode, slow and fast
 # Sign-off's netlists keep the antenna diodes that its SPEF lists
@@ -110,10 +116,10 @@ step flat_timing env FLAT_TOP_NETLIST=build/signoff/txbf_top/layout/final.v \
 step clock_trees bash tests/clock/run.sh
 step ir_figures python3 tests/ir_figures.py build/signoff/txbf_partition build/signoff/txbf_top
 
-# Summary, once the antenna check has finished
+# Summary, once the antenna and extra-rules checks have finished
 wait $antenna_job
 cat "$steps/antenna_checks.out"
-order+=(antenna_top)
+order+=(antenna_top extra_rules_top)
 echo
 failed=0
 for name in "${order[@]}"; do

@@ -27,6 +27,30 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 954 "placed $count input diodes"
 
+# Put a diode beside each SRAM input. The macro's own wire to the pin takes
+# up to two fifths of the antenna ratio in the GDS, which check_antennas does
+# not see, and the stock repair left such pins over the rule.
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    set name [string map {[ _ ] _ . _ \\ _ $ _} "[$inst getName]_[[$iterm getMTerm] getName]"]
+    set diode_inst [$block findInst sram_diode_$name]
+    if {$diode_inst eq "NULL"} {
+      set diode_inst [odb::dbInst_create $block $diode sram_diode_$name]
+      set box [$iterm getBBox]
+      $diode_inst setLocation [$box xMin] [$box yMin]
+      $diode_inst setPlacementStatus PLACED
+    }
+    [$diode_inst findITerm A] connect $net
+    incr count
+  }
+}
+utl::info FLW 1049 "placed $count SRAM input diodes"
+
 # Legalise the diodes and join their supply pins
 global_connect
 detailed_placement

@@ -7,6 +7,30 @@ foreach obstruction $::held_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
+# Draw each stub as a band along the edge, joined to the spine by short
+# bridges. In one piece from the edge to the spine's far side it would be
+# 40 um wide, over TopMetal1's 30 um without a slit (Slt.c.TM1). The gap
+# keeps TopMetal1's 1.64-um notch, and no bridge reaches 30 um.
+proc draw_stub {box} {
+  set gap 2.0
+  set length 16.0
+  set step 20.0
+  lassign $box lx ly ux uy
+  if {$uy - $ly > $ux - $lx} {
+    draw_supply VSS TopMetal1 [list $lx $ly [expr {$ux - $gap}] $uy]
+    set first [expr {$ly + ($uy - $ly - $length - $step * floor(($uy - $ly - $length) / $step)) / 2.0}]
+    for {set low $first} {$low + $length <= $uy} {set low [expr {$low + $step}]} {
+      draw_supply VSS TopMetal1 [list [expr {$ux - $gap}] $low $ux [expr {$low + $length}]]
+    }
+  } else {
+    draw_supply VSS TopMetal1 [list $lx $ly $ux [expr {$uy - $gap}]]
+    set first [expr {$lx + ($ux - $lx - $length - $step * floor(($ux - $lx - $length) / $step)) / 2.0}]
+    for {set low $first} {$low + $length <= $ux} {set low [expr {$low + $step}]} {
+      draw_supply VSS TopMetal1 [list $low [expr {$uy - $gap}] [expr {$low + $length}] $uy]
+    }
+  }
+}
+
 # Draw the VSS tap stubs, except across a TopMetal1 line of another net.
 # pdngen does not draw the outer strip's VDD line of the left arm and puts
 # channel repair straps at x = 21.76 um in its place, which the stubs there
@@ -30,7 +54,7 @@ foreach box $::tap_stubs {
     utl::warn FLW 975 "VSS tap stub at ([format %.2f $lx], [format %.2f $ly]) would cross [lsort -unique $crossing] on TopMetal1, left unjoined"
     continue
   }
-  draw_supply VSS TopMetal1 $box
+  draw_stub $box
   incr stubs_drawn
 }
 utl::info FLW 976 "drew $stubs_drawn of [llength $::tap_stubs] VSS tap stubs"
