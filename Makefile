@@ -170,6 +170,7 @@ eco3-parasitics-steps:
 eco3: eco3-parasitics
 	$(STAGE) $(STAMPS)/eco3.stamp $(STAMPS)/eco3_parasitics.stamp $(ECO_INPUTS) -- \
 	  env ECO_INPUT=7_eco2_fill.odb ECO_KEEP_DIODES=1 \
+	  $(if $(ECO3_STAGE_SKEW),ECO_STAGE_SKEW=$(ECO3_STAGE_SKEW)) \
 	  $(if $(ECO2_PORT_MARGIN),ECO_PORT_MARGIN=$(ECO2_PORT_MARGIN)) \
 	  ECO_PORT_REPAIR=sizing ECO_SETUP_REPAIR=full \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \

@@ -52,3 +52,8 @@ ECO3_SETUP_MARGIN = 0.05
 # and the paths from the ports, by sizing, for the register that sign-off
 # counts their budgets from at each corner alone (flow/txbf_top/eco.tcl)
 ECO2_PORT_MARGIN  = 0.10
+# The third pass also takes delay buffers off a strip stage's clock chain
+# while its isolation control register reads more than this after the
+# tx_clk registers' mean at the slow corner (flow/txbf_top/eco.tcl; the port
+# skew limit is 0.5 ns)
+ECO3_STAGE_SKEW   = 0.35

@@ -157,6 +157,50 @@ proc net_pins {} {
 
 set before_repair [net_pins]
 
+# Move each strip stage's isolation control register back within the port
+# skew limit. The stage's delay chain is matched to its partition's
+# registers on placement estimates at the tree stage, and on the routed
+# wires P3's control_q read 0.502 ns after the mean of the tx_clk registers
+# at the slow corner (sign-off allows 0.5). The chain's buffers next to the
+# stage root come off one at a time, up to three, while the register reads
+# more than ECO_STAGE_SKEW after that mean; the feed net is then routed to
+# the root again, and the hold repair below covers the stage's earlier
+# launch into its partition. Only the third pass sets ECO_STAGE_SKEW.
+if {[info exists ::env(ECO_STAGE_SKEW)]} {
+  source $::env(BLOCK_FLOW)/stage_clocks.tcl
+  # A falling-edge register's arrival holds the half period, which its
+  # latency does not
+  set half_period [expr {[get_property [get_clocks tx_clk] period] / 2.0}]
+  set clock_pins {}
+  foreach {flag offset} [list -rise_clock 0.0 -fall_clock $half_period] {
+    foreach pin [all_registers $flag [get_clocks tx_clk] -clock_pins] {
+      if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend clock_pins [list $pin $offset] }
+    }
+  }
+  proc tx_clk_mean {pins} {
+    set total 0.0
+    foreach pair $pins {
+      lassign $pair pin offset
+      set total [expr {$total + [get_property $pin arrival_max_rise] - $offset}]
+    }
+    return [expr {$total / [llength $pins]}]
+  }
+  foreach part {0 1 2 3} {
+    set root [[ord::get_db_block] findInst clkbuf_stage_${part}_root]
+    set register [get_pins -of_objects [get_cells "*stage?${part}?.u_stage.control_q*"] -filter "lib_pin_name==CLK"]
+    if {$root eq "NULL" || [llength $register] != 1} {
+      utl::error FLW 1051 "partition $part: no stage root or no isolation control register"
+    }
+    for {set removed 0} {$removed < 3} {incr removed} {
+      set mean [tx_clk_mean $clock_pins]
+      set gap [expr {[get_property $register arrival_max_rise] - $mean}]
+      utl::info FLW 1052 [format "partition %d: control_q %.3f ns after the tx_clk registers' mean" $part $gap]
+      if {$gap <= $::env(ECO_STAGE_SKEW) || ![chain_remove $root clkbuf_stage_${part}_delay]} break
+    }
+    utl::info FLW 1053 "partition $part: $removed stage delay buffers taken off"
+  }
+}
+
 # Keep every unchanged cell where it is
 set unchanged {}
 set masters {}
