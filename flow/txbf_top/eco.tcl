@@ -168,6 +168,7 @@ set before_repair [net_pins]
 # launch into its partition. Only the third pass sets ECO_STAGE_SKEW.
 if {[info exists ::env(ECO_STAGE_SKEW)]} {
   source $::env(BLOCK_FLOW)/stage_clocks.tcl
+  set stage_edits 0
   # A falling-edge register's arrival holds the half period, which its
   # latency does not
   set half_period [expr {[get_property [get_clocks tx_clk] period] / 2.0}]
@@ -198,6 +199,14 @@ if {[info exists ::env(ECO_STAGE_SKEW)]} {
       if {$gap <= $::env(ECO_STAGE_SKEW) || ![chain_remove $root clkbuf_stage_${part}_delay]} break
     }
     utl::info FLW 1053 "partition $part: $removed stage delay buffers taken off"
+    incr stage_edits $removed
+  }
+  # Read the wires again as above, since repair refuses the parasitics of
+  # nets that changed outside it (EST-0104)
+  if {$stage_edits > 0} {
+    estimate_parasitics -placement
+    read_spef -reduce -corner slow $spef_dir/slow_1p08V_125C.spef
+    read_spef -reduce -corner fast $spef_dir/fast_1p32V_m40C.spef
   }
 }
 
