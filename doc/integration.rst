@@ -393,8 +393,12 @@ own run and by flat timing, not by the model (runs/flat_vs_view.rst).
 Sign-off
 --------
 
-Both levels are signed off as one ``make signoff`` from a clean checkout of
-commit ``9f6616c`` builds them (run C12): the partition's run R33
+Release 1.1 is signed off as one ``make signoff`` from a clean checkout of
+commit ``9f6616c`` builds it (run C12), and the figures below are that
+run's. Run C13 (commit ``629b84c``) also passes sign-off at both
+levels, with the antenna diodes and stub bridges described in the
+floorplan, but its strict antenna check and the view comparison of its
+flat timing test fail. Run C12 gave the partition's run R33
 (``SIGNOFF PASS txbf_partition: 29 passed``, the same final database as R32
 of run C10 bit for bit) and the top's run T42 (``SIGNOFF PASS txbf_top: 30
 passed``). ``signoff run --release`` passed on C12's databases, with 30

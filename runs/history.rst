@@ -3,8 +3,8 @@ Sign-off history
 
 The block was first signed off on databases that the committed flow could
 not build again in one run. This file follows it from that sign-off, through
-the clean rebuilds, to run C12 at commit ``9f6616c`` (release 1.1), whose
-figures the README and the hand-off documents give. The tool's own lines and the figures of each
+the clean rebuilds, to run C12 at commit ``9f6616c`` (release 1.1) and run C13, whose
+figures the README gives. The tool's own lines and the figures of each
 run are in runs/runs.rst, under the record numbers given here.
 
 Releases and clean rebuilds
@@ -40,6 +40,10 @@ Commit         Runs             How the databases were built                 Ver
 ``9f6616c``    C12: R33, T42    clean rebuild, 129 minutes                   ``SIGNOFF PASS`` at both levels, every own
                                                                              check passes, ``--release`` passes (30 and
                                                                              31 checks); declared release 1.1 (record 75)
+``629b84c``    C13: R34, T44    begun as a clean rebuild of ``c89d32a``;     ``SIGNOFF PASS`` at both levels; the strict
+                                the top's ECO passes rebuilt and ``make      antenna check and the flat test's view
+                                signoff`` run again in the same clone at     comparison fail (record 76)
+                                ``629b84c``; not one invocation
 ============== ================ ============================================ ===================================================
 
 Release 1.0 was declared in the README of commit ``a219063`` as "the block

@@ -35,6 +35,10 @@ def main(folders):
                          float(found.group(2)), item.get("status", "?")))
             if item.get("status") != "pass":
                 failed += 1
+            # A net that carries the workload's current cannot read no drop
+            if float(found.group(2)) <= 0.0:
+                print(f"ir_figures: {path} reads no drop on {match.group(1)}, so its current was not modelled")
+                failed += 1
 
     # Print one row a net
     print(f"{'level':<16} {'net':<8} {'drop %':>8} {'drop mV':>8}  status")

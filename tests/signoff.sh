@@ -79,6 +79,13 @@ step_antenna() {
 step_antenna > "$steps/antenna_checks.out" 2>&1 &
 antenna_job=$!
 
+# The top's sign-off reads the partition's (LVS, levels, the partition's
+# power in IR), so it waits for that run to end. When the top's layout was
+# already built, it had started while the partition's run was emptying its
+# folder, and failed LVS, DRC and levels and read no VDD_TX drop (run C13).
+while [ ! -f "$steps/partition_signoff.result" ] && kill -0 "$partition_job" 2>/dev/null; do
+  sleep 20
+done
 step top_signoff signoff run signoff/txbf_top.toml --record --out build/signoff/txbf_top -j 10
 step top_channels env CHECK_DB=build/txbf_top/results/6_final.odb \
   openroad -threads 4 -no_init -no_splash -exit tests/layout/top_channels.tcl

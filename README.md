@@ -10,20 +10,28 @@ steering unit with its profile SRAMs, the power sequencer and the clamps. Four
 copies of the hardened 16-channel partition `txbf_partition` sit on the
 switched rail VDD_TX, each with four sequence SRAMs.
 
-<img src="runs/txbf_top_route.png" width="480" alt="Routed top T42 (run C12), drawn from its GDS with the partitions' and SRAMs' own GDS">
+<img src="runs/txbf_top_route.png" width="480" alt="Routed top T44 (run C13), drawn from its GDS with the partitions' and SRAMs' own GDS">
 
 ## Status
 
-Both levels are signed off on the RTL with the `POWER` mend, and every one
-of the project's own checks passes. Run C12, `make signoff` of commit
-`9f6616c` in one invocation from a clean clone with an empty build folder,
-gave `SIGNOFF PASS txbf_partition: 29 passed` (R33) and `SIGNOFF PASS
-txbf_top: 30 passed` (T42), and ended `signoff: 21 passed, 0 failed, 129
-min`. signoff/pending is empty. runs/signoff.csv is C12's record, and
-runs/runs.rst (record 75) has the run, its trials and a table of C9 against
-C12. Each row of the targets table names its run. A CI dry run of
-`.ci/run` on a clean clone of `784eece` with an empty HOME passed its 11
-checks.
+Both levels pass sign-off on the current flow, but the run that shows it
+was not one clean invocation and two of the project's own checks fail.
+Run C13 began as `make signoff` of commit `c89d32a` in a clean clone: the
+partition passed (`SIGNOFF PASS txbf_partition: 29 passed`, R34) and the
+top missed the port skew limit by 1.7 ps (T43). The top's third ECO pass
+now takes delay buffers off a strip stage's clock chain (`df94c4e`,
+`629b84c`); in the same clone at `629b84c`, `make BLOCK=txbf_top layout`
+rebuilt the three ECO passes and `make signoff` ran again. The top (T44)
+gave `SIGNOFF PASS txbf_top: 30 passed` in a sign-off run of its own after
+the partition's had finished; the top's sign-off inside `make signoff` had
+read LVS while the partition's sign-off was rewriting its folder, and
+failed there alone. Two own checks fail on T44 and are listed in
+signoff/pending: the strict antenna check (one clamp gate at 286.8 against
+220) and the flat timing test's view comparison (the partition's slow view
+22 ps optimistic in hold at `u_part3`'s `mem_rdata`). Release 1.1 stands,
+and no release has been declared since. runs/runs.rst (record 76) has the
+run. A CI dry run of `.ci/run` on a clean clone of `c89d32a` with an empty
+HOME passed its 11 checks.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
@@ -33,14 +41,16 @@ checks.
 | not released | `5720bb9` | run C8: R28, T36 | SIGNOFF FAIL: partition setup -0.195 ns; top fails only `levels` | spare cells at both levels, partition clock entry buffer, SRAM clock buffers, wire check in the ECOs, route mend taken out, message numbers |
 | not released | `6e25604` | run C9: R31, T38 | SIGNOFF PASS at both levels from a clean checkout; `--release` not run; own clamp table test fails | reset and host-port mends of the RTL, arm state crossing as one word, partition ECO sizes no gate down, placement retried past RSZ-2008 |
 | 1.1 | `9f6616c` | run C12: R33, T42 | SIGNOFF PASS at both levels from a clean checkout, every own check of `make signoff` passes, `--release` passes (30 and 31 checks), `make handoff-all` writes both levels' views | `POWER` set for every change of `TX_READY` after `hresetn`, clamp gates held through the placement repair, the top's third ECO pass |
+| not released | `629b84c` | run C13: R34, T44 | SIGNOFF PASS at both levels, the top in three invocations in one clone; the strict antenna check and the view comparison of flat timing fail; `--release` not run | antenna diodes at every SRAM input and on every net across a partition's edge, VSS tap stubs joined by bridges (TopMetal1 slit rule), the kit's extra rules on the upper layers, the stage clock chain step in the third ECO pass |
 
 Release 1.1 is commit `9f6616c`, as run C12 built it from a clean clone:
 `signoff run --release` passed on its databases at both levels (`SIGNOFF
 PASS txbf_partition: 30 passed`, `SIGNOFF PASS txbf_top: 31 passed`), and
-`make handoff-all` wrote every hand-off view of both levels from them. The
-commits after it change only the README, the documents, the run records,
-runs/signoff.csv, the layout picture and `make signoff`'s lock against a
-second invocation.
+`make handoff-all` wrote every hand-off view of both levels from them.
+Since then the bench has new checks, and the flow places more antenna
+diodes, draws the VSS tap stubs in pieces and adds a step to the top's
+third ECO pass, so release 1.1's layouts hold the antenna and slit faults
+that run C13 mends.
 
 Release 1.0 was declared at commit `56cb35d` on T28 and R19, and it does not
 rebuild. Its README named it by a tag `v1.0`, which is not in the
@@ -55,58 +65,60 @@ what changed between these commits.
 
 ## Targets and results
 
-Each figure below names its run and commit. Those of run C12 at commit
-`9f6616c` were read from the sign-off runs of R33 and T42, from the flow's
-own reports or from the project's own checks in that run. Figures that rest
+Each figure below names its run and commit. Those of run C13 were read
+from the sign-off runs of R34 (commit `c89d32a`, whose partition flow
+`629b84c` keeps) and T44 (`629b84c`), from the flow's own reports or from
+the project's own checks of the last `make signoff` invocation of that run. Figures that rest
 on the kit's SRAM views, or on a partition's power as a given figure, are
 estimates, as sign-off notes.
 
 | Target | Specification | Measured | Check | Run, commit |
 |---|---|---|---|---|
-| Symbol rate per channel | 4 symbols a cycle | 4 | signoff bench, `+test=workload` | R33 and T42, `9f6616c` |
+| Symbol rate per channel | 4 symbols a cycle | 4 | signoff bench, `+test=workload` | R34 and T44, `629b84c` |
 | Gap cycles inside a replay | 0 | 0 | same | same |
 | Strobe to last next-delay write | at most 40 cycles | 40 (upper bound read at the ports, STATUS allowance three `hclk` cycles; the design writes at E38) | same | same |
 | Trigger to first symbol, zero delay | at most 11 cycles | 6 | same | same |
 | Latency spread over 64 channels | 0 | 0 | same | same |
-| Rate at `PREFETCH_DEPTH` 3 and 6 | 4, no gap | 4, no gap | `tests/rate_depth.sh` | CI dry run on a clean clone, `784eece` (the RTL of `9f6616c`) |
-| Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage | R33, `9f6616c` |
-| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (survivors listed under Open) | signoff mutants | R33, `9f6616c` |
-| No control output unknown after reset | none | none, with `hresetn` held long and with it held for two `hclk` cycles | `tests/xcheck/run.sh` | C12, `9f6616c` |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run` | R33, `9f6616c` |
-| Partition setup, slow corner | slack not negative | +0.293 ns | signoff slack | R33, `9f6616c` |
-| Partition hold, fast corner | slack not negative | +0.0559 ns | signoff slack | R33, `9f6616c` |
-| Partition slew, capacitance, clock slew | Liberty's, 150 ps at typical | met; clock-pin slew 74.5 ps; SRAM pins at most 0.472 ns against 0.5952 at the slow corner | signoff electrical and clocks | R33, `9f6616c` |
-| Partition port skew | registers on port paths within 0.5 ns of the mean | 0.283 ns at the slow corner | signoff clocks | R33, `9f6616c` |
-| Partition DRC, LVS, antennas, routing | clean | clean | signoff drc, lvs, antenna, routing | R33, `9f6616c` |
-| Partition power, replay window | | 81.54 mW at typical | signoff power | R33, `9f6616c` |
-| Partition static IR drop, replay window | 0.4% | VDD 0.172% (2.06 mV), VSS 0.166% (1.99 mV) | signoff ir | R33, `9f6616c` |
-| Partition utilization | 48% | 48.8% (die 2.057 mm2, goal at most 2.08 mm2) | signoff goals and placement | R33, `9f6616c` |
-| Partition clock tree, slow corner | | `tx_clk` registers 1.87 ns mean after the pin, 1.60 to 2.41 ns | `tests/clock/run.sh` | R33, `9f6616c` |
-| Partition scan chains | 4 on `tx_clk` | 1,236, 1,236, 1,236, 1,234 flops, all shift | `tests/scan/run.sh` | R33, `9f6616c` |
-| Partition view against flat timing | never optimistic | never optimistic in `func` at either corner: 7 to 44 ps pessimistic at every timed port; in `shift`, which the test does not judge, optimistic by up to 184 ps on `rst_n` (runs/flat_vs_view.rst) | `tests/flat/run.sh` | T42 with R33, `9f6616c` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | `signoff run` | T42, `9f6616c` |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed under Open) | signoff mutants | T42, `9f6616c` |
-| Top line and branch coverage | 90% | 99.0% of lines, 99.0% of branches | signoff coverage | T42, `9f6616c` |
-| Top global route | no overflow | 0, 3.875 m of wire | the flow's global route | T42, `9f6616c` |
-| Top detailed route | no marker | 0 after the route stage (12.0 minutes) and after the three ECO passes | the flow's route stage, signoff routing | T42, `9f6616c` |
-| Top setup, slow corner | slack not negative | +0.0317 ns (-0.817 ns at global route, closed by the ECO passes) | signoff slack | T42, `9f6616c` |
-| Top hold, fast corner | slack not negative | +0.0341 ns | signoff slack | T42, `9f6616c` |
-| Top slew, capacitance and fanout | Liberty's | met at every corner and mode, fanout at most 8 | signoff electrical | T42, `9f6616c` |
-| Top clock-pin slew | 150 ps at typical | 108.8 ps | signoff clocks | T42, `9f6616c` |
-| Top port skew | registers on port paths within 0.5 ns of the mean | 0.365 ns at worst in `func` (P1's stage `control_q` at the slow corner) | signoff clocks | T42, `9f6616c` |
-| Top power, replay window | | 370.91 mW at typical, each partition at the 81.54 mW of its own run (estimate) | signoff power | T42, `9f6616c` |
-| Top static IR drop, replay window | 1.2% in the top | VDD 1.095% (13.1 mV); VSS 1.031% (12.4 mV); VDD_TX 1.058% (12.7 mV) in the bottom arm as the check reads it | signoff ir | T42, `9f6616c` |
-| Static IR drop, both levels at 1.25 times the workload | 24 mV | 18.4 mV at worst (VDD_TX, bottom arm) | sum of the two levels' figures (*Power intent*) | R33 and T42, `9f6616c` |
-| Top antennas | none over the ratio | none; the strict check of the merged GDS: 26 gate shapes over the rule's 200, the worst at 218.5, none over the 220 that may stand | signoff antenna and `tests/antenna/run.sh` | T42, `9f6616c` |
-| Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels | T42, `9f6616c` |
-| Top DRC, the kit's main rules | clean | clean | signoff drc | T42, `9f6616c` |
-| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels (5.22 um at the top; no TopMetal2 in the partition) | `tests/layout/tm2_spacing.py` | T42 and R33, `9f6616c` |
-| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh` | T42, `9f6616c` |
-| Top clock tree, slow corner | | `tx_clk` registers 4.43 to 5.99 ns, mean 5.09 ns; partition pins 2.61 to 3.46 ns | `tests/clock/run.sh` | T42, `9f6616c` |
-| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off | `tests/isolation/run.sh` | T42, `9f6616c` |
-| Clamp table against the layout | every clamp in its strip beside its partition | passes: 692 partition outputs and 8 isolation registers, the farthest clamp 52.9 um from its pin | `tests/clamps/run.sh` | T42, `9f6616c` |
-| Flat timing across the hierarchy | slack not negative | passes in every mode at both corners (setup +0.032 ns, hold +0.034 ns) | `tests/flat/run.sh` | T42 with R33, `9f6616c` |
-| Top utilization and channels | | passes (7.8% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl` | T42, `9f6616c` |
+| Rate at `PREFETCH_DEPTH` 3 and 6 | 4, no gap | 4, no gap | `tests/rate_depth.sh` | CI dry run on a clean clone, `c89d32a` (the RTL of `629b84c`) |
+| Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage | R34, `c89d32a` |
+| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (survivors listed under Open) | signoff mutants | R34, `c89d32a` |
+| No control output unknown after reset | none | none, with `hresetn` held long and with it held for two `hclk` cycles | `tests/xcheck/run.sh` | C13, `629b84c` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run` | R34, `629b84c` (the partition of `c89d32a`) |
+| Partition setup, slow corner | slack not negative | +0.280 ns | signoff slack | R34, `c89d32a` |
+| Partition hold, fast corner | slack not negative | +0.0802 ns | signoff slack | R34, `c89d32a` |
+| Partition slew, capacitance, clock slew | Liberty's, 150 ps at typical | met; clock-pin slew 82.2 ps; SRAM pins at most 0.525 ns against 0.5952 at the slow corner | signoff electrical and clocks | R34, `c89d32a` |
+| Partition port skew | registers on port paths within 0.5 ns of the mean | 0.271 ns at the slow corner | signoff clocks | R34, `c89d32a` |
+| Partition DRC, LVS, antennas, routing | clean | clean; the strict antenna check of its own GDS finds no gate over 200 | signoff drc, lvs, antenna, routing; `tests/antenna/run.sh` | R34, `c89d32a` |
+| Partition power, replay window | | 81.64 mW at typical | signoff power | R34, `c89d32a` |
+| Partition static IR drop, replay window | 0.4% | VDD 0.163% (1.95 mV), VSS 0.175% (2.10 mV) | signoff ir | R34, `c89d32a` |
+| Partition utilization | 48% | 49.1% (die 2.057 mm2, goal at most 2.08 mm2) | signoff goals and placement | R34, `c89d32a` |
+| Partition clock tree, slow corner | | `tx_clk` registers 1.87 ns mean after the pin, 1.62 to 2.41 ns | `tests/clock/run.sh` | R34, `c89d32a` |
+| Partition scan chains | 4 on `tx_clk` | 1,236, 1,236, 1,236, 1,234 flops, all shift | `tests/scan/run.sh` | R34, `c89d32a` |
+| Partition view against flat timing | never optimistic | **Miss**: in `func` the slow view reads hold at `u_part3`'s `mem_rdata` outputs 22 ps better than flat timing, and is pessimistic at every other timed port; in `shift`, which the test does not judge, optimistic by up to 165 ps on `rst_n` | `tests/flat/run.sh` | T44 with R34, `629b84c` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | `signoff run` | T44, `629b84c` |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed under Open) | signoff mutants | T44, `629b84c` |
+| Top line and branch coverage | 90% | 99.0% of lines, 99.0% of branches | signoff coverage | T44, `629b84c` |
+| Top global route | no overflow | 0, 3.538 m of wire | the flow's global route | T44, `629b84c` |
+| Top detailed route | no marker | 0 after the route stage (11.0 minutes) and after the three ECO passes | the flow's route stage, signoff routing | T44, `629b84c` |
+| Top setup, slow corner | slack not negative | +0.155 ns (-0.549 ns at global route, closed by the ECO passes) | signoff slack | T44, `629b84c` |
+| Top hold, fast corner | slack not negative | +0.0212 ns | signoff slack | T44, `629b84c` |
+| Top slew, capacitance and fanout | Liberty's | met at every corner and mode, fanout at most 8 | signoff electrical | T44, `629b84c` |
+| Top clock-pin slew | 150 ps at typical | 97.7 ps | signoff clocks | T44, `629b84c` |
+| Top port skew | registers on port paths within 0.5 ns of the mean | 0.305 ns at worst in `func` (`u_lane1.arm_delay[12]`, early, at the slow corner); T43 missed by 1.7 ps on P3's stage `control_q` before the ECO step | signoff clocks | T44, `629b84c` |
+| Top power, replay window | | 370.28 mW at typical, each partition at the 81.64 mW of its own run (estimate) | signoff power | T44, `629b84c` |
+| Top static IR drop, replay window | 1.2% in the top | VDD 1.135% (13.6 mV); VSS 0.971% (11.6 mV); VDD_TX 1.059% (12.7 mV) in the bottom arm as the check reads it | signoff ir | T44, `629b84c` |
+| Static IR drop, both levels at 1.25 times the workload | 24 mV | 18.3 mV at worst (VDD_TX, bottom arm) | sum of the two levels' figures (*Power intent*) | R34 and T44, `629b84c` |
+| Top antennas | none over the ratio | signoff: none. **Miss**: the strict check of the merged GDS finds 14 gate shapes over the rule's 200, the worst 286.8 (the two shapes of one clamp gate's input) against the 220 that may stand; the other 12 at 200.4 to 201.9 | signoff antenna and `tests/antenna/run.sh` | T44, `629b84c` |
+| Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels | T44, `629b84c` |
+| Top DRC, the kit's main rules | clean | clean | signoff drc | T44, `629b84c` |
+| The kit's extra rules on Metal5 to TopMetal2, slits among them | clean | clean at both levels (272 rules, 0 markers) | `tests/drc/extra_rules.sh` | T44 and R34, `629b84c` |
+| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels (5.22 um at the top; no TopMetal2 in the partition) | `tests/layout/tm2_spacing.py` | T44 and R34, `629b84c` |
+| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh` | T44, `629b84c` |
+| Top clock tree, slow corner | | `tx_clk` registers 4.51 to 6.09 ns, mean 5.09 ns; partition pins 2.64 to 3.51 ns | `tests/clock/run.sh` | T44, `629b84c` |
+| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off | `tests/isolation/run.sh` | T44, `629b84c` |
+| Clamp table against the layout | every clamp in its strip beside its partition | passes: 692 partition outputs and 8 isolation registers, the farthest clamp 53.1 um from its pin | `tests/clamps/run.sh` | T44, `629b84c` |
+| Flat timing across the hierarchy | slack not negative | passes in every mode at both corners (setup +0.155 ns, hold +0.021 ns) | `tests/flat/run.sh` | T44 with R34, `629b84c` |
+| Top utilization and channels | | passes (7.8% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl` | T44, `629b84c` |
 
 The records beside the runs table (runs/runs.rst) give the partition's
 sign-off (runs/txbf_partition_signoff.rst), the top's clock tree, routing,
@@ -156,15 +168,35 @@ tell how to place, feed, connect and sequence the block.
 
 Closed:
 
-- Both levels, RTL to GDS by the committed flow from a clean checkout in
-  one `make signoff` (run C12, 129 minutes), with `SIGNOFF PASS
-  txbf_partition: 29 passed` (R33) and `SIGNOFF PASS txbf_top: 30 passed`
-  (T42), recorded in runs/signoff.csv. Every own step of the run passed:
-  the reference model's check, the four-state reset check, the crossing
-  structure check, the partition's floorplan gate, spares at both levels,
-  channels, TopMetal2 spacing at both levels, scan shift of 4 and 20
-  chains, isolation, the clamp table, flat timing in every mode at both
-  corners, the clock trees, the IR figures and the strict antenna check.
+- Both levels pass sign-off on the current flow (run C13): `SIGNOFF PASS
+  txbf_partition: 29 passed` (R34) and `SIGNOFF PASS txbf_top: 30 passed`
+  (T44). runs/signoff.csv holds R34's record and, for the top, the figures
+  of T44's own report, since the failed sign-off inside `make signoff`
+  wrote its record last. The run was not one clean invocation (see Status
+  and runs/runs.rst, record 76).
+- Antenna diodes across the hardened edges: the partition puts an
+  `sg13g2_antennanp` beside each input of its four SRAMs (1,120), and the
+  top beside each input of its two profile SRAMs (560) and beside every
+  input on a net that reaches a partition pin (1,394). The scan input of
+  P2's stage register `mem_wdata[23]`, which read 221 on Metal4 in the
+  strict reading of T42's GDS, has its own diode, and the strict check of
+  R34's GDS finds no gate over 200.
+- TopMetal1 slits: each VSS tap stub ends 2 um short of its spine and joins
+  it by six 16-um bridges; in one piece with the spine it was 40 um wide at
+  the four partition VSS taps, over the kit's 30 um without slits
+  (Slt.c.TM1). `tests/drc/extra_rules.sh` runs the kit's maximal deck on
+  Metal5 to TopMetal2 of each level's GDS (0 markers on R34 and T44), and
+  `tests/drc/slit_cases.py` shows it failing on the old stub and on a 31-um
+  plate.
+- Two one-line faults that passed every bench run now fail it: the
+  steering word's reset value of 1 in the register file (the `ahb` and
+  `reset_hclk` runs read every `EVENT_CFG` and `EVENT_STEER` word after
+  reset), and `arm_last` inverted in the partition's next-valid register
+  (the `strobe` run strobes at E40 and E41 after a zero-length event).
+  Each was applied to a copy of the RTL and seen to fail its run.
+- The top's port skew: the third ECO pass takes delay buffers off a strip
+  stage's clock chain while its isolation control register reads over
+  0.35 ns after the `tx_clk` registers' mean (P3 on T44, two buffers).
 - `POWER` is set for every change of `TX_READY` after `hresetn` ends:
   `TX_READY`'s synchronizer and the change detector's last value have no
   reset, and the detector skips only the first cycle after `hresetn`. The
@@ -178,7 +210,7 @@ Closed:
   swapped the inputs of a clamp gate (it swaps pins whatever
   `SKIP_PIN_SWAP` says); the clamp gates are now held while the placement
   and tree stages' setup repair runs (flow/txbf_top/clamp_nets.tcl), and
-  the test passes on T42.
+  the test passes on T44.
 - The RTL of commit `1e0069c` had five faults at the resets and the
   partition's host port, mended since: the host port serves an access
   once; `tx_rst_n` reaches `hclk` only through the alive flag's
@@ -190,11 +222,10 @@ Closed:
   (`tests/structure/run.sh`, for the reset crossing and the arm word) that
   fails on it, and the sign-off crossing entries give reasons true of the
   mended RTL.
-- The top's global-route overflow: 0 on T42. Repeatable builds: R33 is R31
-  and R32 again, and T42 repeats the top of the same flow built at
-  `cbd025d` (the same databases from the floorplan to the final one).
+- The top's global-route overflow: 0 on T44. Repeatable builds: R33 is R31
+  and R32 again, and T42 repeated the top of the flow built at `cbd025d`.
 - Every rail meets the 24-mV static IR limit at 1.25 times the peak
-  workload on C12's layouts, at 18.4 mV on the worst rail (*Power intent*).
+  workload on C13's layouts, at 18.3 mV on the worst rail (*Power intent*).
 - `make handoff` writes every hand-off view of a level from its final
   database; its SPEF files are sign-off's own extraction of each corner.
 
@@ -203,28 +234,37 @@ runs/history.rst and runs/runs.rst.
 
 Open:
 
+- The strict antenna check fails on T44 (signoff/pending): the input of
+  the clamp gate for P2's `bist_fail[0]` reads 286.8 (two gate shapes),
+  against the rule's 200 and the 220 that may stand, and 12 more gate
+  shapes read 200.4 to 201.9. That net's diode sits 8 um from the gate
+  but joins it only through a Metal4 jog of the route, so the gate's
+  Metal3, with the partition's 246-um Metal3 output wire, counts without
+  it. Sign-off's own antenna check passes. Not mended in this run.
+- The flat timing test fails on its view comparison (signoff/pending):
+  the partition's slow view reads hold at `u_part3`'s `mem_rdata` outputs
+  22 ps better than flat timing. Flat timing itself passes in every mode
+  at both corners. In `shift`, which the test does not judge, the view is
+  optimistic on `rst_n` by up to 165 ps. Neither cause was traced.
 - Neither level's GDS holds metal fill (the flow leaves `USE_FILL` off),
-  and `signoff run --release` notes at both levels that density and the
-  kit's extra rules were not run, as it leaves them out above 10,000 cells.
-  Chip assembly must fill and check density.
+  and sign-off leaves density and the kit's extra rules out above 10,000
+  cells. `tests/drc/extra_rules.sh` covers the extra rules on Metal5 to
+  TopMetal2 only; the lower layers' extra rules and density are not
+  checked. Chip assembly must fill and check density.
 - The top reaches routing short of its clock and is closed by its three
-  ECO passes: setup read -0.633 ns after the tree and -0.817 ns at global
-  route on T42, and +0.0317 ns at sign-off after the third pass cloned two
-  gates on `u_lane1.t_sum[29]`'s path. The margin is thin, and the steering
-  lane's path was not reworked.
+  ECO passes: setup read -0.035 ns after the tree and -0.549 ns at global
+  route on T44, and +0.155 ns at sign-off. The stage clock chains are
+  matched on placement estimates and read 0.25 to 0.53 ns late on the
+  routed wires; the ECO step corrects only the worst.
 - Mutants that survive at sign-off have no better test yet. Partition
-  (R33): `g_channel[15].u_channel.drain` and
+  (R34): `g_channel[15].u_channel.drain` and
   `g_bank[3].u_bank.u_host_access.stage` never reset; `!discard` stuck at
   1 in `fetch_last_two`; a bit of the prefetch buffer's second pointer
-  stuck at 0; `arm_chan_q == 4'd15` inverted in `arm_last`;
-  `u_buffer.pop` stuck at 1 in `replaying`; `g_bank[2].u_bank.read_valid`
-  never reset. Top (T42): `fetch_left[3]` stuck at 0 in `head_ready` of a
-  channel of `u_part1`; `fire_accept || fire_go` stuck at 0 in
-  `u_part0.busy`. Both levels meet the specification's counts with these.
-- The partition's view is optimistic against flat timing in `shift` on
-  `rst_n` by up to 184 ps at the slow corner (15 to 25 ps on C7's
-  layouts), where the view is written in `func` and the test does not
-  judge; flat timing itself passes there. The cause was not traced.
+  stuck at 0; `u_buffer.pop` stuck at 1 in `replaying`;
+  `g_bank[2].u_bank.read_valid` never reset. Top (T44): `fetch_left[3]`
+  stuck at 0 in `head_ready` of a channel of `u_part1`; `fire_accept ||
+  fire_go` stuck at 0 in `u_part0.busy`. Both levels meet the
+  specification's counts with these.
 - The strobe-to-write figure is exactly the specification's 40 cycles,
   with no room.
 - The top's placement stopped once on RSZ-2008 in the placer's rebuffering
@@ -234,7 +274,7 @@ Open:
   spine only through their far end (runs/txbf_top_ir.rst); its figure there
   passes and is pessimistic against the left arm.
 - The spare clusters' reach at the top is met with no room (farthest row
-  point 780 um against 780 on T42).
+  point 780 um against 780 on T44).
 - The flow's closing ECO reports time the slow corner on nominal
   capacitance and read about 0.2 ns better than sign-off
   (runs/eco_extraction.rst); the repairs themselves read sign-off's
