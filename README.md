@@ -24,8 +24,10 @@ now takes delay buffers off a strip stage's clock chain (`df94c4e`,
 rebuilt the three ECO passes and `make signoff` ran again. The top (T44)
 gave `SIGNOFF PASS txbf_top: 30 passed` in a sign-off run of its own after
 the partition's had finished; the top's sign-off inside `make signoff` had
-read LVS while the partition's sign-off was rewriting its folder, and
-failed there alone. Two own checks fail on T44 and are listed in
+read the partition's sign-off while that run was rewriting its folder, and
+failed LVS, DRC and levels (the invocation ended `signoff: 20 passed, 3
+failed, 60 min`). Commits after `629b84c` change only `make signoff`'s
+order of steps, the IR figures check, the documents and the records. Two own checks fail on T44 and are listed in
 signoff/pending: the strict antenna check (one clamp gate at 286.8 against
 220) and the flat timing test's view comparison (the partition's slow view
 22 ps optimistic in hold at `u_part3`'s `mem_rdata`). Release 1.1 stands,
@@ -156,6 +158,7 @@ placement, and `signoff run --early` at both levels.
 | `make signoff` | both levels to GDS, `signoff run` on each and the project's own checks (hours, outside CI) |
 | `bash tests/run_bench.sh +test=workload` | one bench run on the RTL |
 | `python3 model/txbf_model.py --check` | the reference model's self-check |
+| `EXTRA_GDS=... EXTRA_CELL=... bash tests/drc/extra_rules.sh` | the kit's maximal deck on a GDS's Metal5 to TopMetal2 (`python3 tests/drc/slit_cases.py` runs it on four drawn cases) |
 
 `build/` holds every database and report. A stage is redone only when the
 content of its inputs changes. Chip integration rebuilds its views with
