@@ -32,8 +32,8 @@ signoff/pending: the strict antenna check (one clamp gate at 286.8 against
 220) and the flat timing test's view comparison (the partition's slow view
 22 ps optimistic in hold at `u_part3`'s `mem_rdata`). Release 1.1 stands,
 and no release has been declared since. runs/runs.rst (record 76) has the
-run. A CI dry run of `.ci/run` on a clean clone of `c89d32a` with an empty
-HOME passed its 11 checks.
+run. A CI dry run of `.ci/run` on a clean clone of `e0d90ed` with an empty
+HOME passed its 11 checks, as did one of `c89d32a`.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
@@ -81,7 +81,7 @@ estimates, as sign-off notes.
 | Strobe to last next-delay write | at most 40 cycles | 40 (upper bound read at the ports, STATUS allowance three `hclk` cycles; the design writes at E38) | same | same |
 | Trigger to first symbol, zero delay | at most 11 cycles | 6 | same | same |
 | Latency spread over 64 channels | 0 | 0 | same | same |
-| Rate at `PREFETCH_DEPTH` 3 and 6 | 4, no gap | 4, no gap | `tests/rate_depth.sh` | CI dry run on a clean clone, `c89d32a` (the RTL of `629b84c`) |
+| Rate at `PREFETCH_DEPTH` 3 and 6 | 4, no gap | 4, no gap | `tests/rate_depth.sh` | CI dry run on a clean clone, `e0d90ed` (the RTL of `629b84c`) |
 | Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage | R34, `c89d32a` |
 | Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (survivors listed under Open) | signoff mutants | R34, `c89d32a` |
 | No control output unknown after reset | none | none, with `hresetn` held long and with it held for two `hclk` cycles | `tests/xcheck/run.sh` | C13, `629b84c` |
