@@ -55,6 +55,9 @@ check xcheck bash tests/xcheck/run.sh
 # Crossing structure of the top RTL
 check structure bash tests/structure/run.sh
 
+# The flat timing test's port coupling step on drawn cases
+check spef_ports python3 tests/flat/spef_ports_cases.py
+
 # Function at both levels and the rate check, side by side
 echo "ci: signoff_partition, signoff_top and rate_depth in the background"
 signoff_run signoff/txbf_partition.toml --only lock,design,bench,mutants \

@@ -98,6 +98,21 @@ else
 fi
 echo "flat: $basis"
 
+# Ground the partition's coupling capacitors at its port nodes
+# read_spef -path leaves out a coupling capacitor at a port node of the
+# partition, which the partition's own timing and its view count
+# (tests/flat/spef_ports.py). The flat sessions read a copy in which each
+# is a grounded capacitor at the port node.
+if [[ $reuse != 1 ]]; then
+  mkdir -p "$out/partition_spef"
+  for corner in $corners; do
+    source_spef=${partition_spef//\{corner\}/${corner_names[$corner]}}
+    python3 tests/flat/spef_ports.py "$source_spef" "$out/partition_spef/${corner_names[$corner]}.spef" \
+      || { echo "flat: FAIL, cannot ground the port couplings of $source_spef"; exit 1; }
+  done
+fi
+partition_spef="$out/partition_spef/{corner}.spef"
+
 # Run one session
 run_session() {
   local mode=$1 corner=$2 view=$3
