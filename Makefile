@@ -30,7 +30,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.stamp flow/$(BLOCK)/floorplan.mk \
   regions.tcl rows.tcl pdn.tcl straps.tcl strip_feeds.tcl taps.tcl joins.tcl links.tcl scan_replace.tcl layers.tcl)) \
   flow/common/tracks.tcl flow/common/layers.tcl flow/common/scan.tcl
 PLACE_INPUTS    = $(STAMPS)/floorplan.stamp flow/$(BLOCK)/place.mk flow/common/spares.tcl flow/common/global_place.sh \
-  $(wildcard $(addprefix flow/$(BLOCK)/,bank_registers.tcl sram_registers.tcl scan_stitch.tcl fanout.tcl clamps.tcl clamp_nets.tcl wires.tcl repair.tcl fanout_split.tcl fences.tcl)) flow/common/scan.tcl
+  $(wildcard $(addprefix flow/$(BLOCK)/,bank_registers.tcl port_drivers.tcl sram_registers.tcl scan_stitch.tcl fanout.tcl clamps.tcl clamp_nets.tcl wires.tcl repair.tcl fanout_split.tcl fences.tcl)) flow/common/scan.tcl
 CTS_INPUTS      = $(STAMPS)/place.stamp flow/$(BLOCK)/cts.mk \
   $(wildcard flow/$(BLOCK)/cts_setup.tcl flow/$(BLOCK)/cts.tcl flow/$(BLOCK)/report.tcl) \
   $(if $(filter txbf_top,$(BLOCK)),flow/txbf_top/clamp_nets.tcl flow/txbf_top/repair.tcl flow/txbf_top/fanout_split.tcl flow/txbf_top/fences.tcl flow/txbf_top/stage_clocks.tcl)

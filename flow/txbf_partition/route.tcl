@@ -1,5 +1,36 @@
 # Partition routing, before global route
 
+# Check that each output port is driven from beside its pin
+# (port_drivers.tcl) after the tree and every repair. The pins on the left
+# edge lie across the 48-um corridor that no cell may stand in, so their
+# drivers stand up to about 77 um from the pin; 80 um of Metal3 is 16 um2,
+# under half the antenna rule for the smallest gate that the top hangs on it.
+set block [ord::get_db_block]
+set far_drivers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set pin [$bterm getBBox]
+  set drivers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+  }
+  set driver [lindex $drivers 0]
+  set distance 1e9
+  if {[llength $drivers] == 1} {
+    set box [$driver getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)
+      + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)) / double([$block getDbUnitsPerMicron])}]
+  }
+  if {$distance > 80.0} {
+    incr far_drivers
+    utl::warn FLW 1056 "output [$bterm getName]: driver [expr {$driver eq "" ? "none" : [[$driver getInst] getName]}],\
+      [format %.1f $distance] um from the pin"
+  }
+}
+if {$far_drivers > 0} {
+  utl::error FLW 1057 "$far_drivers output ports are not driven from within 80 um of their pin"
+}
+
 # Put a diode beside each input pin. The top sees the partition through an
 # abstract without antenna values, so a long top wire into an input could
 # break the antenna rule in the GDS while check_antennas passes at both levels.

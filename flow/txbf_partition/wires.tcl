@@ -1,4 +1,6 @@
-# Partition long wires, before timing repair
+# Partition port drivers and long wires, before timing repair
+
+source $::env(BLOCK_FLOW)/port_drivers.tcl
 
 # Buffer every wire longer than 500 um. Nets between the pin channels go
 # round the banks, and the placement estimate does not see that detour, so
