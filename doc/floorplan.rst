@@ -275,6 +275,24 @@ The pins step round the VDD tap at x = 529.7 um and the VSS tap at
 1,059.4 um, and the third tap, VDD at 1,589.0 um, lies past the last pin.
 The arms' tips and the corner's left edge carry no signal pins.
 
+Every output of the partition is driven from a buffer beside its pin
+(``flow/txbf_partition/port_drivers.tcl``, before the long-wire repair of
+the placement stage): the port buffer that synthesis put on each output is
+moved there and held by its placement status, and a driver with other loads
+would get a new buffer there. The partition's part of an output net is then
+a short stub, and the long wire lies before the buffer, inside the
+partition, where its own antenna repair sees it. A gate in the top counts,
+in the GDS, the partition's wire to the pin as its own antenna metal
+wherever the driver joins that wire only on a higher metal, and neither
+level's ``check_antennas`` sees that, since the top reads the partition
+through an abstract without antenna values. The 45 outputs on the left
+edge are driven from just past the 48-um corridor in which no cell stands,
+59 to 77 um from their pins in the trial on R34's floorplan; the routing
+step fails if any output is driven from more than 80 um (80 um of Metal3
+is 16 um2). Each input has an antenna diode beside its pin, and the top puts
+a diode beside every gate and partition input on a net that crosses a
+partition's edge.
+
 Partition pins and the top's gcells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -268,3 +268,38 @@ Flat setup reads +0.032 ns in ``func`` and ``txoff`` and +0.152 ns in
 ``shift``, and hold +0.034 ns in every mode, as sign-off reads them on the
 views. The figures are from C12's flat timing step (``tests/flat/run.sh``,
 extracted parasitics at both levels), which ended ``flat: PASS``.
+
+T44 on R34: coupling at the partition's ports
+---------------------------------------------
+
+On T44 (run C13, with R34 inside it, at commit ``629b84c``) the check
+failed on one figure: by the slow view ``u_part3``'s ``mem_rdata`` read
+hold 22 ps better than flat timing (3.110 ns against 3.088 ns, on bit 28,
+from bank 3's read register through the port buffer ``output3214``, a
+``sg13g2_buf_1``, into ``u_access.command_rdata[28]``). The fault was in
+the flat sessions. The net from ``output3214`` to the clamp gate read
+0.0093 pF of wire flat, while the partition's extraction holds 0.0124 pF
+for its part and the top's 0.0041 pF for its own. The partition's part
+includes a coupling capacitor of 0.0072 pF (at the slow corner's scale of
+1.12) between the port node ``mem_rdata[28]`` and a neighbouring net.
+``read_spef -path`` joins a partition net to the top's net and adds a
+coupling capacitor, reduced to ground, only at a node whose net is the net
+being read; a port node resolves to the top's net, so every coupling
+capacitor at a partition port was left out of flat timing. Read alone, as
+in the partition's sign-off and in ``views.tcl``, the same SPEF counts it,
+and the view carries it as the output pin's capacitance. The lost
+capacitance made the flat arrival at the clamp gate 31 ps early (6.256 ns
+against 6.287 ns, rising, at the slow corner). The same loss made flat
+timing optimistic in setup at every partition port with such a capacitor:
+R34's slow extraction has 346 coupling capacitors at port nodes, 81 of them
+above zero, 0.139 pF in all.
+
+``tests/flat/run.sh`` now reads a copy of the partition's SPEF in which
+each coupling capacitor at one of a net's own port nodes is a grounded
+capacitor at that node (``tests/flat/spef_ports.py``, commit ``d049a13``).
+Run again on C13's sign-off netlists and extractions, the check passes in
+every mode at both corners, and the view is 18 to 29 ps pessimistic at the
+``mem_rdata`` outputs of all four partitions; the net above then reads
+0.0166 pF of wire flat, and 0.0200 pF in all, as by the view. ``shift`` is
+still not judged; there the view reads ``rst_n``'s recovery at the slow
+corner up to 165 ps better than flat.
