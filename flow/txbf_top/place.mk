@@ -6,8 +6,8 @@
 export PLACE_DENSITY          = 0.60
 # Pad every cell by a site on each side in global placement. Without it one
 # run (T45) packed a lane's steering arithmetic below its profile SRAM so
-# densely that detailed routing still had 1,600 shorts and spacing faults
-# there after six passes, with no overflow at global route.
+# densely that detailed routing still had 1,455 shorts and spacing faults
+# there after seven passes, with no overflow at global route.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 # Undo the placer's own buffering after each timing-driven step, so that the
