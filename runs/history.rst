@@ -3,7 +3,7 @@ Sign-off history
 
 The block was first signed off on databases that the committed flow could
 not build again in one run. This file follows it from that sign-off, through
-the clean rebuilds, to run C12 at commit ``9f6616c`` (release 1.1) and run C13, whose
+the clean rebuilds, to run C12 at commit ``9f6616c`` (release 1.1) and runs C13 to C15, whose
 figures the README gives. The tool's own lines and the figures of each
 run are in runs/runs.rst, under the record numbers given here.
 
@@ -44,6 +44,11 @@ Commit         Runs             How the databases were built                 Ver
                                 the top's ECO passes rebuilt and ``make      antenna check and the flat test's view
                                 signoff`` run again in the same clone at     comparison fail (record 76)
                                 ``629b84c``; not one invocation
+``0038852``    C14: R35, T45    clean rebuild, stopped in the top's          not signed off (record 77)
+                                detailed routing
+``d2c9f62``    C15: R35, T46    clean rebuild, 140 minutes                   partition passes; top fails setup by 0.0094 ns
+                                                                             on 2 endpoints; every own check passes
+                                                                             (record 77)
 ============== ================ ============================================ ===================================================
 
 Release 1.0 was declared in the README of commit ``a219063`` as "the block

@@ -10,30 +10,37 @@ steering unit with its profile SRAMs, the power sequencer and the clamps. Four
 copies of the hardened 16-channel partition `txbf_partition` sit on the
 switched rail VDD_TX, each with four sequence SRAMs.
 
-<img src="runs/txbf_top_route.png" width="480" alt="Routed top T44 (run C13), drawn from its GDS with the partitions' and SRAMs' own GDS">
+<img src="runs/txbf_top_route.png" width="480" alt="Routed top T46 (run C15), drawn from its GDS with the partitions' and SRAMs' own GDS">
 
 ## Status
 
-Both levels pass sign-off on the current flow, but the run that shows it
-was not one clean invocation and two of the project's own checks fail.
-Run C13 began as `make signoff` of commit `c89d32a` in a clean clone: the
-partition passed (`SIGNOFF PASS txbf_partition: 29 passed`, R34) and the
-top missed the port skew limit by 1.7 ps (T43). The top's third ECO pass
-now takes delay buffers off a strip stage's clock chain (`df94c4e`,
-`629b84c`); in the same clone at `629b84c`, `make BLOCK=txbf_top layout`
-rebuilt the three ECO passes and `make signoff` ran again. The top (T44)
-gave `SIGNOFF PASS txbf_top: 30 passed` in a sign-off run of its own after
-the partition's had finished; the top's sign-off inside `make signoff` had
-read the partition's sign-off while that run was rewriting its folder, and
-failed LVS, DRC and levels (the invocation ended `signoff: 20 passed, 3
-failed, 60 min`). Commits after `629b84c` change only `make signoff`'s
-order of steps, the IR figures check, the documents and the records. Two own checks fail on T44 and are listed in
-signoff/pending: the strict antenna check (one clamp gate at 286.8 against
-220) and the flat timing test's view comparison (the partition's slow view
-22 ps optimistic in hold at `u_part3`'s `mem_rdata`). Release 1.1 stands,
-and no release has been declared since. runs/runs.rst (record 76) has the
-run. A CI dry run of `.ci/run` on a clean clone of `e0d90ed` with an empty
-HOME passed its 11 checks, as did one of `c89d32a`.
+The partition passes sign-off on the current flow; the top misses setup
+by 9.4 ps and is not signed off. Run C15 is `make signoff` of commit
+`d2c9f62` in a clean clone, in one invocation. The partition gave
+`SIGNOFF PASS txbf_partition: 29 passed` (R35: setup +0.247 ns, hold
++0.077 ns, 81.70 mW). The top (T46) gave `SIGNOFF FAIL txbf_top (not
+signed off): 29 passed; failed: slack`: setup -0.0094 ns at the slow
+corner in `func`, on 2 of 4,980 endpoints, from `u_part0`'s `underrun`
+output into `u_bridge.event_result[9]`; hold +0.036 ns. The row stands in
+signoff/pending. Every other step of `make signoff` passed: the strict
+antenna check of the top's merged GDS (no gate over 220), the flat timing
+test with its view comparison, the kit's extra rules on the upper layers
+at both levels, the scan, isolation, clamp, clock tree and IR figure
+checks; the invocation ended `signoff: 22 passed, 1 failed, 140 min`.
+
+Run C15 lays out both levels with the two mends of the antenna and view
+faults of run C13. The partition drives every output from its port buffer
+beside the pin (`bb3e36d`), so that a top gate no longer counts a long
+partition wire, joined to its driver only on a higher metal, as its own
+antenna metal. The flat timing test now grounds the partition's coupling
+capacitors at its port nodes, which `read_spef -path` had left out of flat
+timing (`d049a13`; runs/flat_vs_view.rst). Run C14 (commit `0038852`) had
+the same mends and stopped in the top's detailed routing, where lane 0's
+arithmetic was packed below its profile SRAM; the top's global placement
+now pads each cell by a site (`ab15732`). Release 1.1 stands, and no
+release has been declared since. runs/runs.rst (record 77) has the runs.
+A CI dry run of `.ci/run` on a clean clone of `d2c9f62` with an empty HOME
+passed its 12 checks.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
@@ -44,6 +51,8 @@ HOME passed its 11 checks, as did one of `c89d32a`.
 | not released | `6e25604` | run C9: R31, T38 | SIGNOFF PASS at both levels from a clean checkout; `--release` not run; own clamp table test fails | reset and host-port mends of the RTL, arm state crossing as one word, partition ECO sizes no gate down, placement retried past RSZ-2008 |
 | 1.1 | `9f6616c` | run C12: R33, T42 | SIGNOFF PASS at both levels from a clean checkout, every own check of `make signoff` passes, `--release` passes (30 and 31 checks), `make handoff-all` writes both levels' views | `POWER` set for every change of `TX_READY` after `hresetn`, clamp gates held through the placement repair, the top's third ECO pass |
 | not released | `629b84c` | run C13: R34, T44 | SIGNOFF PASS at both levels, the top in three invocations in one clone; the strict antenna check and the view comparison of flat timing fail; `--release` not run | antenna diodes at every SRAM input and on every net across a partition's edge, VSS tap stubs joined by bridges (TopMetal1 slit rule), the kit's extra rules on the upper layers, the stage clock chain step in the third ECO pass |
+| not released | `0038852` | run C14: R35, T45 | stopped in the top's detailed routing (1,455 violations after seven passes, in one spot) | the partition's output drivers beside their pins, the flat test's port couplings |
+| not released | `d2c9f62` | run C15: R35, T46 | partition SIGNOFF PASS; top SIGNOFF FAIL on setup alone, -0.0094 ns on 2 endpoints; every own check of `make signoff` passes, the strict antenna check and the flat test's view comparison among them; `--release` not run | the top's global placement pads each cell by a site |
 
 Release 1.1 is commit `9f6616c`, as run C12 built it from a clean clone:
 `signoff run --release` passed on its databases at both levels (`SIGNOFF
@@ -67,10 +76,13 @@ what changed between these commits.
 
 ## Targets and results
 
-Each figure below names its run and commit. Those of run C13 were read
+Each figure below names its run and commit. Those of run C15 (R35 and
+T46, commit `d2c9f62`) were read from its sign-off runs and its own
+checks. The rows not yet read again on C15 keep run C13's figures, read
 from the sign-off runs of R34 (commit `c89d32a`, whose partition flow
 `629b84c` keeps) and T44 (`629b84c`), from the flow's own reports or from
-the project's own checks of the last `make signoff` invocation of that run. Figures that rest
+the project's own checks of the last `make signoff` invocation of that run;
+they describe layouts that C15 replaces. Figures that rest
 on the kit's SRAM views, or on a partition's power as a given figure, are
 estimates, as sign-off notes.
 
@@ -85,32 +97,32 @@ estimates, as sign-off notes.
 | Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage | R34, `c89d32a` |
 | Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (survivors listed under Open) | signoff mutants | R34, `c89d32a` |
 | No control output unknown after reset | none | none, with `hresetn` held long and with it held for two `hclk` cycles | `tests/xcheck/run.sh` | C13, `629b84c` |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run` | R34, `629b84c` (the partition of `c89d32a`) |
-| Partition setup, slow corner | slack not negative | +0.280 ns | signoff slack | R34, `c89d32a` |
-| Partition hold, fast corner | slack not negative | +0.0802 ns | signoff slack | R34, `c89d32a` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run` | R35, `d2c9f62` |
+| Partition setup, slow corner | slack not negative | +0.247 ns | signoff slack | R35, `d2c9f62` |
+| Partition hold, fast corner | slack not negative | +0.077 ns | signoff slack | R35, `d2c9f62` |
 | Partition slew, capacitance, clock slew | Liberty's, 150 ps at typical | met; clock-pin slew 82.2 ps; SRAM pins at most 0.525 ns against 0.5952 at the slow corner | signoff electrical and clocks | R34, `c89d32a` |
 | Partition port skew | registers on port paths within 0.5 ns of the mean | 0.271 ns at the slow corner | signoff clocks | R34, `c89d32a` |
 | Partition DRC, LVS, antennas, routing | clean | clean; the strict antenna check of its own GDS finds no gate over 200 | signoff drc, lvs, antenna, routing; `tests/antenna/run.sh` | R34, `c89d32a` |
-| Partition power, replay window | | 81.64 mW at typical | signoff power | R34, `c89d32a` |
+| Partition power, replay window | | 81.70 mW at typical | signoff power | R35, `d2c9f62` |
 | Partition static IR drop, replay window | 0.4% | VDD 0.163% (1.95 mV), VSS 0.175% (2.10 mV) | signoff ir | R34, `c89d32a` |
 | Partition utilization | 48% | 49.1% (die 2.057 mm2, goal at most 2.08 mm2) | signoff goals and placement | R34, `c89d32a` |
 | Partition clock tree, slow corner | | `tx_clk` registers 1.87 ns mean after the pin, 1.62 to 2.41 ns | `tests/clock/run.sh` | R34, `c89d32a` |
 | Partition scan chains | 4 on `tx_clk` | 1,236, 1,236, 1,236, 1,234 flops, all shift | `tests/scan/run.sh` | R34, `c89d32a` |
-| Partition view against flat timing | never optimistic | **Miss**: in `func` the slow view reads hold at `u_part3`'s `mem_rdata` outputs 22 ps better than flat timing, and is pessimistic at every other timed port; in `shift`, which the test does not judge, optimistic by up to 165 ps on `rst_n` | `tests/flat/run.sh` | T44 with R34, `629b84c` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | `signoff run` | T44, `629b84c` |
+| Partition view against flat timing | never optimistic | met: in `func` the view is pessimistic at every timed port, by 4 to 48 ps at the slow corner and 8 to 31 ps at the fast one; in `shift`, which the test does not judge, optimistic by up to 211 ps on `rst_n` | `tests/flat/run.sh` | T46 with R35, `d2c9f62` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 29 of 30 checks pass; setup fails | `signoff run` | T46, `d2c9f62` |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed under Open) | signoff mutants | T44, `629b84c` |
 | Top line and branch coverage | 90% | 99.0% of lines, 99.0% of branches | signoff coverage | T44, `629b84c` |
 | Top global route | no overflow | 0, 3.538 m of wire | the flow's global route | T44, `629b84c` |
 | Top detailed route | no marker | 0 after the route stage (11.0 minutes) and after the three ECO passes | the flow's route stage, signoff routing | T44, `629b84c` |
-| Top setup, slow corner | slack not negative | +0.155 ns (-0.549 ns at global route, closed by the ECO passes) | signoff slack | T44, `629b84c` |
-| Top hold, fast corner | slack not negative | +0.0212 ns | signoff slack | T44, `629b84c` |
+| Top setup, slow corner | slack not negative | **Miss**: -0.0094 ns on 2 of 4,980 endpoints in `func`, `u_part0`'s `underrun` into `u_bridge.event_result[9]` (-0.665 ns at global route; the three ECO passes closed the rest) | signoff slack | T46, `d2c9f62` |
+| Top hold, fast corner | slack not negative | +0.036 ns | signoff slack | T46, `d2c9f62` |
 | Top slew, capacitance and fanout | Liberty's | met at every corner and mode, fanout at most 8 | signoff electrical | T44, `629b84c` |
 | Top clock-pin slew | 150 ps at typical | 97.7 ps | signoff clocks | T44, `629b84c` |
 | Top port skew | registers on port paths within 0.5 ns of the mean | 0.305 ns at worst in `func` (`u_lane1.arm_delay[12]`, early, at the slow corner); T43 missed by 1.7 ps on P3's stage `control_q` before the ECO step | signoff clocks | T44, `629b84c` |
-| Top power, replay window | | 370.28 mW at typical, each partition at the 81.64 mW of its own run (estimate) | signoff power | T44, `629b84c` |
+| Top power, replay window | | 370.21 mW at typical, each partition at the 81.70 mW of its own run (estimate) | signoff power | T46, `d2c9f62` |
 | Top static IR drop, replay window | 1.2% in the top | VDD 1.135% (13.6 mV); VSS 0.971% (11.6 mV); VDD_TX 1.059% (12.7 mV) in the bottom arm as the check reads it | signoff ir | T44, `629b84c` |
 | Static IR drop, both levels at 1.25 times the workload | 24 mV | 18.3 mV at worst (VDD_TX, bottom arm) | sum of the two levels' figures (*Power intent*) | R34 and T44, `629b84c` |
-| Top antennas | none over the ratio | signoff: none. **Miss**: the strict check of the merged GDS finds 14 gate shapes over the rule's 200, the worst 286.8 (the two shapes of one clamp gate's input) against the 220 that may stand; the other 12 at 200.4 to 201.9 | signoff antenna and `tests/antenna/run.sh` | T44, `629b84c` |
+| Top antennas | none over the ratio | signoff: none. The strict check of the merged GDS finds 22 gate shapes at 200.1 to 201.7, over the rule's 200 and within the 220 that may stand, and none over 220 | signoff antenna and `tests/antenna/run.sh` | T46, `d2c9f62` |
 | Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels | T44, `629b84c` |
 | Top DRC, the kit's main rules | clean | clean | signoff drc | T44, `629b84c` |
 | The kit's extra rules on Metal5 to TopMetal2, slits among them | clean | clean at both levels (272 rules, 0 markers) | `tests/drc/extra_rules.sh` | T44 and R34, `629b84c` |
@@ -119,7 +131,7 @@ estimates, as sign-off notes.
 | Top clock tree, slow corner | | `tx_clk` registers 4.51 to 6.09 ns, mean 5.09 ns; partition pins 2.64 to 3.51 ns | `tests/clock/run.sh` | T44, `629b84c` |
 | Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off | `tests/isolation/run.sh` | T44, `629b84c` |
 | Clamp table against the layout | every clamp in its strip beside its partition | passes: 692 partition outputs and 8 isolation registers, the farthest clamp 53.1 um from its pin | `tests/clamps/run.sh` | T44, `629b84c` |
-| Flat timing across the hierarchy | slack not negative | passes in every mode at both corners (setup +0.155 ns, hold +0.021 ns) | `tests/flat/run.sh` | T44 with R34, `629b84c` |
+| Flat timing across the hierarchy | slack not negative | passes in every mode at both corners (setup +0.002 ns in `func` at the slow corner, hold +0.036 ns) | `tests/flat/run.sh` | T46 with R35, `d2c9f62` |
 | Top utilization and channels | | passes (7.8% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl` | T44, `629b84c` |
 
 The records beside the runs table (runs/runs.rst) give the partition's
@@ -171,12 +183,21 @@ tell how to place, feed, connect and sequence the block.
 
 Closed:
 
-- Both levels pass sign-off on the current flow (run C13): `SIGNOFF PASS
-  txbf_partition: 29 passed` (R34) and `SIGNOFF PASS txbf_top: 30 passed`
-  (T44). runs/signoff.csv holds R34's record and, for the top, the figures
-  of T44's own report, since the failed sign-off inside `make signoff`
-  wrote its record last. The run was not one clean invocation (see Status
-  and runs/runs.rst, record 76).
+- The partition passes sign-off on the current flow from a clean checkout
+  in one invocation (run C15, commit `d2c9f62`): `SIGNOFF PASS
+  txbf_partition: 29 passed` (R35). runs/signoff.csv holds C15's records
+  of R35 and of T46, whose sign-off failed on setup alone.
+- The strict antenna check of the merged top GDS passes on T46: no gate
+  over 220, 22 shapes at 200.1 to 201.7. Every partition output is driven
+  from its port buffer beside its pin, so a top gate no longer counts the
+  partition's wire to the pin as its own antenna metal (on T44 the clamp
+  gate for P2's `bist_fail[0]` read 286.8 with a 246-um partition wire).
+- The flat timing test passes on T46 with R35 in every mode at both
+  corners, and in `func` the partition's view is pessimistic at every
+  timed port by 4 to 48 ps. The test now counts the partition's coupling
+  capacitors at its port nodes, which `read_spef -path` left out; on T44
+  with R34 that loss read the view 22 ps optimistic at `u_part3`'s
+  `mem_rdata` (runs/flat_vs_view.rst).
 - Antenna diodes across the hardened edges: the partition puts an
   `sg13g2_antennanp` beside each input of its four SRAMs (1,120), and the
   top beside each input of its two profile SRAMs (560) and beside every
@@ -237,18 +258,15 @@ runs/history.rst and runs/runs.rst.
 
 Open:
 
-- The strict antenna check fails on T44 (signoff/pending): the input of
-  the clamp gate for P2's `bist_fail[0]` reads 286.8 (two gate shapes),
-  against the rule's 200 and the 220 that may stand, and 12 more gate
-  shapes read 200.4 to 201.9. That net's diode sits 8 um from the gate
-  but joins it only through a Metal4 jog of the route, so the gate's
-  Metal3, with the partition's 246-um Metal3 output wire, counts without
-  it. Sign-off's own antenna check passes. Not mended in this run.
-- The flat timing test fails on its view comparison (signoff/pending):
-  the partition's slow view reads hold at `u_part3`'s `mem_rdata` outputs
-  22 ps better than flat timing. Flat timing itself passes in every mode
-  at both corners. In `shift`, which the test does not judge, the view is
-  optimistic on `rst_n` by up to 165 ps. Neither cause was traced.
+- The top misses setup on T46 (run C15) by 9.4 ps, on 2 of 4,980
+  endpoints at the slow corner in `func`, from `u_part0`'s `underrun`
+  output into `u_bridge.event_result[9]` (signoff/pending). Sign-off times
+  the partitions by their views, which are pessimistic; flat timing of the
+  same layouts reads +0.002 ns there. No release can be declared on C15,
+  and no ECO on T46 was run in this session.
+- In `shift`, which the flat timing test does not judge, the partition's
+  view reads `rst_n`'s recovery up to 211 ps better than flat timing (T46
+  with R35); the view holds `test_mode` at 0.
 - Neither level's GDS holds metal fill (the flow leaves `USE_FILL` off),
   and sign-off leaves density and the kit's extra rules out above 10,000
   cells. `tests/drc/extra_rules.sh` covers the extra rules on Metal5 to
