@@ -272,9 +272,10 @@ Open:
   cells. `tests/drc/extra_rules.sh` covers the extra rules on Metal5 to
   TopMetal2 only; the lower layers' extra rules and density are not
   checked. Chip assembly must fill and check density.
-- The top reaches routing short of its clock and is closed by its three
-  ECO passes: setup read -0.035 ns after the tree and -0.549 ns at global
-  route on T44, and +0.155 ns at sign-off. The stage clock chains are
+- The top reaches routing short of its clock and relies on its three
+  ECO passes: setup read -0.549 ns at global route on T44 and +0.155 ns
+  at sign-off, and -0.665 ns at global route on T46 and -0.0094 ns at
+  sign-off, which the passes did not close. The stage clock chains are
   matched on placement estimates and read 0.25 to 0.53 ns late on the
   routed wires; the ECO step corrects only the worst.
 - Mutants that survive at sign-off have no better test yet. Partition
