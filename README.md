@@ -39,8 +39,9 @@ the same mends and stopped in the top's detailed routing, where lane 0's
 arithmetic was packed below its profile SRAM; the top's global placement
 now pads each cell by a site (`ab15732`). Release 1.1 stands, and no
 release has been declared since. runs/runs.rst (record 77) has the runs.
-A CI dry run of `.ci/run` on a clean clone of `d2c9f62` with an empty HOME
-passed its 12 checks.
+A CI dry run of `.ci/run` on a clean clone of `b9a87f8` with an empty
+HOME passed its 12 checks, as did one of `d2c9f62`; the commits after
+`b9a87f8` change only the README.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
