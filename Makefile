@@ -181,9 +181,41 @@ eco3: eco3-parasitics
 	  $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_eco3 \
 	  do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# A fourth pass on the third one's result, timed by sign-off's extraction
+# of it (flow/txbf_top/eco.mk, ECO_FOURTH_PASS). The third pass times the
+# buffers that it inserts by placement estimates; this pass sees them on
+# the extracted wires and repairs what they left short.
+ECO4_SPEF_DIR = $(BUILD)/eco4_parasitics
+.PHONY: eco4 eco4-parasitics eco4-parasitics-steps
+eco4-parasitics: eco3
+	$(STAGE) $(STAMPS)/eco4_parasitics.stamp $(STAMPS)/eco3.stamp signoff/$(BLOCK).toml -- \
+	  $(MAKE) --no-print-directory eco4-parasitics-steps
+# The third pass's result is kept as 7_eco3*.odb, since eco4 writes over it
+eco4-parasitics-steps:
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/7_eco3_fill.odb
+	cp $(RESULTS)/6_final.odb $(RESULTS)/7_eco3_final.odb
+	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --only parasitics \
+	  --out $(ECO4_SPEF_DIR) -j 8
+eco4: eco4-parasitics
+	$(STAGE) $(STAMPS)/eco4.stamp $(STAMPS)/eco4_parasitics.stamp $(ECO_INPUTS) -- \
+	  env ECO_INPUT=7_eco3_fill.odb ECO_KEEP_DIODES=1 \
+	  $(if $(ECO2_PORT_MARGIN),ECO_PORT_MARGIN=$(ECO2_PORT_MARGIN)) \
+	  ECO_PORT_REPAIR=sizing ECO_SETUP_REPAIR=full \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO4_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(if $(ECO_PORT_HOLD_MARGIN),ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN)) \
+	  $(if $(ECO_ANTENNA_BUFFER_ROUNDS),ECO_ANTENNA_BUFFER_ROUNDS=$(ECO_ANTENNA_BUFFER_ROUNDS)) \
+	  $(if $(ECO4_CONTROL_SIZING),ECO_CONTROL_SIZING=$(ECO4_CONTROL_SIZING)) \
+	  $(if $(ECO_WIRE_BUFFER_CAP),ECO_WIRE_BUFFER_CAP=$(ECO_WIRE_BUFFER_CAP)) \
+	  $(if $(ECO4_WIRE_BUFFER_MARGIN),ECO_WIRE_BUFFER_MARGIN=$(ECO4_WIRE_BUFFER_MARGIN)) \
+	  $(if $(ECO4_WIRE_BUFFER_CELLS),ECO_WIRE_BUFFER_CELLS="$(ECO4_WIRE_BUFFER_CELLS)") \
+	  ECO_CONSTRAINTS=$(ECO_CONSTRAINTS) ECO_SPEF_DIR=$(ECO4_SPEF_DIR) \
+	  $(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_eco4 \
+	  do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # The last ECO pass of the block, which the views, the hand-off and
 # sign-off take
-ECO_LAST = $(if $(ECO_THIRD_PASS),eco3,$(if $(ECO_SECOND_PASS),eco2,eco))
+ECO_LAST = $(if $(ECO_FOURTH_PASS),eco4,$(if $(ECO_THIRD_PASS),eco3,$(if $(ECO_SECOND_PASS),eco2,eco)))
 .PHONY: layout
 layout: $(ECO_LAST)
 

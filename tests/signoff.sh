@@ -63,7 +63,7 @@ partition_checks() {
 partition_checks > "$steps/partition_checks.out" 2>&1 &
 partition_job=$!
 
-# Top: layout, with both ECO passes
+# Top: layout, with its ECO passes
 step top_flow make BLOCK=txbf_top layout
 
 # Antenna ratios of the merged top GDS, partitions included, by the strict

@@ -57,3 +57,20 @@ ECO2_PORT_MARGIN  = 0.10
 # tx_clk registers' mean at the slow corner (flow/txbf_top/eco.tcl; the port
 # skew limit is 0.5 ns)
 ECO3_STAGE_SKEW   = 0.35
+# A fourth pass (make eco4), which make layout then takes, on sign-off's
+# extraction of the third pass's result. Setup repair alone found nothing
+# there on T46 (trial T46a: one cell resized, u_part0's underrun into
+# u_bridge.event_result[9] still at -0.009 ns), since every gate on that
+# path is at its largest size and the path crosses 3.5 mm of the die to
+# the event load enable. This pass also sizes up the buffers of the
+# stages' clamp enables (ECO4_CONTROL_SIZING), and buffers the long wires
+# of gates with no larger size, choosing the buffer's size
+# (ECO4_WIRE_BUFFER_CELLS), on paths under ECO4_WIRE_BUFFER_MARGIN. On
+# the same database (trial T46b) it sized up 29 buffers, put a buffer
+# beside P0's underrun clamp and one beside the or2_2 after it, and
+# sign-off then read setup at +0.149 ns and hold at +0.036 ns.
+ECO_FOURTH_PASS         = yes
+ECO4_SETUP_MARGIN       = 0.10
+ECO4_CONTROL_SIZING     = 1
+ECO4_WIRE_BUFFER_MARGIN = 0.10
+ECO4_WIRE_BUFFER_CELLS  = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

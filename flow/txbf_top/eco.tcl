@@ -284,6 +284,39 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 918 "sized up $enable_cells cells of the symbol isolation enables"
+
+# Size up the small buffers that carry each strip stage's isolation control
+# from its control_q register to the enables of its control and BIST-fail
+# clamps (ECO_CONTROL_SIZING, the fourth pass). On T46 the enable of P3's
+# stage reached the clamp of its underrun output through three buf_1 with
+# fanouts of 4 to 8 (0.68 ns), and that clamp's path into the event load
+# enable and u_bridge.event_result[12] missed by 6.4 ps at sign-off. The
+# clamps themselves keep their size; hold repair below covers the earlier
+# arrival at the partitions.
+if {[info exists ::env(ECO_CONTROL_SIZING)]} {
+  set control_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match "g_clamp*.u_clamps.*.u_gate" $name]} continue
+    set enable [$inst findITerm B]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+    # Walk back from the enable through buffers and inverters
+    set net [$enable getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} break
+      if {$master in {sg13g2_buf_1 sg13g2_buf_2}} { dict set control_cells [$cell getName] 1 }
+      set net [[$cell findITerm A] getNet]
+    }
+  }
+  foreach name [dict keys $control_cells] {
+    replace_cell $name sg13g2_buf_4
+  }
+  utl::info FLW 1058 "sized up [dict size $control_cells] buffers of the stages' clamp enables"
+}
 set_case_analysis 0 [get_ports test_mode]
 set setup_repair [expr {[info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : "full"}]
 if {$setup_repair eq "full"} {
@@ -350,6 +383,19 @@ if {[info exists ::env(ECO_WIRE_BUFFER_CAP)]} {
     if {$buffer eq "NULL"} { utl::error FLW 916 "insert_buffer left no buffer on $net_name" }
     incr index
     set after [get_property [get_pins $pin_name] slack_max]
+    # Try the larger buffers that ECO_WIRE_BUFFER_CELLS lists (the fourth
+    # pass), and keep the one that gains most: a buf_4 beside T46's or2_2
+    # on 150 fF of wire from P0's underrun gained 1 ps
+    if {[info exists ::env(ECO_WIRE_BUFFER_CELLS)]} {
+      set best_cell sg13g2_buf_4
+      foreach other $::env(ECO_WIRE_BUFFER_CELLS) {
+        if {$other eq "sg13g2_buf_4"} continue
+        replace_cell [$buffer getName] $other
+        set slack [get_property [get_pins $pin_name] slack_max]
+        if {$slack > $after + 0.001} { set after $slack; set best_cell $other }
+      }
+      replace_cell [$buffer getName] $best_cell
+    }
     # Take the buffer out again where the driver's worst slack gained less
     # than 5 ps: the buffer's own delay can outweigh the wire it takes (in
     # the trial, one on a 26-fF net of lane 1 took u_lane1.d_sum[24] to

@@ -164,7 +164,8 @@ placement, and `signoff run --early` at both levels.
 | `make eco-parasitics` | sign-off's extraction of the routed top, by which the top's ECO times its repair (run by `make eco`) |
 | `make eco2` | the top's second ECO pass: sizing and hold repair on sign-off's extraction of the first pass's result |
 | `make eco3` | the top's third ECO pass: setup repair with buffering and cloning at a 0.05-ns margin, and hold repair, on sign-off's extraction of the second pass's result |
-| `make layout` | a level's final layout: `make eco`, and for the top `make eco2` and `make eco3` after it (what `make views`, the hand-off and `make signoff` take) |
+| `make eco4` | the top's fourth ECO pass: sizing of the stages' clamp enable buffers, wire buffers of a chosen size beside gates with no larger size, setup repair at a 0.10-ns margin and hold repair, on sign-off's extraction of the third pass's result |
+| `make layout` | a level's final layout: `make eco`, and for the top `make eco2`, `make eco3` and `make eco4` after it (what `make views`, the hand-off and `make signoff` take) |
 | `make views` | the partition's views for the top, from sign-off's extraction of each corner (`make view-parasitics`) |
 | `make handoff`, `make handoff-all` | a level's hand-off views (GDS, LEF, Liberty or abstract, netlists, SPEF by corner, SDC by mode, UPF) in `BUILD/handoff`, or both levels' |
 | `make picture`, `make picture-gds` | a layout picture from the placed database, or from the final GDS with the macros drawn from their own |
