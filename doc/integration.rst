@@ -395,11 +395,12 @@ Sign-off
 
 Release 1.1 is signed off as one ``make signoff`` from a clean checkout of
 commit ``9f6616c`` builds it (run C12), and the figures below are that
-run's. Run C15 (commit ``d2c9f62``), with the partition's outputs driven
-from beside their pins, passes the strict antenna check and the flat
-timing test with its view comparison, and its partition (R35) passes
-sign-off, but its top (T46) misses setup by 9.4 ps on two endpoints and is
-not signed off, so its databases are not for integration. Run C12 gave the partition's run R33
+run's. Run C16 (commit ``b84d67a``), with the partition's outputs driven
+from beside their pins and the top's fourth ECO pass, passes sign-off at
+both levels (R35 and T47) and the flat timing test with its view
+comparison, but the strict antenna check of its merged GDS reads two gate
+shapes at 220.61, over the 220 that may stand, so its databases are not
+released for integration. Run C12 gave the partition's run R33
 (``SIGNOFF PASS txbf_partition: 29 passed``, the same final database as R32
 of run C10 bit for bit) and the top's run T42 (``SIGNOFF PASS txbf_top: 30
 passed``). ``signoff run --release`` passed on C12's databases, with 30

@@ -3,7 +3,7 @@ Sign-off history
 
 The block was first signed off on databases that the committed flow could
 not build again in one run. This file follows it from that sign-off, through
-the clean rebuilds, to run C12 at commit ``9f6616c`` (release 1.1) and runs C13 to C15, whose
+the clean rebuilds, to run C12 at commit ``9f6616c`` (release 1.1) and runs C13 to C16, whose
 figures the README gives. The tool's own lines and the figures of each
 run are in runs/runs.rst, under the record numbers given here.
 
@@ -49,6 +49,10 @@ Commit         Runs             How the databases were built                 Ver
 ``d2c9f62``    C15: R35, T46    clean rebuild, 140 minutes                   partition passes; top fails setup by 0.0094 ns
                                                                              on 2 endpoints; every own check passes
                                                                              (record 77)
+``b84d67a``    C16: R35, T47    clean rebuild, 133 minutes                   ``SIGNOFF PASS`` at both levels; every own
+                                                                             check passes but the strict antenna check
+                                                                             (2 gate shapes at 220.61); ``--release``
+                                                                             not run (record 78)
 ============== ================ ============================================ ===================================================
 
 Release 1.0 was declared in the README of commit ``a219063`` as "the block

@@ -10,38 +10,35 @@ steering unit with its profile SRAMs, the power sequencer and the clamps. Four
 copies of the hardened 16-channel partition `txbf_partition` sit on the
 switched rail VDD_TX, each with four sequence SRAMs.
 
-<img src="runs/txbf_top_route.png" width="480" alt="Routed top T46 (run C15), drawn from its GDS with the partitions' and SRAMs' own GDS">
+<img src="runs/txbf_top_route.png" width="480" alt="Routed top T47 (run C16), drawn from its GDS with the partitions' and SRAMs' own GDS">
 
 ## Status
 
-The partition passes sign-off on the current flow; the top misses setup
-by 9.4 ps and is not signed off. Run C15 is `make signoff` of commit
-`d2c9f62` in a clean clone, in one invocation. The partition gave
-`SIGNOFF PASS txbf_partition: 29 passed` (R35: setup +0.247 ns, hold
-+0.077 ns, 81.70 mW). The top (T46) gave `SIGNOFF FAIL txbf_top (not
-signed off): 29 passed; failed: slack`: setup -0.0094 ns at the slow
-corner in `func`, on 2 of 4,980 endpoints, from `u_part0`'s `underrun`
-output into `u_bridge.event_result[9]`; hold +0.036 ns. The row stands in
-signoff/pending. Every other step of `make signoff` passed: the strict
-antenna check of the top's merged GDS (no gate over 220), the flat timing
-test with its view comparison, the kit's extra rules on the upper layers
-at both levels, the scan, isolation, clamp, clock tree and IR figure
-checks; the invocation ended `signoff: 22 passed, 1 failed, 140 min`.
+Both levels pass sign-off on the current flow from a clean checkout, and
+one of the project's own checks fails. Run C16 is `make signoff` of commit
+`b84d67a` in a clean clone, in one invocation. The partition gave
+`SIGNOFF PASS txbf_partition: 29 passed` (R35 again, the same database as
+run C15's: setup +0.247 ns, hold +0.077 ns, 81.70 mW). The top gave
+`SIGNOFF PASS txbf_top: 30 passed` (T47: setup +0.149 ns, hold +0.036 ns,
+370.20 mW). signoff/pending is empty. Every own step of `make signoff`
+passed but one: the strict antenna check of the top's merged GDS finds two
+gate shapes at 220.61, over the 220 that may stand (the rule is 200), at
+the scan input of P2's stage register `mem_wdata[20]` on the net of
+`mem_wdata[21]`. The top's new fourth ECO pass routed that net again with
+a Metal4 step, as it routes every net on a port or macro pin. The
+invocation ended `signoff: 22 passed, 1 failed, 133 min`.
 
-Run C15 lays out both levels with the two mends of the antenna and view
-faults of run C13. The partition drives every output from its port buffer
-beside the pin (`bb3e36d`), so that a top gate no longer counts a long
-partition wire, joined to its driver only on a higher metal, as its own
-antenna metal. The flat timing test now grounds the partition's coupling
-capacitors at its port nodes, which `read_spef -path` had left out of flat
-timing (`d049a13`; runs/flat_vs_view.rst). Run C14 (commit `0038852`) had
-the same mends and stopped in the top's detailed routing, where lane 0's
-arithmetic was packed below its profile SRAM; the top's global placement
-now pads each cell by a site (`ab15732`). Release 1.1 stands, and no
-release has been declared since. runs/runs.rst (record 77) has the runs.
-A CI dry run of `.ci/run` on a clean clone of `b9a87f8` with an empty
-HOME passed its 12 checks, as did one of `d2c9f62`; the commits after
-`b9a87f8` change only the README.
+The fourth ECO pass (`2f2e97a`, `make eco4`) closed C15's 9.4-ps setup
+miss. It works on sign-off's extraction of the third pass's result, sizes
+up the buffers between each strip stage's isolation control register and
+its clamp enables, and buffers the long wires of gates at their largest
+size with the best of three buffer sizes; setup repair alone had found
+nothing there. The flat timing test passes, with the partition's view
+pessimistic at every timed port in `func` by 4 to 48 ps. A release needs
+one `make signoff` with every step passing, so none has been declared on
+C16, and `signoff run --release` and
+`make handoff-all` were not run on its databases. Release 1.1 stands.
+runs/runs.rst (record 78) has the runs.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
@@ -54,6 +51,7 @@ HOME passed its 12 checks, as did one of `d2c9f62`; the commits after
 | not released | `629b84c` | run C13: R34, T44 | SIGNOFF PASS at both levels, the top in three invocations in one clone; the strict antenna check and the view comparison of flat timing fail; `--release` not run | antenna diodes at every SRAM input and on every net across a partition's edge, VSS tap stubs joined by bridges (TopMetal1 slit rule), the kit's extra rules on the upper layers, the stage clock chain step in the third ECO pass |
 | not released | `0038852` | run C14: R35, T45 | stopped in the top's detailed routing (1,455 violations after seven passes, in one spot) | the partition's output drivers beside their pins, the flat test's port couplings |
 | not released | `d2c9f62` | run C15: R35, T46 | partition SIGNOFF PASS; top SIGNOFF FAIL on setup alone, -0.0094 ns on 2 endpoints; every own check of `make signoff` passes, the strict antenna check and the flat test's view comparison among them; `--release` not run | the top's global placement pads each cell by a site |
+| not released | `b84d67a` | run C16: R35, T47 | SIGNOFF PASS at both levels from a clean checkout in one invocation; every own check of `make signoff` passes but the strict antenna check (2 gate shapes at 220.61, over 220); `--release` and `make handoff-all` not run | the top's fourth ECO pass |
 
 Release 1.1 is commit `9f6616c`, as run C12 built it from a clean clone:
 `signoff run --release` passed on its databases at both levels (`SIGNOFF
@@ -77,63 +75,61 @@ what changed between these commits.
 
 ## Targets and results
 
-Each figure below names its run and commit. Those of run C15 (R35 and
-T46, commit `d2c9f62`) were read from its sign-off runs and its own
-checks. The rows not yet read again on C15 keep run C13's figures, read
-from the sign-off runs of R34 (commit `c89d32a`, whose partition flow
-`629b84c` keeps) and T44 (`629b84c`), from the flow's own reports or from
-the project's own checks of the last `make signoff` invocation of that run;
-they describe layouts that C15 replaces. Figures that rest
+Each figure below names its run and commit. Those of run C16 (R35 and
+T47, commit `b84d67a`) were read from its sign-off runs, the flow's
+reports and its own checks. The one row not read again on C16, the IR
+drop of both levels at 1.25 times the workload, keeps run C13's figure
+(R34 and T44, commit `629b84c`), a layout that C16 replaces. Figures that rest
 on the kit's SRAM views, or on a partition's power as a given figure, are
 estimates, as sign-off notes.
 
 | Target | Specification | Measured | Check | Run, commit |
 |---|---|---|---|---|
-| Symbol rate per channel | 4 symbols a cycle | 4 | signoff bench, `+test=workload` | R34 and T44, `629b84c` |
+| Symbol rate per channel | 4 symbols a cycle | 4 | signoff bench, `+test=workload` | R35 and T47, `b84d67a` |
 | Gap cycles inside a replay | 0 | 0 | same | same |
 | Strobe to last next-delay write | at most 40 cycles | 40 (upper bound read at the ports, STATUS allowance three `hclk` cycles; the design writes at E38) | same | same |
 | Trigger to first symbol, zero delay | at most 11 cycles | 6 | same | same |
 | Latency spread over 64 channels | 0 | 0 | same | same |
 | Rate at `PREFETCH_DEPTH` 3 and 6 | 4, no gap | 4, no gap | `tests/rate_depth.sh` | CI dry run on a clean clone, `e0d90ed` (the RTL of `629b84c`) |
-| Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage | R34, `c89d32a` |
-| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (survivors listed under Open) | signoff mutants | R34, `c89d32a` |
+| Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage | R35, `b84d67a` |
+| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (survivors listed under Open) | signoff mutants | R35, `b84d67a` |
 | No control output unknown after reset | none | none, with `hresetn` held long and with it held for two `hclk` cycles | `tests/xcheck/run.sh` | C13, `629b84c` |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run` | R35, `d2c9f62` |
-| Partition setup, slow corner | slack not negative | +0.247 ns | signoff slack | R35, `d2c9f62` |
-| Partition hold, fast corner | slack not negative | +0.077 ns | signoff slack | R35, `d2c9f62` |
-| Partition slew, capacitance, clock slew | Liberty's, 150 ps at typical | met; clock-pin slew 82.2 ps; SRAM pins at most 0.525 ns against 0.5952 at the slow corner | signoff electrical and clocks | R34, `c89d32a` |
-| Partition port skew | registers on port paths within 0.5 ns of the mean | 0.271 ns at the slow corner | signoff clocks | R34, `c89d32a` |
-| Partition DRC, LVS, antennas, routing | clean | clean; the strict antenna check of its own GDS finds no gate over 200 | signoff drc, lvs, antenna, routing; `tests/antenna/run.sh` | R34, `c89d32a` |
-| Partition power, replay window | | 81.70 mW at typical | signoff power | R35, `d2c9f62` |
-| Partition static IR drop, replay window | 0.4% | VDD 0.163% (1.95 mV), VSS 0.175% (2.10 mV) | signoff ir | R34, `c89d32a` |
-| Partition utilization | 48% | 49.1% (die 2.057 mm2, goal at most 2.08 mm2) | signoff goals and placement | R34, `c89d32a` |
-| Partition clock tree, slow corner | | `tx_clk` registers 1.87 ns mean after the pin, 1.62 to 2.41 ns | `tests/clock/run.sh` | R34, `c89d32a` |
-| Partition scan chains | 4 on `tx_clk` | 1,236, 1,236, 1,236, 1,234 flops, all shift | `tests/scan/run.sh` | R34, `c89d32a` |
-| Partition view against flat timing | never optimistic | met: in `func` the view is pessimistic at every timed port, by 4 to 48 ps at the slow corner and 8 to 31 ps at the fast one; in `shift`, which the test does not judge, optimistic by up to 211 ps on `rst_n` | `tests/flat/run.sh` | T46 with R35, `d2c9f62` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 29 of 30 checks pass; setup fails | `signoff run` | T46, `d2c9f62` |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed under Open) | signoff mutants | T44, `629b84c` |
-| Top line and branch coverage | 90% | 99.0% of lines, 99.0% of branches | signoff coverage | T44, `629b84c` |
-| Top global route | no overflow | 0, 3.538 m of wire | the flow's global route | T44, `629b84c` |
-| Top detailed route | no marker | 0 after the route stage (11.0 minutes) and after the three ECO passes | the flow's route stage, signoff routing | T44, `629b84c` |
-| Top setup, slow corner | slack not negative | **Miss**: -0.0094 ns on 2 of 4,980 endpoints in `func`, `u_part0`'s `underrun` into `u_bridge.event_result[9]` (-0.665 ns at global route; the three ECO passes closed the rest) | signoff slack | T46, `d2c9f62` |
-| Top hold, fast corner | slack not negative | +0.036 ns | signoff slack | T46, `d2c9f62` |
-| Top slew, capacitance and fanout | Liberty's | met at every corner and mode, fanout at most 8 | signoff electrical | T44, `629b84c` |
-| Top clock-pin slew | 150 ps at typical | 97.7 ps | signoff clocks | T44, `629b84c` |
-| Top port skew | registers on port paths within 0.5 ns of the mean | 0.305 ns at worst in `func` (`u_lane1.arm_delay[12]`, early, at the slow corner); T43 missed by 1.7 ps on P3's stage `control_q` before the ECO step | signoff clocks | T44, `629b84c` |
-| Top power, replay window | | 370.21 mW at typical, each partition at the 81.70 mW of its own run (estimate) | signoff power | T46, `d2c9f62` |
-| Top static IR drop, replay window | 1.2% in the top | VDD 1.135% (13.6 mV); VSS 0.971% (11.6 mV); VDD_TX 1.059% (12.7 mV) in the bottom arm as the check reads it | signoff ir | T44, `629b84c` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run` | R35, `b84d67a` |
+| Partition setup, slow corner | slack not negative | +0.247 ns | signoff slack | R35, `b84d67a` |
+| Partition hold, fast corner | slack not negative | +0.077 ns | signoff slack | R35, `b84d67a` |
+| Partition slew, capacitance, clock slew | Liberty's, 150 ps at typical | met; clock-pin slew 82.8 ps; SRAM pins at most 0.547 ns against 0.5952 at the slow corner | signoff electrical and clocks | R35, `b84d67a` |
+| Partition port skew | registers on port paths within 0.5 ns of the mean | 0.258 ns at the slow corner | signoff clocks | R35, `b84d67a` |
+| Partition DRC, LVS, antennas, routing | clean | clean (the strict antenna check reads the partition inside the top's merged GDS) | signoff drc, lvs, antenna, routing | R35, `b84d67a` |
+| Partition power, replay window | | 81.70 mW at typical | signoff power | R35, `b84d67a` |
+| Partition static IR drop, replay window | 0.4% | VDD 0.182% (2.19 mV), VSS 0.164% (1.96 mV) | signoff ir | R35, `b84d67a` |
+| Partition utilization | 48% | 49.1% (die 2.057 mm2, goal at most 2.08 mm2) | signoff goals and placement | R35, `b84d67a` |
+| Partition clock tree, slow corner | | `tx_clk` registers 1.88 ns mean after the pin, 1.61 to 2.40 ns | `tests/clock/run.sh` | R35, `b84d67a` |
+| Partition scan chains | 4 on `tx_clk` | 1,236, 1,236, 1,236, 1,234 flops, all shift | `tests/scan/run.sh` | R35, `b84d67a` |
+| Partition view against flat timing | never optimistic | met: in `func` the view is pessimistic at every timed port, by 4 to 48 ps at the slow corner and 8 to 31 ps at the fast one; in `shift`, which the test does not judge, optimistic by up to 211 ps on `rst_n` | `tests/flat/run.sh` | T47 with R35, `b84d67a` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | `signoff run` | T47, `b84d67a` |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed under Open) | signoff mutants | T47, `b84d67a` |
+| Top line and branch coverage | 90% | 99.0% of lines, 99.0% of branches | signoff coverage | T47, `b84d67a` |
+| Top global route | no overflow | 0, 3.677 m of wire | the flow's global route | T47, `b84d67a` |
+| Top detailed route | no marker | 0 after the route stage (14.0 minutes) and after each of the four ECO passes | the flow's route stage, signoff routing | T47, `b84d67a` |
+| Top setup, slow corner | slack not negative | +0.149 ns (-0.665 ns at global route on T46, whose layout T47 repeats up to its fourth ECO pass; the ECO passes closed the rest) | signoff slack | T47, `b84d67a` |
+| Top hold, fast corner | slack not negative | +0.036 ns | signoff slack | T47, `b84d67a` |
+| Top slew, capacitance and fanout | Liberty's | met at every corner and mode, fanout at most 8 | signoff electrical | T47, `b84d67a` |
+| Top clock-pin slew | 150 ps at typical | 102.1 ps | signoff clocks | T47, `b84d67a` |
+| Top port skew | registers on port paths within 0.5 ns of the mean | 0.342 ns at worst in `func` (`u_lane1.arm_delay[1]`, early, at the slow corner); T43 missed by 1.7 ps on P3's stage `control_q` before the ECO step | signoff clocks | T47, `b84d67a` |
+| Top power, replay window | | 370.20 mW at typical, each partition at the 81.70 mW of its own run (estimate) | signoff power | T47, `b84d67a` |
+| Top static IR drop, replay window | 1.2% in the top | VDD 1.018% (12.2 mV); VSS 0.931% (11.2 mV); VDD_TX 1.060% (12.7 mV) in the bottom arm as the check reads it | signoff ir | T47, `b84d67a` |
 | Static IR drop, both levels at 1.25 times the workload | 24 mV | 18.3 mV at worst (VDD_TX, bottom arm) | sum of the two levels' figures (*Power intent*) | R34 and T44, `629b84c` |
-| Top antennas | none over the ratio | signoff: none. The strict check of the merged GDS finds 22 gate shapes at 200.1 to 201.7, over the rule's 200 and within the 220 that may stand, and none over 220 | signoff antenna and `tests/antenna/run.sh` | T46, `d2c9f62` |
-| Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels | T44, `629b84c` |
-| Top DRC, the kit's main rules | clean | clean | signoff drc | T44, `629b84c` |
-| The kit's extra rules on Metal5 to TopMetal2, slits among them | clean | clean at both levels (272 rules, 0 markers) | `tests/drc/extra_rules.sh` | T44 and R34, `629b84c` |
-| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels (5.22 um at the top; no TopMetal2 in the partition) | `tests/layout/tm2_spacing.py` | T44 and R34, `629b84c` |
-| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh` | T44, `629b84c` |
-| Top clock tree, slow corner | | `tx_clk` registers 4.51 to 6.09 ns, mean 5.09 ns; partition pins 2.64 to 3.51 ns | `tests/clock/run.sh` | T44, `629b84c` |
-| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off | `tests/isolation/run.sh` | T44, `629b84c` |
-| Clamp table against the layout | every clamp in its strip beside its partition | passes: 692 partition outputs and 8 isolation registers, the farthest clamp 53.1 um from its pin | `tests/clamps/run.sh` | T44, `629b84c` |
-| Flat timing across the hierarchy | slack not negative | passes in every mode at both corners (setup +0.002 ns in `func` at the slow corner, hold +0.036 ns) | `tests/flat/run.sh` | T46 with R35, `d2c9f62` |
-| Top utilization and channels | | passes (7.8% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl` | T44, `629b84c` |
+| Top antennas | none over the ratio | **Miss** in the strict check. signoff: none. The strict check of the merged GDS finds 24 gate shapes over the rule's 200: 22 at 200.1 to 201.7, and 2 at 220.61, over the 220 that may stand (the scan input of P2's stage register `mem_wdata[20]`, on the net of `mem_wdata[21]`) | signoff antenna and `tests/antenna/run.sh` | T47, `b84d67a` |
+| Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels | T47, `b84d67a` |
+| Top DRC, the kit's main rules | clean | clean | signoff drc | T47, `b84d67a` |
+| The kit's extra rules on Metal5 to TopMetal2, slits among them | clean | clean at both levels (272 rules, 0 markers) | `tests/drc/extra_rules.sh` | T47 and R35, `b84d67a` |
+| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels (5.22 um at the top; no TopMetal2 in the partition) | `tests/layout/tm2_spacing.py` | T47 and R35, `b84d67a` |
+| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh` | T47, `b84d67a` |
+| Top clock tree, slow corner | | `tx_clk` registers 4.49 to 6.41 ns, mean 5.14 ns; partition pins 2.63 to 3.49 ns | `tests/clock/run.sh` | T47, `b84d67a` |
+| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off | `tests/isolation/run.sh` | T47, `b84d67a` |
+| Clamp table against the layout | every clamp in its strip beside its partition | passes: 692 partition outputs and 8 isolation registers, the farthest clamp 58.2 um from its pin | `tests/clamps/run.sh` | T47, `b84d67a` |
+| Flat timing across the hierarchy | slack not negative | passes in every mode at both corners (setup +0.149 ns in `func` at the slow corner, hold +0.036 ns) | `tests/flat/run.sh` | T47 with R35, `b84d67a` |
+| Top utilization and channels | | passes (7.8% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl` | T47, `b84d67a` |
 
 The records beside the runs table (runs/runs.rst) give the partition's
 sign-off (runs/txbf_partition_signoff.rst), the top's clock tree, routing,
@@ -185,16 +181,21 @@ tell how to place, feed, connect and sequence the block.
 
 Closed:
 
-- The partition passes sign-off on the current flow from a clean checkout
-  in one invocation (run C15, commit `d2c9f62`): `SIGNOFF PASS
-  txbf_partition: 29 passed` (R35). runs/signoff.csv holds C15's records
-  of R35 and of T46, whose sign-off failed on setup alone.
-- The strict antenna check of the merged top GDS passes on T46: no gate
-  over 220, 22 shapes at 200.1 to 201.7. Every partition output is driven
-  from its port buffer beside its pin, so a top gate no longer counts the
-  partition's wire to the pin as its own antenna metal (on T44 the clamp
-  gate for P2's `bist_fail[0]` read 286.8 with a 246-um partition wire).
-- The flat timing test passes on T46 with R35 in every mode at both
+- Both levels pass sign-off on the current flow from a clean checkout in
+  one invocation (run C16, commit `b84d67a`): `SIGNOFF PASS
+  txbf_partition: 29 passed` (R35) and `SIGNOFF PASS txbf_top: 30 passed`
+  (T47). runs/signoff.csv holds C16's records of both.
+- The top's setup: T46 (run C15) missed by 9.4 ps from `u_part0`'s
+  `underrun` into `u_bridge.event_result[9]`, a path across 3.5 mm of the
+  die whose gates are all at their largest size. The fourth ECO pass
+  (`make eco4`) sizes up the buffers of the stages' clamp enables and
+  buffers such gates' long wires with a buffer of the size that gains
+  most; T47 reads +0.149 ns.
+- Every partition output is driven from its port buffer beside its pin,
+  so a top gate no longer counts the partition's wire to the pin as its
+  own antenna metal (on T44 the clamp gate for P2's `bist_fail[0]` read
+  286.8 with a 246-um partition wire; T46 and T47 read no such gate).
+- The flat timing test passes on T47 with R35 in every mode at both
   corners, and in `func` the partition's view is pessimistic at every
   timed port by 4 to 48 ps. The test now counts the partition's coupling
   capacitors at its port nodes, which `read_spef -path` left out; on T44
@@ -260,32 +261,38 @@ runs/history.rst and runs/runs.rst.
 
 Open:
 
-- The top misses setup on T46 (run C15) by 9.4 ps, on 2 of 4,980
-  endpoints at the slow corner in `func`, from `u_part0`'s `underrun`
-  output into `u_bridge.event_result[9]` (signoff/pending). Sign-off times
-  the partitions by their views, which are pessimistic; flat timing of the
-  same layouts reads +0.002 ns there. No release can be declared on C15,
-  and no ECO on T46 was run in this session.
+- The strict antenna check of T47's merged GDS fails: two gate shapes at
+  220.61, over the 220 that may stand (the rule is 200), at the scan input
+  of P2's stage register `mem_wdata[20]`, on the net of `mem_wdata[21]`
+  from the neighbouring register to `u_part2`'s pin. T46 read 201.66 at
+  worst. Each ECO pass routes again every net on a port or macro pin, and
+  the fourth pass routed this one with a Metal4 step. The trial of the
+  fourth pass (T46b) had not run this check. So `make signoff` of
+  `b84d67a` did not pass every step, no release is declared on it, and
+  `signoff run --release` and `make handoff-all` were not run on C16.
 - In `shift`, which the flat timing test does not judge, the partition's
-  view reads `rst_n`'s recovery up to 211 ps better than flat timing (T46
+  view reads `rst_n`'s recovery up to 211 ps better than flat timing (T47
   with R35); the view holds `test_mode` at 0.
 - Neither level's GDS holds metal fill (the flow leaves `USE_FILL` off),
   and sign-off leaves density and the kit's extra rules out above 10,000
   cells. `tests/drc/extra_rules.sh` covers the extra rules on Metal5 to
   TopMetal2 only; the lower layers' extra rules and density are not
   checked. Chip assembly must fill and check density.
-- The top reaches routing short of its clock and relies on its three
-  ECO passes: setup read -0.549 ns at global route on T44 and +0.155 ns
-  at sign-off, and -0.665 ns at global route on T46 and -0.0094 ns at
-  sign-off, which the passes did not close. The stage clock chains are
+- The top reaches routing short of its clock and relies on its four
+  ECO passes: setup read -0.665 ns at global route on T46 and T47,
+  -0.0094 ns at sign-off after three passes (T46) and +0.149 ns after
+  four (T47). The fourth pass's wire buffers and sizing answer one
+  structural path, P0's `underrun` across 3.5 mm into the event load
+  enable, which registering the partitions' `underrun` at the top would
+  shorten. The stage clock chains are
   matched on placement estimates and read 0.25 to 0.53 ns late on the
   routed wires; the ECO step corrects only the worst.
 - Mutants that survive at sign-off have no better test yet. Partition
-  (R34): `g_channel[15].u_channel.drain` and
+  (R35): `g_channel[15].u_channel.drain` and
   `g_bank[3].u_bank.u_host_access.stage` never reset; `!discard` stuck at
   1 in `fetch_last_two`; a bit of the prefetch buffer's second pointer
   stuck at 0; `u_buffer.pop` stuck at 1 in `replaying`;
-  `g_bank[2].u_bank.read_valid` never reset. Top (T44): `fetch_left[3]`
+  `g_bank[2].u_bank.read_valid` never reset. Top (T47): `fetch_left[3]`
   stuck at 0 in `head_ready` of a channel of `u_part1`; `fire_accept ||
   fire_go` stuck at 0 in `u_part0.busy`. Both levels meet the
   specification's counts with these.
@@ -298,7 +305,7 @@ Open:
   spine only through their far end (runs/txbf_top_ir.rst); its figure there
   passes and is pessimistic against the left arm.
 - The spare clusters' reach at the top is met with no room (farthest row
-  point 780 um against 780 on T44).
+  point 780 um against 780 on T47).
 - The flow's closing ECO reports time the slow corner on nominal
   capacitance and read about 0.2 ns better than sign-off
   (runs/eco_extraction.rst); the repairs themselves read sign-off's
