@@ -74,3 +74,9 @@ ECO4_SETUP_MARGIN       = 0.10
 ECO4_CONTROL_SIZING     = 1
 ECO4_WIRE_BUFFER_MARGIN = 0.10
 ECO4_WIRE_BUFFER_CELLS  = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Keep the wires of unchanged nets on ports and macro pins
+# (flow/txbf_top/eco.tcl). Routed again, as in run C16, P2's mem_wdata[21]
+# took a Metal4 step and a scan input read 220.61 in the strict antenna
+# check; trial T46c kept them, routed 38 nets, read setup +0.149 ns and
+# hold +0.036 ns at sign-off and 201.66 at worst in the strict check.
+ECO4_KEEP_PIN_WIRES     = 1

@@ -514,11 +514,17 @@ proc on_port_or_macro {net} {
   }
   return 0
 }
+# The fourth pass (ECO_KEEP_PIN_WIRES) keeps the wires of unchanged nets on
+# ports and macro pins too: run C16's fourth pass routed 2,365 such nets
+# again for 33 changed cells, and on one of them, P2's mem_wdata[21], a
+# scan input read 220.6 in the strict antenna check, over the 220 that may
+# stand. Keeping them (trial T46c) routed 38 nets, with no marker left.
+set keep_pin_wires [info exists ::env(ECO_KEEP_PIN_WIRES)]
 set dropped 0
 dict for {name members} [net_pins] {
   set net [[ord::get_db_block] findNet $name]
   if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq $members \
-      && ![on_port_or_macro $net] && [lsearch -exact -sorted $diode_nets $name] < 0} continue
+      && ($keep_pin_wires || ![on_port_or_macro $net]) && [lsearch -exact -sorted $diode_nets $name] < 0} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr dropped

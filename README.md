@@ -270,6 +270,11 @@ Open:
   fourth pass (T46b) had not run this check. So `make signoff` of
   `b84d67a` did not pass every step, no release is declared on it, and
   `signoff run --release` and `make handoff-all` were not run on C16.
+  The fourth pass now keeps the wires of unchanged nets on ports and macro
+  pins: on C15's third pass (trial T46c) it routed 38 nets, sign-off's
+  timing and routing checks read setup +0.149 ns and hold +0.036 ns, and
+  the strict antenna check passed (worst 201.66). No clean `make signoff`
+  of the current commit has been run, so the table's figures stay C16's.
 - In `shift`, which the flat timing test does not judge, the partition's
   view reads `rst_n`'s recovery up to 211 ps better than flat timing (T47
   with R35); the view holds `test_mode` at 0.
