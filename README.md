@@ -38,7 +38,13 @@ pessimistic at every timed port in `func` by 4 to 48 ps. A release needs
 one `make signoff` with every step passing, so none has been declared on
 C16, and `signoff run --release` and
 `make handoff-all` were not run on its databases. Release 1.1 stands.
-runs/runs.rst (record 78) has the runs.
+Commit `1325249` keeps, in the fourth pass, the wires of unchanged nets on
+ports and macro pins; a trial of that pass on the same third pass (T46c)
+passed sign-off's timing and routing checks and the strict antenna check,
+but no clean `make signoff` of it has been run. runs/runs.rst (record 78)
+has the runs. A CI dry run of `.ci/run` on a clean clone of `1325249`
+with an empty HOME passed its 12 checks; the commit after it changes only
+the README.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
