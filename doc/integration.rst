@@ -393,37 +393,36 @@ own run and by flat timing, not by the model (runs/flat_vs_view.rst).
 Sign-off
 --------
 
-Release 1.1 is signed off as one ``make signoff`` from a clean checkout of
-commit ``9f6616c`` builds it (run C12), and the figures below are that
-run's. Run C16 (commit ``b84d67a``), with the partition's outputs driven
-from beside their pins and the top's fourth ECO pass, passes sign-off at
-both levels (R35 and T47) and the flat timing test with its view
-comparison, but the strict antenna check of its merged GDS reads two gate
-shapes at 220.61, over the 220 that may stand, so its databases are not
-released for integration. Run C12 gave the partition's run R33
-(``SIGNOFF PASS txbf_partition: 29 passed``, the same final database as R32
-of run C10 bit for bit) and the top's run T42 (``SIGNOFF PASS txbf_top: 30
-passed``). ``signoff run --release`` passed on C12's databases, with 30
-checks at the partition and 31 at the top, and ``make handoff-all`` wrote
-both levels' views from them. Builds of the committed flow repeat bit for
-bit (R24 to R26, and R31 to R33, at the partition, T30 and T31, and T41 and
-T42, at the top), so take the views from a build of the committed flow
-(``make handoff-all``).
+Release 1.2 is signed off as one ``make signoff`` from a clean checkout of
+commit ``5c28de5`` builds it (run C17), and the figures below are that
+run's. Run C17 gave the partition's run R35 (``SIGNOFF PASS
+txbf_partition: 29 passed``, with the figures of runs C15 and C16)
+and the top's run T48 (``SIGNOFF PASS txbf_top: 30 passed``), and every
+own check of ``make signoff`` passed, the strict antenna check of the
+merged GDS and the flat timing test among them. ``signoff run --release``
+passed on C17's databases, with 30 checks at the partition and 31 at the
+top, and ``make handoff-all`` wrote both levels' views from them. Release
+1.1 (commit ``9f6616c``, run C12) holds the antenna and TopMetal1 slit
+faults that later runs mend, so use release 1.2. Builds of the committed
+flow repeat (R35 gave equal figures in runs C15 to C17, and T48 those of
+the trial of its flow on C15's databases), so take the views from a build
+of the committed flow (``make handoff-all``).
 
 =================================== =========================================================
-Margin (T42, R33)                   Value
+Margin (T48, R35)                   Value
 =================================== =========================================================
-Top setup, slow corner              +0.0317 ns, ``u_lane1.d_sum[3]`` into ``u_lane1.t_sum[29]``
-                                    (``func``, ``txoff``); +0.152 ns in ``shift``
-Top hold, fast corner               +0.0341 ns, ``u_ahb_slave.held_wdata[31]`` into
-                                    ``u_register_file.steer[58]``
-Top ``tx_sym`` output, slow corner  +0.362 ns (``tx_sym[255]``)
-Partition setup, slow corner        +0.293 ns, ``mem_wdata[20]`` into bank 2's host port
+Top setup, slow corner              +0.149 ns, ``u_mbist.state[0]`` into ``u_lane0.t_sum[26]``
+                                    (``func``, ``txoff``); +0.922 ns in ``shift``
+Top hold, fast corner               +0.0360 ns, ``u_ahb_slave.held_wdata[18]`` into
+                                    ``u_ahb_slave.held_cfg[11]``
+Top outputs, slow corner            +0.953 ns at worst (``scan_out[2]``), so every
+                                    ``tx_sym`` output has at least that
+Partition setup, slow corner        +0.247 ns, ``mem_wdata[25]`` into bank 3's host port
                                     register, from the 4.0-ns input budget
-Partition hold, fast corner         +0.0559 ns in ``shift``, ``mem_wdata[6]`` into bank 1's
-                                    host port register; +0.0917 ns in ``func``
-Static drop, top (1.2% share)       VDD 1.095%, VSS 1.031%, VDD_TX 1.058% (bottom arm)
-Static drop, partition (0.4%)       VDD 0.172%, VSS 0.166%
+Partition hold, fast corner         +0.0769 ns in ``shift``, ``mem_wdata[12]`` into bank 2's
+                                    host port register; +0.0934 ns in ``func``
+Static drop, top (1.2% share)       VDD 1.019%, VSS 0.931%, VDD_TX 1.060% (bottom arm)
+Static drop, partition (0.4%)       VDD 0.182%, VSS 0.164%
 =================================== =========================================================
 
 The drops are at the peak workload's power (*Power intent*). The IR check

@@ -3,9 +3,10 @@ Sign-off history
 
 The block was first signed off on databases that the committed flow could
 not build again in one run. This file follows it from that sign-off, through
-the clean rebuilds, to run C12 at commit ``9f6616c`` (release 1.1) and runs C13 to C16, whose
-figures the README gives. The tool's own lines and the figures of each
-run are in runs/runs.rst, under the record numbers given here.
+the clean rebuilds, to run C12 at commit ``9f6616c`` (release 1.1), runs
+C13 to C16, and run C17 at commit ``5c28de5`` (release 1.2), whose figures
+the README gives. The tool's own lines and the figures of each run are in
+runs/runs.rst, under the record numbers given here.
 
 Releases and clean rebuilds
 ---------------------------
@@ -53,6 +54,9 @@ Commit         Runs             How the databases were built                 Ver
                                                                              check passes but the strict antenna check
                                                                              (2 gate shapes at 220.61); ``--release``
                                                                              not run (record 78)
+``5c28de5``    C17: R35, T48    clean rebuild, 139 minutes                   ``SIGNOFF PASS`` at both levels, every own
+                                                                             check passes, ``--release`` passes (30 and
+                                                                             31 checks); declared release 1.2 (record 79)
 ============== ================ ============================================ ===================================================
 
 Release 1.0 was declared in the README of commit ``a219063`` as "the block
@@ -173,7 +177,12 @@ Each change came with the run that showed its cause (records 36 to 69, and
 RTL freeze
 ----------
 
-The RTL of commit ``1e0069c`` is frozen, and no RTL change was made since.
+The RTL of commit ``1e0069c`` is frozen. Since then the RTL was changed
+only to mend the faults at the resets, the crossings of the arm state and
+``POWER``, and the partition's host port, each with a bench case or a
+structure check that fails on the frozen RTL (README, *What is closed and
+what is open*), and to move one module to a file of its own with no change
+of logic.
 The top's setup misses of earlier runs, which pointed at the partitions'
 outputs into the corner, closed by floorplan and clock tree work (T23), so
 the register on those outputs that was considered is not needed.

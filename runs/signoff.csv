@@ -26,7 +26,7 @@ txbf_top,bench_gap_cycles,0
 txbf_top,bench_replay_end_ns,1.26758e+06
 txbf_top,bench_replay_start_ns,1.24376e+06
 txbf_top,bench_symbol_rate,4
-txbf_top,cell_area_um2,366335
+txbf_top,cell_area_um2,366340
 txbf_top,core_area_um2,1.79396e+07
 txbf_top,die_area_um2,1.79559e+07
 txbf_top,excepted_endpoints,3850
@@ -34,8 +34,8 @@ txbf_top,exceptions,19
 txbf_top,hold_slack_ns,0.036007
 txbf_top,max_delays_ns,7
 txbf_top,period_ns,7.14286
-txbf_top,power_mw,370.204
-txbf_top,setup_slack_ns,0.148753
+txbf_top,power_mw,370.205
+txbf_top,setup_slack_ns,0.149297
 txbf_top,synth_cells,10267
 txbf_top,timed_endpoints,19879
-txbf_top,wire_length_um,3.2804e+06
+txbf_top,wire_length_um,3.28026e+06

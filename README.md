@@ -10,41 +10,27 @@ steering unit with its profile SRAMs, the power sequencer and the clamps. Four
 copies of the hardened 16-channel partition `txbf_partition` sit on the
 switched rail VDD_TX, each with four sequence SRAMs.
 
-<img src="runs/txbf_top_route.png" width="480" alt="Routed top T47 (run C16), drawn from its GDS with the partitions' and SRAMs' own GDS">
+<img src="runs/txbf_top_route.png" width="480" alt="Routed top T48 (run C17, release 1.2), drawn from its GDS with the partitions' and SRAMs' own GDS">
 
 ## Status
 
-Both levels pass sign-off on the current flow from a clean checkout, and
-one of the project's own checks fails. Run C16 is `make signoff` of commit
-`b84d67a` in a clean clone, in one invocation. The partition gave
-`SIGNOFF PASS txbf_partition: 29 passed` (R35 again, the same database as
-run C15's: setup +0.247 ns, hold +0.077 ns, 81.70 mW). The top gave
-`SIGNOFF PASS txbf_top: 30 passed` (T47: setup +0.149 ns, hold +0.036 ns,
-370.20 mW). signoff/pending is empty. Every own step of `make signoff`
-passed but one: the strict antenna check of the top's merged GDS finds two
-gate shapes at 220.61, over the 220 that may stand (the rule is 200), at
-the scan input of P2's stage register `mem_wdata[20]` on the net of
-`mem_wdata[21]`. The top's new fourth ECO pass routed that net again with
-a Metal4 step, as it routes every net on a port or macro pin. The
-invocation ended `signoff: 22 passed, 1 failed, 133 min`.
+Release 1.2 is commit `5c28de5`. Run C17 is `make signoff` of that commit
+in a clean clone, in one invocation, and every one of its 23 steps passed
+(`signoff: 23 passed, 0 failed, 139 min`). The partition gave
+`SIGNOFF PASS txbf_partition: 29 passed` (R35 again: setup +0.247 ns,
+hold +0.077 ns, 81.70 mW) and the top `SIGNOFF PASS txbf_top: 30 passed`
+(T48: setup +0.149 ns, hold +0.036 ns, 370.20 mW). The strict antenna
+check of the top's merged GDS passes (worst gate 201.66, none over the
+220 that may stand), as does the flat timing test with its view
+comparison. signoff/pending is empty. On the same databases
+`signoff run --release` passed at both levels (30 and 31 checks), and
+`make handoff-all` wrote both levels' hand-off views.
 
-The fourth ECO pass (`2f2e97a`, `make eco4`) closed C15's 9.4-ps setup
-miss. It works on sign-off's extraction of the third pass's result, sizes
-up the buffers between each strip stage's isolation control register and
-its clamp enables, and buffers the long wires of gates at their largest
-size with the best of three buffer sizes; setup repair alone had found
-nothing there. The flat timing test passes, with the partition's view
-pessimistic at every timed port in `func` by 4 to 48 ps. A release needs
-one `make signoff` with every step passing, so none has been declared on
-C16, and `signoff run --release` and
-`make handoff-all` were not run on its databases. Release 1.1 stands.
-Commit `1325249` keeps, in the fourth pass, the wires of unchanged nets on
-ports and macro pins; a trial of that pass on the same third pass (T46c)
-passed sign-off's timing and routing checks and the strict antenna check,
-but no clean `make signoff` of it has been run. runs/runs.rst (record 78)
-has the runs. A CI dry run of `.ci/run` on a clean clone of `1325249`
-with an empty HOME passed its 12 checks; the commit after it changes only
-the README.
+The fourth ECO pass of the top (`make eco4`) closed C15's 9.4-ps setup
+miss, and since `1325249` it keeps the wires of unchanged nets on ports
+and macro pins. Run C16 (`b84d67a`) had routed every such net again and
+failed the strict antenna check at one scan input (220.61). runs/runs.rst
+(records 78 and 79) has the runs.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
@@ -58,7 +44,9 @@ the README.
 | not released | `0038852` | run C14: R35, T45 | stopped in the top's detailed routing (1,455 violations after seven passes, in one spot) | the partition's output drivers beside their pins, the flat test's port couplings |
 | not released | `d2c9f62` | run C15: R35, T46 | partition SIGNOFF PASS; top SIGNOFF FAIL on setup alone, -0.0094 ns on 2 endpoints; every own check of `make signoff` passes, the strict antenna check and the flat test's view comparison among them; `--release` not run | the top's global placement pads each cell by a site |
 | not released | `b84d67a` | run C16: R35, T47 | SIGNOFF PASS at both levels from a clean checkout in one invocation; every own check of `make signoff` passes but the strict antenna check (2 gate shapes at 220.61, over 220); `--release` and `make handoff-all` not run | the top's fourth ECO pass |
+| 1.2 | `5c28de5` | run C17: R35, T48 | SIGNOFF PASS at both levels from a clean checkout in one invocation, every own check of `make signoff` passes, `--release` passes (30 and 31 checks), `make handoff-all` writes both levels' views | the fourth ECO pass keeps the wires of unchanged nets on ports and macro pins |
 
+Release 1.2 is commit `5c28de5`, as run C17 built it from a clean clone.
 Release 1.1 is commit `9f6616c`, as run C12 built it from a clean clone:
 `signoff run --release` passed on its databases at both levels (`SIGNOFF
 PASS txbf_partition: 30 passed`, `SIGNOFF PASS txbf_top: 31 passed`), and
@@ -81,61 +69,61 @@ what changed between these commits.
 
 ## Targets and results
 
-Each figure below names its run and commit. Those of run C16 (R35 and
-T47, commit `b84d67a`) were read from its sign-off runs, the flow's
-reports and its own checks. The one row not read again on C16, the IR
-drop of both levels at 1.25 times the workload, keeps run C13's figure
-(R34 and T44, commit `629b84c`), a layout that C16 replaces. Figures that rest
+Each figure below names its run and commit. Those of run C17 (R35 and
+T48, commit `5c28de5`, release 1.2) were read from its sign-off runs, the
+flow's reports and its own checks. The one row not read again on C17, the
+IR drop of both levels at 1.25 times the workload, keeps run C13's figure
+(R34 and T44, commit `629b84c`), a layout that C17 replaces. Figures that rest
 on the kit's SRAM views, or on a partition's power as a given figure, are
 estimates, as sign-off notes.
 
 | Target | Specification | Measured | Check | Run, commit |
 |---|---|---|---|---|
-| Symbol rate per channel | 4 symbols a cycle | 4 | signoff bench, `+test=workload` | R35 and T47, `b84d67a` |
+| Symbol rate per channel | 4 symbols a cycle | 4 | signoff bench, `+test=workload` | R35 and T48, `5c28de5` |
 | Gap cycles inside a replay | 0 | 0 | same | same |
 | Strobe to last next-delay write | at most 40 cycles | 40 (upper bound read at the ports, STATUS allowance three `hclk` cycles; the design writes at E38) | same | same |
 | Trigger to first symbol, zero delay | at most 11 cycles | 6 | same | same |
 | Latency spread over 64 channels | 0 | 0 | same | same |
 | Rate at `PREFETCH_DEPTH` 3 and 6 | 4, no gap | 4, no gap | `tests/rate_depth.sh` | CI dry run on a clean clone, `e0d90ed` (the RTL of `629b84c`) |
-| Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage | R35, `b84d67a` |
-| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (survivors listed under Open) | signoff mutants | R35, `b84d67a` |
+| Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage | R35, `5c28de5` |
+| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (survivors listed under Open) | signoff mutants | R35, `5c28de5` |
 | No control output unknown after reset | none | none, with `hresetn` held long and with it held for two `hclk` cycles | `tests/xcheck/run.sh` | C13, `629b84c` |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run` | R35, `b84d67a` |
-| Partition setup, slow corner | slack not negative | +0.247 ns | signoff slack | R35, `b84d67a` |
-| Partition hold, fast corner | slack not negative | +0.077 ns | signoff slack | R35, `b84d67a` |
-| Partition slew, capacitance, clock slew | Liberty's, 150 ps at typical | met; clock-pin slew 82.8 ps; SRAM pins at most 0.547 ns against 0.5952 at the slow corner | signoff electrical and clocks | R35, `b84d67a` |
-| Partition port skew | registers on port paths within 0.5 ns of the mean | 0.258 ns at the slow corner | signoff clocks | R35, `b84d67a` |
-| Partition DRC, LVS, antennas, routing | clean | clean (the strict antenna check reads the partition inside the top's merged GDS) | signoff drc, lvs, antenna, routing | R35, `b84d67a` |
-| Partition power, replay window | | 81.70 mW at typical | signoff power | R35, `b84d67a` |
-| Partition static IR drop, replay window | 0.4% | VDD 0.182% (2.19 mV), VSS 0.164% (1.96 mV) | signoff ir | R35, `b84d67a` |
-| Partition utilization | 48% | 49.1% (die 2.057 mm2, goal at most 2.08 mm2) | signoff goals and placement | R35, `b84d67a` |
-| Partition clock tree, slow corner | | `tx_clk` registers 1.88 ns mean after the pin, 1.61 to 2.40 ns | `tests/clock/run.sh` | R35, `b84d67a` |
-| Partition scan chains | 4 on `tx_clk` | 1,236, 1,236, 1,236, 1,234 flops, all shift | `tests/scan/run.sh` | R35, `b84d67a` |
-| Partition view against flat timing | never optimistic | met: in `func` the view is pessimistic at every timed port, by 4 to 48 ps at the slow corner and 8 to 31 ps at the fast one; in `shift`, which the test does not judge, optimistic by up to 211 ps on `rst_n` | `tests/flat/run.sh` | T47 with R35, `b84d67a` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | `signoff run` | T47, `b84d67a` |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed under Open) | signoff mutants | T47, `b84d67a` |
-| Top line and branch coverage | 90% | 99.0% of lines, 99.0% of branches | signoff coverage | T47, `b84d67a` |
-| Top global route | no overflow | 0, 3.677 m of wire | the flow's global route | T47, `b84d67a` |
-| Top detailed route | no marker | 0 after the route stage (14.0 minutes) and after each of the four ECO passes | the flow's route stage, signoff routing | T47, `b84d67a` |
-| Top setup, slow corner | slack not negative | +0.149 ns (-0.665 ns at global route on T46, whose layout T47 repeats up to its fourth ECO pass; the ECO passes closed the rest) | signoff slack | T47, `b84d67a` |
-| Top hold, fast corner | slack not negative | +0.036 ns | signoff slack | T47, `b84d67a` |
-| Top slew, capacitance and fanout | Liberty's | met at every corner and mode, fanout at most 8 | signoff electrical | T47, `b84d67a` |
-| Top clock-pin slew | 150 ps at typical | 102.1 ps | signoff clocks | T47, `b84d67a` |
-| Top port skew | registers on port paths within 0.5 ns of the mean | 0.342 ns at worst in `func` (`u_lane1.arm_delay[1]`, early, at the slow corner); T43 missed by 1.7 ps on P3's stage `control_q` before the ECO step | signoff clocks | T47, `b84d67a` |
-| Top power, replay window | | 370.20 mW at typical, each partition at the 81.70 mW of its own run (estimate) | signoff power | T47, `b84d67a` |
-| Top static IR drop, replay window | 1.2% in the top | VDD 1.018% (12.2 mV); VSS 0.931% (11.2 mV); VDD_TX 1.060% (12.7 mV) in the bottom arm as the check reads it | signoff ir | T47, `b84d67a` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run` | R35, `5c28de5` |
+| Partition setup, slow corner | slack not negative | +0.247 ns | signoff slack | R35, `5c28de5` |
+| Partition hold, fast corner | slack not negative | +0.077 ns | signoff slack | R35, `5c28de5` |
+| Partition slew, capacitance, clock slew | Liberty's, 150 ps at typical | met; clock-pin slew 82.8 ps; SRAM pins at most 0.547 ns against 0.5952 at the slow corner | signoff electrical and clocks | R35, `5c28de5` |
+| Partition port skew | registers on port paths within 0.5 ns of the mean | 0.258 ns at the slow corner | signoff clocks | R35, `5c28de5` |
+| Partition DRC, LVS, antennas, routing | clean | clean (the strict antenna check reads the partition inside the top's merged GDS) | signoff drc, lvs, antenna, routing | R35, `5c28de5` |
+| Partition power, replay window | | 81.70 mW at typical | signoff power | R35, `5c28de5` |
+| Partition static IR drop, replay window | 0.4% | VDD 0.182% (2.19 mV), VSS 0.164% (1.96 mV) | signoff ir | R35, `5c28de5` |
+| Partition utilization | 48% | 49.1% (die 2.057 mm2, goal at most 2.08 mm2) | signoff goals and placement | R35, `5c28de5` |
+| Partition clock tree, slow corner | | `tx_clk` registers 1.88 ns mean after the pin, 1.61 to 2.40 ns | `tests/clock/run.sh` | R35, `5c28de5` |
+| Partition scan chains | 4 on `tx_clk` | 1,236, 1,236, 1,236, 1,234 flops, all shift | `tests/scan/run.sh` | R35, `5c28de5` |
+| Partition view against flat timing | never optimistic | met: in `func` the view is pessimistic at every timed port, by 4 to 48 ps at the slow corner and 8 to 31 ps at the fast one; in `shift`, which the test does not judge, optimistic by up to 211 ps on `rst_n` | `tests/flat/run.sh` | T48 with R35, `5c28de5` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | `signoff run` | T48, `5c28de5` |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed under Open) | signoff mutants | T48, `5c28de5` |
+| Top line and branch coverage | 90% | 99.0% of lines, 99.0% of branches | signoff coverage | T48, `5c28de5` |
+| Top global route | no overflow | 0, 3.677 m of wire | the flow's global route | T48, `5c28de5` |
+| Top detailed route | no marker | 0 after the route stage (14.1 minutes) and after each of the four ECO passes | the flow's route stage, signoff routing | T48, `5c28de5` |
+| Top setup, slow corner | slack not negative | +0.149 ns (-0.665 ns at global route; the four ECO passes closed the rest) | signoff slack | T48, `5c28de5` |
+| Top hold, fast corner | slack not negative | +0.036 ns | signoff slack | T48, `5c28de5` |
+| Top slew, capacitance and fanout | Liberty's | met at every corner and mode, fanout at most 8 | signoff electrical | T48, `5c28de5` |
+| Top clock-pin slew | 150 ps at typical | 97.5 ps | signoff clocks | T48, `5c28de5` |
+| Top port skew | registers on port paths within 0.5 ns of the mean | 0.341 ns at worst in `func` (`u_lane1.arm_delay[1]`, early, at the slow corner); T43 missed by 1.7 ps on P3's stage `control_q` before the ECO step | signoff clocks | T48, `5c28de5` |
+| Top power, replay window | | 370.20 mW at typical, each partition at the 81.70 mW of its own run (estimate) | signoff power | T48, `5c28de5` |
+| Top static IR drop, replay window | 1.2% in the top | VDD 1.019% (12.2 mV); VSS 0.931% (11.2 mV); VDD_TX 1.060% (12.7 mV) in the bottom arm as the check reads it | signoff ir | T48, `5c28de5` |
 | Static IR drop, both levels at 1.25 times the workload | 24 mV | 18.3 mV at worst (VDD_TX, bottom arm) | sum of the two levels' figures (*Power intent*) | R34 and T44, `629b84c` |
-| Top antennas | none over the ratio | **Miss** in the strict check. signoff: none. The strict check of the merged GDS finds 24 gate shapes over the rule's 200: 22 at 200.1 to 201.7, and 2 at 220.61, over the 220 that may stand (the scan input of P2's stage register `mem_wdata[20]`, on the net of `mem_wdata[21]`) | signoff antenna and `tests/antenna/run.sh` | T47, `b84d67a` |
-| Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels | T47, `b84d67a` |
-| Top DRC, the kit's main rules | clean | clean | signoff drc | T47, `b84d67a` |
-| The kit's extra rules on Metal5 to TopMetal2, slits among them | clean | clean at both levels (272 rules, 0 markers) | `tests/drc/extra_rules.sh` | T47 and R35, `b84d67a` |
-| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels (5.22 um at the top; no TopMetal2 in the partition) | `tests/layout/tm2_spacing.py` | T47 and R35, `b84d67a` |
-| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh` | T47, `b84d67a` |
-| Top clock tree, slow corner | | `tx_clk` registers 4.49 to 6.41 ns, mean 5.14 ns; partition pins 2.63 to 3.49 ns | `tests/clock/run.sh` | T47, `b84d67a` |
-| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off | `tests/isolation/run.sh` | T47, `b84d67a` |
-| Clamp table against the layout | every clamp in its strip beside its partition | passes: 692 partition outputs and 8 isolation registers, the farthest clamp 58.2 um from its pin | `tests/clamps/run.sh` | T47, `b84d67a` |
-| Flat timing across the hierarchy | slack not negative | passes in every mode at both corners (setup +0.149 ns in `func` at the slow corner, hold +0.036 ns) | `tests/flat/run.sh` | T47 with R35, `b84d67a` |
-| Top utilization and channels | | passes (7.8% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl` | T47, `b84d67a` |
+| Top antennas | none over the ratio | met. signoff: none. The strict check of the merged GDS finds 22 gate shapes over the rule's 200, at 200.1 to 201.66, and none over the 220 that may stand | signoff antenna and `tests/antenna/run.sh` | T48, `5c28de5` |
+| Top LVS | clean | clean, the SRAMs as the kit's black boxes and the partition as signed off by its own run | signoff lvs and levels | T48, `5c28de5` |
+| Top DRC, the kit's main rules | clean | clean | signoff drc | T48, `5c28de5` |
+| The kit's extra rules on Metal5 to TopMetal2, slits among them | clean | clean at both levels (272 rules, 0 markers) | `tests/drc/extra_rules.sh` | T48 and R35, `5c28de5` |
+| TopMetal2 spacing (TM2.bR) | 5 um between wide lines over 50 um | met at both levels (5.22 um at the top; no TopMetal2 in the partition) | `tests/layout/tm2_spacing.py` | T48 and R35, `5c28de5` |
+| Top scan chains | 16 to 19 on the top's own clocks | all 20 chains shift through the partitions | `tests/scan/run.sh` | T48, `5c28de5` |
+| Top clock tree, slow corner | | `tx_clk` registers 4.49 to 6.41 ns, mean 5.14 ns; partition pins 2.63 to 3.49 ns | `tests/clock/run.sh` | T48, `5c28de5` |
+| Isolation simulation | idle symbols and clamped outputs throughout | passes: 6 intervals, 568 cycles, two with `tx_rst_n` asserted while off | `tests/isolation/run.sh` | T48, `5c28de5` |
+| Clamp table against the layout | every clamp in its strip beside its partition | passes: 692 partition outputs and 8 isolation registers, the farthest clamp 58.2 um from its pin | `tests/clamps/run.sh` | T48, `5c28de5` |
+| Flat timing across the hierarchy | slack not negative | passes in every mode at both corners (setup +0.149 ns in `func` at the slow corner, hold +0.036 ns) | `tests/flat/run.sh` | T48 with R35, `5c28de5` |
+| Top utilization and channels | | passes (7.8% of the rows, the SRAMs beside them) | `tests/layout/top_channels.tcl` | T48, `5c28de5` |
 
 The records beside the runs table (runs/runs.rst) give the partition's
 sign-off (runs/txbf_partition_signoff.rst), the top's clock tree, routing,
@@ -187,21 +175,29 @@ tell how to place, feed, connect and sequence the block.
 
 Closed:
 
-- Both levels pass sign-off on the current flow from a clean checkout in
-  one invocation (run C16, commit `b84d67a`): `SIGNOFF PASS
-  txbf_partition: 29 passed` (R35) and `SIGNOFF PASS txbf_top: 30 passed`
-  (T47). runs/signoff.csv holds C16's records of both.
+- Release 1.2: one `make signoff` of commit `5c28de5` from a clean
+  checkout (run C17) passes every step: `SIGNOFF PASS txbf_partition: 29
+  passed` (R35), `SIGNOFF PASS txbf_top: 30 passed` (T48) and every own
+  check. `signoff run --release` passes on its databases at both levels,
+  and `make handoff-all` writes both levels' views from them.
+  runs/signoff.csv holds C17's records of both.
+- The strict antenna check of the top's merged GDS: run C16's fourth ECO
+  pass routed again every net on a port or macro pin, and one scan input
+  of P2's stage register `mem_wdata[20]` read 220.61, over the 220 that
+  may stand. The pass now keeps the wires of unchanged nets on ports and
+  macro pins (38 nets routed again on T48, against 2,365), and T48 reads
+  201.66 at worst.
 - The top's setup: T46 (run C15) missed by 9.4 ps from `u_part0`'s
   `underrun` into `u_bridge.event_result[9]`, a path across 3.5 mm of the
   die whose gates are all at their largest size. The fourth ECO pass
   (`make eco4`) sizes up the buffers of the stages' clamp enables and
   buffers such gates' long wires with a buffer of the size that gains
-  most; T47 reads +0.149 ns.
+  most; T48 reads +0.149 ns.
 - Every partition output is driven from its port buffer beside its pin,
   so a top gate no longer counts the partition's wire to the pin as its
   own antenna metal (on T44 the clamp gate for P2's `bist_fail[0]` read
-  286.8 with a 246-um partition wire; T46 and T47 read no such gate).
-- The flat timing test passes on T47 with R35 in every mode at both
+  286.8 with a 246-um partition wire; T46 to T48 read no such gate).
+- The flat timing test passes on T48 with R35 in every mode at both
   corners, and in `func` the partition's view is pessimistic at every
   timed port by 4 to 48 ps. The test now counts the partition's coupling
   capacitors at its port nodes, which `read_spef -path` left out; on T44
@@ -267,22 +263,8 @@ runs/history.rst and runs/runs.rst.
 
 Open:
 
-- The strict antenna check of T47's merged GDS fails: two gate shapes at
-  220.61, over the 220 that may stand (the rule is 200), at the scan input
-  of P2's stage register `mem_wdata[20]`, on the net of `mem_wdata[21]`
-  from the neighbouring register to `u_part2`'s pin. T46 read 201.66 at
-  worst. Each ECO pass routes again every net on a port or macro pin, and
-  the fourth pass routed this one with a Metal4 step. The trial of the
-  fourth pass (T46b) had not run this check. So `make signoff` of
-  `b84d67a` did not pass every step, no release is declared on it, and
-  `signoff run --release` and `make handoff-all` were not run on C16.
-  The fourth pass now keeps the wires of unchanged nets on ports and macro
-  pins: on C15's third pass (trial T46c) it routed 38 nets, sign-off's
-  timing and routing checks read setup +0.149 ns and hold +0.036 ns, and
-  the strict antenna check passed (worst 201.66). No clean `make signoff`
-  of the current commit has been run, so the table's figures stay C16's.
 - In `shift`, which the flat timing test does not judge, the partition's
-  view reads `rst_n`'s recovery up to 211 ps better than flat timing (T47
+  view reads `rst_n`'s recovery up to 211 ps better than flat timing (T48
   with R35); the view holds `test_mode` at 0.
 - Neither level's GDS holds metal fill (the flow leaves `USE_FILL` off),
   and sign-off leaves density and the kit's extra rules out above 10,000
@@ -290,9 +272,9 @@ Open:
   TopMetal2 only; the lower layers' extra rules and density are not
   checked. Chip assembly must fill and check density.
 - The top reaches routing short of its clock and relies on its four
-  ECO passes: setup read -0.665 ns at global route on T46 and T47,
+  ECO passes: setup read -0.665 ns at global route on T46 to T48,
   -0.0094 ns at sign-off after three passes (T46) and +0.149 ns after
-  four (T47). The fourth pass's wire buffers and sizing answer one
+  four (T47 and T48). The fourth pass's wire buffers and sizing answer one
   structural path, P0's `underrun` across 3.5 mm into the event load
   enable, which registering the partitions' `underrun` at the top would
   shorten. The stage clock chains are
@@ -303,7 +285,7 @@ Open:
   `g_bank[3].u_bank.u_host_access.stage` never reset; `!discard` stuck at
   1 in `fetch_last_two`; a bit of the prefetch buffer's second pointer
   stuck at 0; `u_buffer.pop` stuck at 1 in `replaying`;
-  `g_bank[2].u_bank.read_valid` never reset. Top (T47): `fetch_left[3]`
+  `g_bank[2].u_bank.read_valid` never reset. Top (T48): `fetch_left[3]`
   stuck at 0 in `head_ready` of a channel of `u_part1`; `fire_accept ||
   fire_go` stuck at 0 in `u_part0.busy`. Both levels meet the
   specification's counts with these.
@@ -316,7 +298,7 @@ Open:
   spine only through their far end (runs/txbf_top_ir.rst); its figure there
   passes and is pessimistic against the left arm.
 - The spare clusters' reach at the top is met with no room (farthest row
-  point 780 um against 780 on T47).
+  point 780 um against 780 on T48).
 - The flow's closing ECO reports time the slow corner on nominal
   capacitance and read about 0.2 ns better than sign-off
   (runs/eco_extraction.rst); the repairs themselves read sign-off's
