@@ -309,6 +309,11 @@ module txbf_tb;
     end
   endfunction
 
+  // A partition reset ends every replay, so every symbol must be idle after it
+  function automatic void end_replays();
+    for (int s = 0; s < slot_count; s++) rp_active[s] = 1'b0;
+  endfunction
+
   function automatic void drop_armed();
     arm_valid_model = 1'b0;
     arm_ready_edge = NEVER;
@@ -672,6 +677,9 @@ module txbf_tb;
   bit          monitor_error_first = 1'b0;
   bit          arm_requested [4];
 
+  // Set while no channel can count down or replay, so that STATUS must not show BUSY
+  bit          status_idle = 1'b0;
+
   // Lag of the arm fields of STATUS, which cross as one word. A change shows
   // three hclk cycles later at the soonest, and up to 11 cycles later when it
   // waits behind the word before it.
@@ -733,6 +741,8 @@ module txbf_tb;
     index = int'(status[9:8]);
     armed = status[ST_ARMED];
     arming = status[ST_ARMING];
+    if (status_idle && status[ST_BUSY])
+      fail($sformatf("STATUS %08h shows BUSY, but the partitions have left reset with nothing fired", status));
     if ((armed || arming) && !arm_requested[index])
       fail($sformatf("STATUS %08h shows ARMED_INDEX %0d, which no arm or strobe asked for", status, index));
     if (!arm_watch) return;
@@ -1513,6 +1523,7 @@ module txbf_tb;
     bit aborted;
     int waits;
     int count;
+    int e0;
     int refs [CHANNELS];
     bring_up(1'b0);
 
@@ -1677,6 +1688,42 @@ module txbf_tb;
     wait_strobe_ready();
     fire_expect(2'd1, 1'b0);
     wait_replays_done();
+
+    // Leave test mode during a replay after a power-down, so that the
+    // sequencer resets the partitions with their clocks stopped, then enter
+    // it again. The partitions must leave that reset idle.
+    $display("%s: test_mode low and high again during a replay with the request low", test_name);
+    wait_strobe_ready();
+    fire_expect(2'd1, 1'b0);
+    e0 = latency_e0;
+    while (tx_edge < e0 + 40) @(negedge tx_clk);
+    #0.41;
+    pm_tx_req = 1'b0;
+    drop_armed();
+    count = 0;
+    while (pm_tx_ack !== 1'b0 && count < 400) begin
+      @(negedge tx_clk);
+      count++;
+    end
+    if (pm_tx_ack !== 1'b0) fail("pm_tx_ack never fell in test mode");
+    while (tx_edge < e0 + 120) @(negedge tx_clk);
+    #0.41;
+    test_mode = 1'b0;
+    end_replays();
+    repeat (20) @(negedge tx_clk);
+    status_idle = 1'b1;
+    fork
+      status_stream(24);
+      begin
+        repeat (3) @(posedge hclk);
+        @(negedge tx_clk);
+        test_mode = 1'b1;
+      end
+    join
+    status_idle = 1'b0;
+    repeat (20) @(negedge tx_clk);
+    power_up();
+    host_arm(1, 1'b1);
 
     // Back to functional mode
     @(negedge tx_clk);
