@@ -11,6 +11,8 @@ module txbf_tb;
   localparam int CASES = 8;
   localparam int REARM_FIRST = 40;
   localparam int REARM_STEPS = 48;
+  localparam int MOVE_FIRST = 36;
+  localparam int MOVE_STEPS = 26;
   localparam int PHASE_STEPS = 131;
 
   // Loop bounds that the simulator must not unroll
@@ -3025,6 +3027,34 @@ module txbf_tb;
       e0 = latency_e0;
       while (tx_edge < e0 + REARM_FIRST + k) @(negedge tx_clk);
       $display("%s: step %0d, replacement arm written at E%0d of the strobe at E0=%0d", test_name, k, tx_edge - e0, e0);
+      host_arm(2, 1'b1);
+    end
+    wait_strobe_ready();
+    fire_expect(2'd0, 1'b0);
+    wait_replays_done();
+
+    // Channel k of partitions 0 and 2 issues the last read of its replay
+    // near E(53 + k) and then moves its fetch to the next event. Partitions
+    // 1 and 3 take their beats 16 cycles later, and their channel k moves
+    // near E(69 + (k + 8) mod 16). Each step replaces the armed event one
+    // cycle later, so that the first beat of the replacement meets the move
+    // of one channel in each partition. The replacement starts at another
+    // word, so a channel that moves to the replaced event plays wrong
+    // symbols. Every strobe keeps one phase of the crossbar rotation.
+    $display("%s: replacement arms while channels move to the next event", test_name);
+    for (int c = 0; c < channel_count; c++)
+      refs[c] = 4 * (48 + ((c / 16) % 2 == 0 ? c % 16 : 16 + (c % 16 + 8) % 16)) + c % 4;
+    write_profile(3, refs);
+    write_entry(1, 3, 2, 64, 0, 0);
+    write_entry(2, 3, 1, 64, 0, 0);
+    host_arm(2, 1'b1);
+    for (int k = 0; k < MOVE_STEPS; k++) begin
+      int e0;
+      wait_strobe_ready();
+      while ((tx_edge + 2) % 4 != 0) @(negedge tx_clk);
+      fire_expect(2'd1, 1'b0);
+      e0 = latency_e0;
+      while (tx_edge < e0 + MOVE_FIRST + k) @(negedge tx_clk);
       host_arm(2, 1'b1);
     end
     wait_strobe_ready();
