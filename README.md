@@ -86,7 +86,7 @@ estimates, as sign-off notes.
 | Latency spread over 64 channels | 0 | 0 | same | same |
 | Rate at `PREFETCH_DEPTH` 3 and 6 | 4, no gap | 4, no gap | `tests/rate_depth.sh` | CI dry run on a clean clone, `e0d90ed` (the RTL of `629b84c`) |
 | Line and branch coverage, partition | 90% | 99.5% of lines, 99.4% of branches | signoff coverage | R35, `5c28de5` |
-| Mutants, partition | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (survivors listed under Open) | signoff mutants | R35, `5c28de5` |
+| Mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (26 of 30 on the bench of R35; survivors listed under Open) | signoff mutants (`--only mutants`) | bench of `2d5bf35` |
 | No control output unknown after reset | none | none, with `hresetn` held long and with it held for two `hclk` cycles | `tests/xcheck/run.sh` | C13, `629b84c` |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | `signoff run` | R35, `5c28de5` |
 | Partition setup, slow corner | slack not negative | +0.247 ns | signoff slack | R35, `5c28de5` |
@@ -101,7 +101,7 @@ estimates, as sign-off notes.
 | Partition scan chains | 4 on `tx_clk` | 1,236, 1,236, 1,236, 1,234 flops, all shift | `tests/scan/run.sh` | R35, `5c28de5` |
 | Partition view against flat timing | never optimistic | met: in `func` the view is pessimistic at every timed port, by 4 to 48 ps at the slow corner and 8 to 31 ps at the fast one; in `shift`, which the test does not judge, optimistic by up to 211 ps on `rst_n` | `tests/flat/run.sh` | T48 with R35, `5c28de5` |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | `signoff run` | T48, `5c28de5` |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed under Open) | signoff mutants | T48, `5c28de5` |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors listed under Open) | signoff mutants | T48, `5c28de5`, and the bench of `2d5bf35` |
 | Top line and branch coverage | 90% | 99.0% of lines, 99.0% of branches | signoff coverage | T48, `5c28de5` |
 | Top global route | no overflow | 0, 3.677 m of wire | the flow's global route | T48, `5c28de5` |
 | Top detailed route | no marker | 0 after the route stage (14.1 minutes) and after each of the four ECO passes | the flow's route stage, signoff routing | T48, `5c28de5` |
@@ -280,15 +280,31 @@ Open:
   shorten. The stage clock chains are
   matched on placement estimates and read 0.25 to 0.53 ns late on the
   routed wires; the ECO step corrects only the worst.
-- Mutants that survive at sign-off have no better test yet. Partition
-  (R35): `g_channel[15].u_channel.drain` and
-  `g_bank[3].u_bank.u_host_access.stage` never reset; `!discard` stuck at
-  1 in `fetch_last_two`; a bit of the prefetch buffer's second pointer
-  stuck at 0; `u_buffer.pop` stuck at 1 in `replaying`;
-  `g_bank[2].u_bank.read_valid` never reset. Top (T48): `fetch_left[3]`
-  stuck at 0 in `head_ready` of a channel of `u_part1`; `fire_accept ||
-  fire_go` stuck at 0 in `u_part0.busy`. Both levels meet the
-  specification's counts with these.
+- Mutants that survive. Two of the partition's draw are now caught by new
+  bench cases: a lost reset of `g_channel[15].u_channel.drain` (the
+  `power` run leaves test mode after a power-down, so that the partitions
+  are reset with their clocks stopped, and reads STATUS for BUSY), and
+  `!discard` stuck at 1 in `fetch_last_two` (the `rearm` run replaces the
+  armed event in the cycle in which each channel moves to it). Each was
+  applied to a copy of the RTL and seen to fail its run. Six survive, with
+  no test, for reasons worked out from the RTL and not proved:
+  - Partition: `g_bank[3].u_bank.u_host_access.stage` never reset (every
+    clocked reset is long enough to flush it, and no access can be pending
+    at a reset without clock edges); `g_bank[2].u_bank.read_valid` never
+    reset (one clock edge clears it, and it counts only with `inflight`,
+    which the reset clears); bit 2 of the prefetch buffer's second pointer
+    stuck at 0 (the pointer never exceeds 2 at `PREFETCH_DEPTH` 3);
+    `u_buffer.pop` stuck at 1 in `replaying` (it differs only at an
+    underrun, which no legal input causes at depth 3).
+  - Top: `fetch_left[3]` stuck at 0 in `head_ready` of `u_part1`'s channel
+    13 (the false head lasts at most 4 cycles, while the other heads land
+    6 or more cycles after the move); `fire_accept || fire_go` stuck at 0
+    in `u_part0.busy` (the top reads only the OR of the four partitions'
+    `busy`, and all four take each fire in the same cycle).
+
+  The gate-level runs of the new bench pass on run C17's netlists at both
+  levels (`signoff run --only gatesim`, 24 of 24 items each); the layouts
+  of release 1.2 were signed off with the bench before these cases.
 - The strobe-to-write figure is exactly the specification's 40 cycles,
   with no room.
 - The top's placement stopped once on RSZ-2008 in the placer's rebuffering
