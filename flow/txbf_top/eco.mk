@@ -58,25 +58,21 @@ ECO2_PORT_MARGIN  = 0.10
 # skew limit is 0.5 ns)
 ECO3_STAGE_SKEW   = 0.35
 # A fourth pass (make eco4), which make layout then takes, on sign-off's
-# extraction of the third pass's result. Setup repair alone found nothing
-# there on T46 (trial T46a: one cell resized, u_part0's underrun into
-# u_bridge.event_result[9] still at -0.009 ns), since every gate on that
-# path is at its largest size and the path crosses 3.5 mm of the die to
-# the event load enable. This pass also sizes up the buffers of the
-# stages' clamp enables (ECO4_CONTROL_SIZING), and buffers the long wires
-# of gates with no larger size, choosing the buffer's size
-# (ECO4_WIRE_BUFFER_CELLS), on paths under ECO4_WIRE_BUFFER_MARGIN. On
-# the same database (trial T46b) it sized up 29 buffers, put a buffer
-# beside P0's underrun clamp and one beside the or2_2 after it, and
-# sign-off then read setup at +0.149 ns and hold at +0.036 ns.
+# extraction of the third pass's result. Setup repair alone cannot close
+# the path from u_part0's underrun to the event load enable, which crosses
+# 3.5 mm of the die with every gate at its largest size. This pass also
+# sizes up the buffers of the stages' clamp enables (ECO4_CONTROL_SIZING)
+# and buffers the long wires of gates with no larger size, with the buffer
+# of ECO4_WIRE_BUFFER_CELLS that gains most, on paths under
+# ECO4_WIRE_BUFFER_MARGIN.
 ECO_FOURTH_PASS         = yes
 ECO4_SETUP_MARGIN       = 0.10
 ECO4_CONTROL_SIZING     = 1
 ECO4_WIRE_BUFFER_MARGIN = 0.10
 ECO4_WIRE_BUFFER_CELLS  = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-# Keep the wires of unchanged nets on ports and macro pins
-# (flow/txbf_top/eco.tcl). Routed again, as in run C16, P2's mem_wdata[21]
-# took a Metal4 step and a scan input read 220.61 in the strict antenna
-# check; trial T46c kept them, routed 38 nets, read setup +0.149 ns and
-# hold +0.036 ns at sign-off and 201.66 at worst in the strict check.
+
+# Keep the wires of unchanged nets on ports and macro pins in the fourth
+# pass. Routed again, such a net can climb to a higher metal and leave a
+# gate beyond the antenna ratio in the merged GDS, where its diode joins it
+# only on that metal.
 ECO4_KEEP_PIN_WIRES     = 1

@@ -287,12 +287,11 @@ utl::info FLW 918 "sized up $enable_cells cells of the symbol isolation enables"
 
 # Size up the small buffers that carry each strip stage's isolation control
 # from its control_q register to the enables of its control and BIST-fail
-# clamps (ECO_CONTROL_SIZING, the fourth pass). On T46 the enable of P3's
-# stage reached the clamp of its underrun output through three buf_1 with
-# fanouts of 4 to 8 (0.68 ns), and that clamp's path into the event load
-# enable and u_bridge.event_result[12] missed by 6.4 ps at sign-off. The
-# clamps themselves keep their size; hold repair below covers the earlier
-# arrival at the partitions.
+# clamps (ECO_CONTROL_SIZING, the fourth pass). The enable reaches each
+# clamp through buf_1 and buf_2 with fanouts of 4 to 8, which is slow on
+# the partitions' status outputs into the event load enable. The clamps
+# keep their size, and hold repair below covers the earlier arrival at
+# the partitions.
 if {[info exists ::env(ECO_CONTROL_SIZING)]} {
   set control_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -384,8 +383,8 @@ if {[info exists ::env(ECO_WIRE_BUFFER_CAP)]} {
     incr index
     set after [get_property [get_pins $pin_name] slack_max]
     # Try the larger buffers that ECO_WIRE_BUFFER_CELLS lists (the fourth
-    # pass), and keep the one that gains most: a buf_4 beside T46's or2_2
-    # on 150 fF of wire from P0's underrun gained 1 ps
+    # pass), and keep the one that gains most, since the best size depends
+    # on the wire's load
     if {[info exists ::env(ECO_WIRE_BUFFER_CELLS)]} {
       set best_cell sg13g2_buf_4
       foreach other $::env(ECO_WIRE_BUFFER_CELLS) {
@@ -514,11 +513,9 @@ proc on_port_or_macro {net} {
   }
   return 0
 }
-# The fourth pass (ECO_KEEP_PIN_WIRES) keeps the wires of unchanged nets on
-# ports and macro pins too: run C16's fourth pass routed 2,365 such nets
-# again for 33 changed cells, and on one of them, P2's mem_wdata[21], a
-# scan input read 220.6 in the strict antenna check, over the 220 that may
-# stand. Keeping them (trial T46c) routed 38 nets, with no marker left.
+# Keep the wires of unchanged nets on ports and macro pins with
+# ECO_KEEP_PIN_WIRES, so that such a net keeps the layers that its
+# antenna diodes were placed for
 set keep_pin_wires [info exists ::env(ECO_KEEP_PIN_WIRES)]
 set dropped 0
 dict for {name members} [net_pins] {
