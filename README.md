@@ -30,7 +30,10 @@ The fourth ECO pass of the top (`make eco4`) closed C15's 9.4-ps setup
 miss, and since `1325249` it keeps the wires of unchanged nets on ports
 and macro pins. Run C16 (`b84d67a`) had routed every such net again and
 failed the strict antenna check at one scan input (220.61). runs/runs.rst
-(records 78 and 79) has the runs.
+(records 78 and 79) has the runs. The commits after `5c28de5` add two
+bench cases for surviving mutants and change comments and documents, and
+no input of the layouts; a CI dry run of `.ci/run` on a clean clone of
+`d085262` with an empty HOME passed its 12 checks.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
